@@ -109,8 +109,11 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # The reset pins assert asynchronously at any time, into the reset synchronizers and, for
 # core_rst_n, through the gates that close ing_ready, cpl_ready and peer_link_up. They get a
 # bound of one period of their own domain and no hold check.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$fab 0 [get_ports fab_rst_n]
+# Their input delay counts from the clock edge at the clock port, not from the registers'
+# mean arrival: an assertion is not launched by a register of this block, so the tree's
+# latency is no part of its path, and the bound below ignores clock latency too.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n]
