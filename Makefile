@@ -20,7 +20,8 @@ check:
 
 # FULL SIGN-OFF
 # The project's own checks run first and their misses stand in signoff/pending, so each one
-# runs to the end and the command's verdict comes last.
+# runs to the end and the command's verdict comes last. The run's figures go to
+# runs/signoff.csv.
 OWN_CHECKS := check-scan check-scan-bad check-layout check-layout-bad check-clocks check-clocks-bad \
   check-xprop check-xprop-bad check-power-sources power-sources-bad
 
@@ -28,7 +29,7 @@ signoff: final
 	@failed=""; for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	  echo "own checks failed:$${failed:- none}"
-	signoff run signoff/ote.toml --out $(SIGNOFF_OUT)/ote
+	signoff run signoff/ote.toml --record --out $(SIGNOFF_OUT)/ote
 
 clean:
 	rm -rf build/*

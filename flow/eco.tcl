@@ -107,27 +107,28 @@ set cells [dict size $cells_before]
 puts [format "eco cells: %d added, %d resized or moved, %d removed, %.2f%% of %d" \
   $added $changed $removed [expr {100.0 * ($added + $changed) / $cells}] $cells]
 
-# The wires of every net whose pins changed or moved are taken out, and the router draws them
-# again from the incremental global routes.
+# Every signal wire is taken out and the whole design is routed again on the updated guides.
+# Taking out only the wires of the changed nets (2,813 on route-2, around 1,455 changed cells)
+# and routing incrementally made the detailed router report over two million violations in
+# its first pass and stop with a connectivity fault on an untouched port net; a route from
+# the guides is the same run as the routing stage, about 45 minutes here.
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $touched [[$iterm getInst] getName]]} {
-      set redo 1
-    }
-  }
-  if {$redo && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
 puts "eco nets to route again: $rerouted"
+
+# The incremental route only guides the detailed router over the changed nets. On route-2 it
+# left two overflowing edges (one on M2, one on M5) after 570 new cells, which the detailed
+# router's own search clears. Its table is read and printed here (a missing table still stops
+# the stage), and the stage's gate is the detailed route's violation count below.
 tee -file $stage/global_route.rpt [list global_route -end_incremental \
   -congestion_report_file $stage/congestion.rpt -allow_congestion -verbose]
-backend_overflow_check $stage/global_route.rpt $::env(FLOW_ROUTE_MAX_OVERFLOW)
+backend_overflow_check $stage/global_route.rpt inf
 
 # DETAILED ROUTE
 # The router can stop with DRT-1231 on a pin without an access point on a net that was not
@@ -171,6 +172,12 @@ while {[check_antennas -report_file $stage/antenna.rpt] && $round < $::env(FLOW_
 
 if {![design_is_routed -verbose]} {
   error "unrouted nets remain"
+}
+if {![file exists $stage/drc.rpt]} {
+  error "the detailed router wrote no violation report"
+}
+if {[set violations [backend_drc_count $stage/drc.rpt]]} {
+  error "$violations violations remain after the detailed route, see $stage/drc.rpt"
 }
 write_db $::env(FLOW_OUT)
 
