@@ -249,3 +249,18 @@ The bench and the flow have these known weaknesses:
 - The own clock check read only one corner's parasitics until it was compared
   with sign-off on ``route-1``, where it reported 32.5 ps of slew against a
   routed 654 ps. It now reads the extracted file at both corners.
+- The ECO stage is written but off (``FLOW_ECO`` = 0). In its one complete
+  trial, on route-2's routed database, its repair read -36 ps of setup before
+  routing and -1,107 ps after the design was routed again, with repair buffers
+  driving 88 to 93 fF at the staging SRAM's write data; the cause is not found.
+  An incremental detailed route over only the 2,813 changed nets had reported
+  over two million violations in its first pass and crashed on an untouched
+  port net, so the stage routes the whole design again from its guides.
+- The core_clk registers that capture from the peer receive inputs
+  (``u_peer_rx`` ``in_data``, ``in_epoch``, ``in_kind``, about 250) hang on
+  the latest leaves of the tree: at the frozen outline they arrive 50 to 57 ps
+  after the mean of all registers before routing, at the edge of the 55.6 ps
+  allowed for port registers, and routing widens it. Their input paths then
+  take hold buffers that cost setup at SS. A trial that hung late leaves on
+  earlier nets nearby, by placement estimates, widened the skew from 118.6 to
+  134.1 ps on route-2's tree and was not kept.

@@ -48,8 +48,11 @@ export FLOW_ROUTE_HOLD_LIMIT ?= 60
 
 # ECO
 # The post-route repair runs between detailed routing and finishing. With FLOW_ECO = 0 the
-# routed database goes to finishing as it is.
-export FLOW_ECO ?= 1
+# routed database goes to finishing as it is. It is off: in its one complete trial, on
+# route-2's routed database, the repair read -36 ps of setup before routing, but -1,107 ps
+# after the design was routed again (repair buffers driving 88 to 93 fF at the staging SRAM's
+# write data), and the cause is not found yet.
+export FLOW_ECO ?= 0
 
 # FINISHING
 export FLOW_FILL_CELLS ?= $(foreach vt,$(FLOW_VT),$(foreach cell,FILLERxp5 FILLER,$(cell)_ASAP7_75t_$(call flow_vt_tag,$(vt))))
@@ -88,8 +91,13 @@ $(FB)/cts/ote.odb: $(FB)/cts/inputs.key
 $(FB)/route/global.key: $(FB)/cts/ote.odb FORCE
 	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_global.tcl flow/congestion_map.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_ITERATIONS) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_ROUTE_REPAIR) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_ROUTE_SETUP_LIMIT) $(FLOW_ROUTE_HOLD_LIMIT))
 
-$(FB)/route/global.odb: $(FB)/route/global.key
-	FLOW_IN=$(FB)/cts/ote.odb FLOW_OUT=$@ $(FLOW_OPENROAD) -log $(FB)/route/global.log flow/route_global.tcl
+$(FB)/route/repaired.odb: $(FB)/route/global.key
+	FLOW_IN=$(FB)/cts/ote.odb FLOW_OUT=$@ FLOW_ROUTE_PHASE=repair \
+	  $(FLOW_OPENROAD) -log $(FB)/route/repair.log flow/route_global.tcl
+
+$(FB)/route/global.odb: $(FB)/route/repaired.odb
+	FLOW_IN=$(FB)/route/repaired.odb FLOW_OUT=$@ FLOW_ROUTE_PHASE=route \
+	  $(FLOW_OPENROAD) -log $(FB)/route/global.log flow/route_global.tcl
 
 # DETAILED ROUTE
 $(FB)/route/detail.key: $(FB)/route/global.odb FORCE

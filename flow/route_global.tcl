@@ -18,44 +18,53 @@ foreach {layer adjustment} $::env(FLOW_ROUTE_ADJUSTMENT) {
 }
 
 # GLOBAL ROUTE
+# The stage runs in two sessions. The first (FLOW_ROUTE_PHASE = repair) routes, reports and
+# repairs on the global routes, and writes the repaired placement. The second (route) routes
+# that placement again from scratch, reports it and applies the gates. The repair's closing
+# incremental reroute is never run: after 11,863 changed nets it left usage counters wrapped
+# below zero in one run (65,528 "overflow" on M2, M4 and M5 from a route of sane length), and
+# stopped the next run with GRT-0228 (an edge usage of 65,535 against 3,300).
 # Congestion is allowed here so that the map and the database are written. The stage fails
 # afterwards on any overflow above FLOW_ROUTE_MAX_OVERFLOW, which is zero except in trial
 # runs, so detailed routing never starts on a congested route (The Basic Routing Flow,
 # "Running the Stages Individually").
 pin_access
-tee -file $stage/global_route.rpt [list global_route \
-  -congestion_iterations $::env(FLOW_ROUTE_ITERATIONS) \
-  -congestion_report_file $stage/congestion.rpt -allow_congestion -verbose]
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-puts "AT GLOBAL ROUTE"
-flow_report_timing $stage
-
-# REPAIR ON GLOBAL ROUTES
-# Setup first, then hold on the settled paths (Performing Postroute Optimization, "The
-# postroute_opt Engine"). Moved and new cells are routed again incrementally.
-if {$::env(FLOW_ROUTE_REPAIR)} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
-  unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
-  if {[catch {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)} message]} {
-    puts "hold repair stopped: $message"
-  }
-  set_dont_use $::env(FLOW_DONT_USE)
-  detailed_placement -max_displacement $::env(FLOW_HOLD_DISPLACEMENT)
-  check_placement -verbose
-  global_route -end_incremental -allow_congestion
-
-  # The incremental reroute of the 11,863 changed nets left usage counters that wrapped below
-  # zero (65,528 "overflow" on M2, M4 and M5 from a route of sane length), so the repaired
-  # design is routed again from scratch, and the gate reads that route's table.
-  tee -file $stage/global_route_repair.rpt [list global_route \
+if {$::env(FLOW_ROUTE_PHASE) eq "repair"} {
+  tee -file $stage/global_route.rpt [list global_route \
     -congestion_iterations $::env(FLOW_ROUTE_ITERATIONS) \
-    -congestion_report_file $stage/congestion_repair.rpt -allow_congestion -verbose]
-} else {
-  file copy -force $stage/global_route.rpt $stage/global_route_repair.rpt
+    -congestion_report_file $stage/congestion.rpt -allow_congestion -verbose]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  puts "AT GLOBAL ROUTE"
+  flow_report_timing $stage
+  backend_overflow_check $stage/global_route.rpt inf
+
+  # REPAIR ON GLOBAL ROUTES
+  # Setup first, then hold on the settled paths (Performing Postroute Optimization, "The
+  # postroute_opt Engine").
+  if {$::env(FLOW_ROUTE_REPAIR)} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
+    unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
+    if {[catch {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)} message]} {
+      puts "hold repair stopped: $message"
+    }
+    set_dont_use $::env(FLOW_DONT_USE)
+    detailed_placement -max_displacement $::env(FLOW_HOLD_DISPLACEMENT)
+    check_placement -verbose
+  }
+  write_db $::env(FLOW_OUT)
+  exit
 }
+
+if {$::env(FLOW_ROUTE_PHASE) ne "route"} {
+  error "FLOW_ROUTE_PHASE is repair or route, not $::env(FLOW_ROUTE_PHASE)"
+}
+tee -file $stage/global_route_repair.rpt [list global_route \
+  -congestion_iterations $::env(FLOW_ROUTE_ITERATIONS) \
+  -congestion_report_file $stage/congestion_repair.rpt -allow_congestion -verbose]
+set_propagated_clock [all_clocks]
 write_db $stage/routed.odb
 write_guides $stage/ote.guide
 
