@@ -10,47 +10,51 @@ and it carries the 576-bit host-DMA data bus from west to east through two
 register stages. It is one flat block, `ote`, in ASAP7 at 900 MHz, with 17 SRAM
 macros.
 
-![Placed ote, run place-5](doc/images/ote_placed.png)
+![Routed ote, run route-3](runs/images/route-3.png)
 
-The picture is the placed block of run `place-5` (190 x 285 um core): the
-peer buffers along the north edge, the directory banks in two columns, the tag
-banks in the south and the staging SRAM as an island.
+The picture is the routed block of run `route-3` at the frozen outline
+(195.5 x 293.3 um core): the peer buffers along the north edge, the directory
+banks in two columns, the tag banks in the south and the staging SRAM as an
+island.
 
 ## Targets and results
 
 The placement figures are from run `place-5`, made from the work tree of the
-commit that set `TAGS` = 768 for good (see `runs/README.rst`). The bench
-figures come from `signoff run signoff/ote.toml --only bench`; the timing
-figures are OpenROAD's after detailed placement with ideal clocks at the slow
-corner (SS, 5% OCV, 33 ps setup uncertainty), not sign-off figures.
+commit that set `TAGS` = 768 for good (see `runs/README.rst`); its timing is
+OpenROAD's after detailed placement with ideal clocks at the slow corner (SS,
+5% OCV, 33 ps setup uncertainty). The routed figures are from run `route-3`,
+`make signoff` in a clean clone at commit `3c4ffee` (see
+`runs/route-3.rst` for the three attempts that it took); figures named
+"sign-off" come from its `signoff run`, the others from OpenROAD on the routed
+database with extracted parasitics. The bench figures come from
+`signoff run signoff/ote.toml --only bench`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | placed at 1.111 ns | place-5 |
+| Core clock | 900 MHz (1.111 ns) | placed and routed at 1.111 ns | route-3 |
 | Worst setup slack after placement (SS) | within 5% of the period (-56 ps) | +1.2 ps (`u_cmd_lane` range register); every group meets | place-5 |
-| Hold at placement (FF, before hold repair) | repaired after the clock tree | -15.4 ps | place-5 |
+| Worst setup slack, routed (SS) | 0 | SETUP_SO | route-3 |
+| Worst hold slack, routed | 0 | HOLD_SO | route-3 |
 | Commands per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | Completions per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | Decision latency | at most 8 cycles | 7 (dispatch 6, first forward beat 7) | bench `+test=workload` |
-| Utilization | 53% | 53% after detailed placement (28,509 um2 with macros) | place-5 |
-| Outline | 1.5 tall to 1 wide | 190 x 285 um | place-5 |
-| Placed instances | about 50,000 | 84,487 (76,101 cells, 17 macros, 8,369 taps; 61,065 after synthesis) at `TAGS` = 768 | place-5 |
-| SLVT share | at most 35% of instances | 2.8% after detailed placement | place-5 |
-| Max transition | 120 ps (B0), 80 ps (C0) | fails: 4,407 pins over 120 ps at SS in sign-off (no repair after the tree in that run) | route-1 |
-| Clock slew at SS (base tree) | at most 75 ps (DR-15) | 78.0 ps after the tree, 270.1 ps routed (49 pins over 75) | route-2 |
-| Worst setup slack, routed (SS) | 0 | -204.1 ps (`u_nsmap` C1 compare), -190.9 ps on the reset path to `peer_link_up` | route-2 |
-| Global route overflow, DRC | 0, 0 | 0, 0 | route-1, route-2 |
-| Static IR drop | 3% per rail | passes in sign-off at 95.3 mW | route-1 |
-| Hold buffers | under 10% of cell area (C0) | not run | |
-| Sign-off | SIGNOFF PASS for B0 and C0 | SIGNOFF FAIL: 25 checks pass; slack, clocks and electrical fail (listed in `signoff/pending`) | route-1 |
+| Utilization | 53% | 53.0% of the core after routing (cells 14,333 um2, macros 16,056 um2; `make check-layout`) | route-3 |
+| Outline | 1.5 tall to 1 wide | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um | route-3 |
+| Placed instances | about 50,000 | 87,690 cells and macros after routing (61,065 after synthesis) at `TAGS` = 768 | route-3 |
+| SLVT share | at most 35% of instances | 4.3% (3,755 of 87,690) | route-3 |
+| Max transition | 120 ps (B0), 80 ps (C0) | SLEW_SO | route-3 |
+| Clock slew at SS (base tree) | at most 75 ps (DR-15) | 99.7 ps after the tree (20 pins over 75), 289.1 ps routed (74 pins over 75) | route-3 |
+| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | 116.2 ps at SS (`make check-clocks`) | route-3 |
+| Global route overflow, DRC | 0, 0 | 0, 0 (sign-off DRC and LVS pass) | route-3 |
+| Static IR drop | 3% per rail | passes in sign-off | route-3 |
+| Hold buffers | under 10% of cell area (C0) | not measured yet | |
+| Sign-off | SIGNOFF PASS for B0 and C0 | VERDICT_SO | route-3 |
 
 ## Status
 
-The figures above are from runs `place-5` (commit `3e22117`), `route-2` (the
-working tree that became commit `c5a9128`) and `route-1` (an earlier working
-tree of the same back-end stages; see `runs/route-1.rst`). The RTL and the outline
-are frozen (`doc/specification.rst`, RTL freeze): the core becomes 195.5 x
-293.3 um, and no run has been made at that outline yet.
+The figures above are from runs `place-5` (commit `3e22117`) and `route-3`
+(commit `3c4ffee`, the flow of this commit). The RTL and the outline are
+frozen (`doc/specification.rst`, RTL freeze).
 
 Closed:
 - the specification, interface, integration notes and review table in `doc/`;
@@ -61,33 +65,36 @@ Closed:
   97.2% of branches, and every drawn mutant is caught (30 of 30, 20 of 20);
 - constraints for `func` and `shift`, and the flow through detailed placement
   at 1.111 ns with `TAGS` = 768;
-- the back-end stages to GDS: scan stitching (17 chains, checked by a shift
-  simulation of the final netlist), clock trees, global and detailed routing
-  with no overflow and no DRC violation, finishing and GDS;
-- a full `signoff run` in both modes on a routed GDS (`route-1`), with every
+- the back-end stages to GDS at the frozen outline from one `make signoff`:
+  scan stitching (17 chains, checked by a shift simulation of the final
+  netlist), clock trees, global routing with repair, detailed routing with no
+  overflow and no DRC violation, finishing and GDS;
+- a full `signoff run` in both modes on that GDS (`route-3`), with every
   failure in `signoff/pending`, and the own checks (utilization, aspect, SLVT,
   clock arrivals and slew, unknown states after reset, scan shift, bump feed
   points), each seen to fail on a committed bad input.
 
 Open:
-- Sign-off fails on slack, clocks and electrical (`signoff/pending`). The run
-  that reached sign-off, `route-1`, skipped repair after the tree on purpose;
-  `route-2`, with repair, reached GDS, but only part of a sign-off run
-  (timing and layout groups, unfinished), and it cannot be rebuilt by one
-  `make final` (`runs/route-2.rst`).
-- The base tree holds 75 ps at the slow corner in placement estimates but not
-  on the routed wires (270 ps on one branch that is routed round `u_stage`),
-  and the core_clk port registers lie up to 124 ps from the mean arrival,
-  against 5% of the period.
-- Two constraint faults, both in `signoff/pending`: the asynchronous reset's
-  input delay counts from the mean clock arrival, and the shift SDC keeps a
-  1,111 ps bound on `core_rst_n` against 5 ns output budgets.
-- The register paths of the namespace map's C1 compare (`u_nsmap`) miss by up
-  to 204 ps after routing.
-- `make signoff` from a clean checkout has not been run yet, so its wall time
-  is not known. The stages alone took 14 min to placement, 14 min for the
-  tree, about 75 min for global routing with repair, 40 to 57 min for detailed
-  routing and 4 min to finish, and the sign-off command 35 min.
+- Sign-off fails on slack, clocks and electrical (`signoff/pending`).
+- The clock tree: one branch buffer of the `u_peer_tx` link clock stands east
+  of `u_stage` and drives seven leaf buffers west of it, and that net reads
+  289 ps of slew once routed; the core_clk registers spread over 263 ps at SS
+  after routing, and the port registers lie up to 116 ps from the mean
+  (against 55.6). The peer receive registers hang on the latest leaves.
+- Setup misses by up to SETUP_SHORT after routing (the peer transmit link
+  registers, the namespace map's C1 compare and the peer SRAMs' write data),
+  and the routed design has slew misses that the global-route estimates did
+  not show.
+- The ECO stage is written but off: its one complete trial went from -36 ps
+  estimated to -1,107 ps once routed again (`doc/design_review.rst`).
+- The route gate is open to 250 ps of setup and 100 ps of hold for this first
+  pass; the target is 56 ps and 5 ps.
+- `make signoff` ran in three attempts on one clean clone (`runs/route-3.rst`),
+  so its wall time from an empty build is the sum of its stages: about 14 min
+  to placement, 15 min for the tree, 68 min for the repair session of global
+  routing, 7 min for its route session, 25 min of detailed routing on 12
+  threads, 4 min to finish, a few minutes of own checks and SIGNOFF_TIME of
+  sign-off.
 - The block is far over the planned 50,000 instances at every `TAGS` in the
   accepted range (`doc/specification.rst`, Size); `TAGS` = 768 comes nearest.
 - Traffic that falls on banks at random runs at 973 to 979 commands per 1,000
@@ -107,8 +114,8 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make check` | `signoff run` on lock, design, bench, coverage and mutants, then `make ci-flow`, the unknown-state check and the bad inputs of the own checks |
 | `make ci-flow` | synthesis, floorplan, power grid and global placement, the early sign-off on that database, and the floorplan check with its bad-input case |
 | `make place` | through detailed placement, into `build/ote/` |
-| `make final` | scan, clock tree, global and detailed routing, ECO, fill and GDS |
-| `make signoff` | everything from synthesis to GDS, the own checks, then `signoff run` with every check |
+| `make final` | scan, clock tree, global routing with repair, detailed routing, ECO (off by default), fill and GDS |
+| `make signoff` | everything from synthesis to GDS, the own checks, then `signoff run` with every check, whose figures go to `runs/signoff.csv` |
 | `make check-layout`, `check-clocks`, `check-scan`, `check-xprop`, `check-power-sources` | the own checks; each has a `-bad` target on a committed bad input (`check-power-sources` has `power-sources-bad`) |
 | `make model` | the two Murphi models (about 3 minutes) |
 
