@@ -101,14 +101,17 @@ it.
 |       | typical is estimated at 91 to 95 ps at the     |           | slow corner, and every run reports that slew.  | every run's clock report and |
 |       | slow corner, which fails the C0 limit of 80    |           |                                                | in ``make check-clocks``: 78 |
 |       | ps, and the C0 ECO may not touch the tree.     |           |                                                | ps after the                 |
-|       |                                                |           |                                                | tree of ``route-2``, 270 ps  |
-|       |                                                |           |                                                | routed (49 pins over 75);    |
+|       |                                                |           |                                                | tree of ``route-2``; 99.7 ps |
+|       |                                                |           |                                                | after the tree of            |
+|       |                                                |           |                                                | ``route-3`` and 289 ps       |
+|       |                                                |           |                                                | routed (74 pins over 75);    |
 |       |                                                |           |                                                | not met yet                  |
 +-------+------------------------------------------------+-----------+------------------------------------------------+------------------------------+
 | DR-16 | With one feed point a bump on the 50 um grid,  | serious,  | Each bump feeds all the strap points under its | sign-off ``ir`` of every     |
 |       | the macro columns at about 2 W/mm\ :sup:`2`    | estimate  | pad footprint (``power.sources``).             | routed run: passes in        |
-|       | are estimated at 3.4% static drop, over the 3% |           |                                                | ``route-1`` at 95.3 mW;      |
-|       | limit.                                         |           |                                                | ``make check-power-sources`` |
+|       | are estimated at 3.4% static drop, over the 3% |           |                                                | ``route-1`` at 95.3 mW and   |
+|       | limit.                                         |           |                                                | in ``route-3``;              |
+|       |                                                |           |                                                | ``make check-power-sources`` |
 +-------+------------------------------------------------+-----------+------------------------------------------------+------------------------------+
 | DR-17 | The farthest directory bank is 110 to 155 um   | minor     | Distances and budgets corrected.               | placed timing of the C3 and  |
 |       | from the loop, not 85 um, which the C3 and C4  |           |                                                | C4 paths                     |

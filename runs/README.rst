@@ -8,7 +8,7 @@ fast corner before any hold repair. For the routed runs, timing is on
 extracted parasitics with propagated clocks after detailed routing (route-1:
 sign-off's worst setup and its total over failing endpoints), hold is the
 worst over both corners, overflow is that of the final global route, and DRC
-is the router's count.
+is the router's count. For route-3, WNS, TNS and hold are sign-off's.
 
 =======  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 Run      Commit      Stage reached    WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC    Cell area (um2)
@@ -23,6 +23,8 @@ place-4  eadc313     detailed place   -433.4    -3,282,801   -15.6      n/a     
 place-5  3e22117     detailed place   +1.2      0            -15.4      n/a       n/a    12,453 (53%)
 route-1  see record  GDS, sign-off    -880.1    -618,100     -330.1     0         0      13,953 (55.4%)
 route-2  see record  GDS               -204.1    not kept     -34.3      0         0      14,334 (56.1%)
+route-3  3c4ffee     GDS, sign-off    -292.3    -41,040      -39.5      0         0      14,333 (53.0% of
+                                                                                          195.5 x 293.3)
 =======  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those

@@ -83,3 +83,48 @@ worst slack by group::
 
 The reset path that missed by 191 ps in route-2 no longer appears: its input
 delay now counts from the clock edge at the port.
+
+.. image:: images/route-3.png
+
+Finishing wrote the GDS (202 MB), DEF, netlist and SPEF. The own checks then
+ran: ``check-scan`` passes (17 chains, 16,880 flops shifted), ``check-layout``
+passes (utilization 53.0% of 57,319 um2 with cells 14,333 um2 and macros
+16,056 um2; core aspect 1.500, die aspect 1.489; SLVT 3,755 of 87,690
+instances, 4.3%), ``check-xprop`` and ``check-power-sources`` pass, every
+``-bad`` target rejects its bad input, and ``check-clocks`` fails::
+
+   FAIL port registers core_clk ss: 3424 pins, insertion 360.3 to 535.8 ps, up to 116.2 from the mean of all registers, at most 55.6
+   FAIL port registers core_clk ff: 3424 pins, insertion 235.0 to 373.4 ps, up to 98.8 from the mean of all registers, at most 55.6
+   FAIL clock slew ss: 289.1 ps at clkbuf_leaf_3_u_engine.u_peer_tx.link_clk/A, at most 75
+
+Sign-off, the ``signoff run`` of ``make signoff`` (both modes, every check,
+2,196 s), with the pending rows of ``route-1``::
+
+   SIGNOFF FAIL ote (not signed off): 24 passed; failed: slack, electrical; open: clocks;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   fail setup/func/SS: -0.29231 ns, u_peer_tx link_state[0] to peer_tx_data[151]; 641 of 36021 endpoints miss
+   fail setup/func/TT: -0.039569 ns, u_fwd_lo rd_out[34] to u_nsmap.winner[29]; 22 endpoints
+   fail output_setup/func/SS: -0.12151 ns, peer_tx_epoch[4]; 7 of 1433 endpoints
+   fail hold/func/FF: -0.039474 ns, u_peer_tx link_valid to u_migrate.tail_slot[2]/SI; 33 endpoints (shift alike)
+   fail hold/func/TT: -0.008728 ns; 6 endpoints (shift alike)
+   fail port_skew/func/SS/core_clk: 0.11625 ns (at most 0.05555); 411 of 3424 port registers over
+   fail slew/func/TT: 121.37 ps (at most 60), u_peer_tx.tail_ptr[5]/CLK; 6 of 16884 pins
+   fail slew/func/SS (electrical): 1500 pins over; worst place43915/A 0.8418 ns (at most 0.12)
+
+``lock`` reads N/A because the clone had no specification lock beside it.
+The failures under slack and electrical were of three stale pending rows
+(pulse width, shift output setup, capacitance) on which nothing fails any
+more; the rest was covered by rows that still described ``route-1``. The rows
+were rewritten with these figures (commit ``93a4a88``) and the command was run
+again with ``--record`` on the same database (below).
+
+Second sign-off run, ``signoff run signoff/ote.toml --record`` on the same
+database with the rewritten rows (both modes, every check, 2,248 s), which
+wrote ``runs/signoff.csv``::
+
+   SIGNOFF OPEN ote (not signed off): 24 passed; open: slack, clocks, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every failing item lies under a row of ``signoff/pending``, and no row is left
+on which nothing fails.

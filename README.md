@@ -33,8 +33,8 @@ database with extracted parasitics. The bench figures come from
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) | placed and routed at 1.111 ns | route-3 |
 | Worst setup slack after placement (SS) | within 5% of the period (-56 ps) | +1.2 ps (`u_cmd_lane` range register); every group meets | place-5 |
-| Worst setup slack, routed (SS) | 0 | SETUP_SO | route-3 |
-| Worst hold slack, routed | 0 | HOLD_SO | route-3 |
+| Worst setup slack, routed (SS) | 0 | -292 ps at SS in sign-off (`u_peer_tx` link registers; 641 of 36,021 endpoints), -40 ps at TT | route-3 |
+| Worst hold slack, routed | 0 | -39.5 ps at FF in sign-off (33 endpoints, scan inputs) | route-3 |
 | Commands per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | Completions per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | Decision latency | at most 8 cycles | 7 (dispatch 6, first forward beat 7) | bench `+test=workload` |
@@ -42,13 +42,13 @@ database with extracted parasitics. The bench figures come from
 | Outline | 1.5 tall to 1 wide | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um | route-3 |
 | Placed instances | about 50,000 | 87,690 cells and macros after routing (61,065 after synthesis) at `TAGS` = 768 | route-3 |
 | SLVT share | at most 35% of instances | 4.3% (3,755 of 87,690) | route-3 |
-| Max transition | 120 ps (B0), 80 ps (C0) | SLEW_SO | route-3 |
+| Max transition | 120 ps (B0), 80 ps (C0) | fails: 1,500 pins over 120 ps at SS in sign-off (worst 842 ps) | route-3 |
 | Clock slew at SS (base tree) | at most 75 ps (DR-15) | 99.7 ps after the tree (20 pins over 75), 289.1 ps routed (74 pins over 75) | route-3 |
 | Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | 116.2 ps at SS (`make check-clocks`) | route-3 |
 | Global route overflow, DRC | 0, 0 | 0, 0 (sign-off DRC and LVS pass) | route-3 |
 | Static IR drop | 3% per rail | passes in sign-off | route-3 |
 | Hold buffers | under 10% of cell area (C0) | not measured yet | |
-| Sign-off | SIGNOFF PASS for B0 and C0 | VERDICT_SO | route-3 |
+| Sign-off | SIGNOFF PASS for B0 and C0 | SIGNOFF OPEN: 24 checks pass; slack, clocks and electrical fail, each under a row in `signoff/pending` | route-3 |
 
 ## Status
 
@@ -81,7 +81,7 @@ Open:
   289 ps of slew once routed; the core_clk registers spread over 263 ps at SS
   after routing, and the port registers lie up to 116 ps from the mean
   (against 55.6). The peer receive registers hang on the latest leaves.
-- Setup misses by up to SETUP_SHORT after routing (the peer transmit link
+- Setup misses by up to 292 ps at SS after routing (the peer transmit link
   registers, the namespace map's C1 compare and the peer SRAMs' write data),
   and the routed design has slew misses that the global-route estimates did
   not show.
@@ -93,7 +93,7 @@ Open:
   so its wall time from an empty build is the sum of its stages: about 14 min
   to placement, 15 min for the tree, 68 min for the repair session of global
   routing, 7 min for its route session, 25 min of detailed routing on 12
-  threads, 4 min to finish, a few minutes of own checks and SIGNOFF_TIME of
+  threads, 4 min to finish, a few minutes of own checks and 37 min of
   sign-off.
 - The block is far over the planned 50,000 instances at every `TAGS` in the
   accepted range (`doc/specification.rst`, Size); `TAGS` = 768 comes nearest.
