@@ -127,6 +127,100 @@ foreach net [sta::find_all_clk_nets] {
 }
 puts "leaf buffers set among their registers: $centred"
 
+# BRANCH BUFFERS AMONG THEIR LOADS
+# The builder sets each branch buffer on the branch point of its level, and the leaf buffers
+# were moved above to their registers. clkbuf_5_24_0 then stood at x=140 um for six leaf
+# buffers at x=82 to 88 (100 ps at SS), and route-3's link-clock branch buffer stood east of
+# the staging SRAM with all its leaves west of it (289 ps once routed around the macro). Each
+# buffer that drives the tree, deepest level first, is set at the centre of its loads, so that
+# its parent is then placed from the moved positions. Where the centre falls on a macro or its
+# halo, the buffer goes to the load nearest that centre, which is never across the macro.
+proc clock_buffer_depth {inst} {
+  set depth 0
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $depth
+    }
+    incr depth
+    set inst $driver
+  }
+}
+
+set halo [ord::microns_to_dbu $::env(FLOW_MACRO_HALO)]
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+proc point_blocked {x y blocked} {
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc centre_tree {} {
+  set block [ord::get_db_block]
+  set branch_buffers {}
+  foreach net [sta::find_all_clk_nets] {
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set points {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        lappend points $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $points] || ![string match BUF* [[$driver getMaster] getName]]
+        || [string match clkbuf_port* [$driver getName]]} continue
+    lappend branch_buffers [list [clock_buffer_depth $driver] $driver $points $dummies]
+  }
+  set moved 0
+  set to_load 0
+  foreach entry [lsort -integer -decreasing -index 0 $branch_buffers] {
+    lassign $entry depth driver loads dummies
+    set points [lmap iterm $loads {load_centre $iterm}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    if {[point_blocked $x $y $::blocked]} {
+      set best ""
+      foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $point
+        }
+      }
+      lassign $nearest x y
+      incr to_load
+    }
+    foreach inst [concat $driver $dummies] {
+      $inst setLocation $x $y
+    }
+    incr moved
+  }
+  puts "tree buffers set among their loads: $moved, $to_load of them beside a load for a macro"
+}
+centre_tree
+
 # SPLIT BRANCH NETS
 # The builder lays its branch points on a regular grid over the sinks' bounding box, so
 # where the registers are spread unevenly (the payload queue entries) one branch buffer
@@ -207,6 +301,259 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 puts "branch buffers added: $added"
 
+
+# The split pass set its new buffers at the centres of their groups. The tree above them is
+# set among its loads again.
+centre_tree
+
+# LONG TREE EDGES
+# A branch buffer at the centre of its loads can still stand far from one of them:
+# clkbuf_3_5_0 read 110 ps at SS at the end of an edge of about 90 um. Every edge of the tree
+# longer than FLOW_CTS_SRAM_SPACING gets repeaters on the straight line to its load, at most
+# that far apart, of the driver's size (of the port buffer's after a clock gate). The balancing below evens out the delay they add.
+set spacing [ord::microns_to_dbu $::env(FLOW_CTS_SRAM_SPACING)]
+set repeaters 0
+foreach net [sta::find_all_clk_nets] {
+  if {[llength [$net getBTerms]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} continue
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set repeater_master [$driver getMaster]
+    set output [$driver findITerm Y]
+  } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+    set repeater_master $port_master
+    set output [$driver findITerm GCLK]
+  } else {
+    continue
+  }
+  lassign [load_centre $output] from_x from_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    lassign [load_centre $iterm] x y
+    set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    set count [expr {int(ceil(double($distance) / $spacing)) - 1}]
+    if {$count < 1} continue
+    $iterm disconnect
+    set previous $net
+    for {set index 1} {$index <= $count} {incr index} {
+      incr repeaters
+      set share [expr {double($index) / ($count + 1)}]
+      set buffer [odb::dbInst_create $block $repeater_master clkbuf_repeat_$repeaters]
+      $buffer setLocation [expr {int($from_x + $share * ($x - $from_x))}] \
+        [expr {int($from_y + $share * ($y - $from_y))}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block clknet_repeat_$repeaters]
+      $previous setSigType CLOCK
+      [$buffer findITerm Y] connect $previous
+    }
+    $iterm connect $previous
+  }
+}
+puts "tree edge repeaters: $repeaters"
+
+# PORT FEEDS
+# The port buffer stands at the pin, and the root buffers at the centre of their trees. The
+# wire between them (up to 100 um) gave 83 ps at the root buffer's input at SS. It is cut
+# into steps of at most FLOW_CTS_SRAM_SPACING by buffers of the port buffer's size, the last
+# one at the centre of the roots.
+set spacing [ord::microns_to_dbu $::env(FLOW_CTS_SRAM_SPACING)]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set port_buffer ""
+  foreach iterm [$net getITerms] {
+    if {[string match clkbuf_port_* [[$iterm getInst] getName]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq ""} continue
+  set output [[$port_buffer findITerm Y] getNet]
+  set loads [lsearch -all -inline -not -exact [$output getITerms] [$port_buffer findITerm Y]]
+  set points [lmap iterm $loads {load_centre $iterm}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lassign [load_centre [$port_buffer findITerm Y]] from_x from_y
+  set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set count [expr {int(ceil(double($distance) / $spacing)) - 1}]
+  if {$count < 1} continue
+  set previous $output
+  set next [odb::dbNet_create $block clknet_feed_[$bterm getName]_1]
+  $next setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $next
+  }
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / $count}]
+    set buffer [odb::dbInst_create $block [$port_buffer getMaster] clkbuf_feed_[$bterm getName]_$index]
+    $buffer setLocation [expr {int($from_x + $share * ($x - $from_x))}] \
+      [expr {int($from_y + $share * ($y - $from_y))}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    if {$index == $count} {
+      [$buffer findITerm Y] connect $next
+    } else {
+      set previous [odb::dbNet_create $block clknet_feed_[$bterm getName]_[expr {$index + 1}]_in]
+      $previous setSigType CLOCK
+      [$buffer findITerm Y] connect $previous
+    }
+  }
+  puts [format "port %s fed to its roots %.1f um away through %d buffers" [$bterm getName] \
+    [ord::dbu_to_microns $distance] $count]
+}
+
+# LATENCY BALANCING
+# The builder balances each gate's subtree on its own, and the subtrees hang at different
+# depths: after the moves above the registers' arrivals at SS spread over 144 ps, from the
+# ingress slot gates (about 385 ps) to the far leaves of the ungated tree (520 ps). Delay is
+# added where a subtree is early, as high in the tree as it can be shared: each tree node
+# knows the latest register arrival below it, and the edge into a child gets buffers for the
+# gap between the tree's latest arrival and the child's, less what the edges above it already
+# added. Buffers of FLOW_CTS_BALANCE_BUFFER are set at the child, FLOW_CTS_BALANCE_STEP ps
+# each in the first pass and then their measured mean, and FLOW_CTS_BALANCE_PASSES passes
+# each start from the new arrivals. Balancing each edge to its parent's latest with rounded
+# counts overshot, and each overshoot raised the target of the whole tree (mean insertion
+# 613 ps against a target near 500).
+proc tree_output {inst} {
+  foreach name {Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc tree_node {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {([string match BUF* $master] || [string match ICG* $master])
+    && [tree_output $inst] ne "NULL" && [[tree_output $inst] getNet] ne "NULL"}]
+}
+
+# A node's load counts as a tree node only through its clock input: the A pin of a buffer or
+# the CLK pin of a gate. A gate's enable is data.
+proc tree_child {iterm} {
+  return [expr {[tree_node [$iterm getInst]] && [[$iterm getMTerm] getName] in {A CLK}}]
+}
+
+proc subtree_latest {inst} {
+  if {[dict exists $::balance_latest [$inst getName]]} {
+    return [dict get $::balance_latest [$inst getName]]
+  }
+  set latest ""
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[tree_node $load] && ![tree_child $iterm]} continue
+    if {[tree_child $iterm]} {
+      set time [subtree_latest $load]
+    } else {
+      set name [get_full_name [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]]
+      set time [expr {[dict exists $::balance_arrivals $name] ? [dict get $::balance_arrivals $name] : ""}]
+    }
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  dict set ::balance_latest [$inst getName] $latest
+  return $latest
+}
+
+proc pin_arrival_ss {name} {
+  dict for {key entries} [backend_clock_arrivals [list [sta::find_pin $name]]] {
+    if {[lindex $key 1] eq "ss"} {
+      return [lindex $entries 0 1]
+    }
+  }
+  return ""
+}
+
+set balance_master [[ord::get_db] findMaster $::env(FLOW_CTS_BALANCE_BUFFER)]
+set balanced 0
+set step $::env(FLOW_CTS_BALANCE_STEP)
+set last_added {}
+for {set pass 1} {$pass <= $::env(FLOW_CTS_BALANCE_PASSES)} {incr pass} {
+  estimate_parasitics -placement
+  # A register later than the clock's 99th percentile counts as that percentile, so that a
+  # few far leaves do not set the target for the whole tree.
+  set ::balance_arrivals {}
+  dict for {key entries} [backend_clock_arrivals [backend_clock_sinks]] {
+    if {[lindex $key 1] ne "ss"} continue
+    set times [lsort -real [lmap entry $entries {lindex $entry 1}]]
+    set clip [lindex $times [expr {int(0.99 * ([llength $times] - 1))}]]
+    foreach entry $entries {
+      dict set ::balance_arrivals [lindex $entry 0] [expr {min([lindex $entry 1], $clip)}]
+    }
+    puts [format "latency balancing pass %d: %s target %.1f ps at SS" $pass [lindex $key 0] $clip]
+  }
+  # The step is the mean delay of the balancing buffers of the previous pass.
+  if {[llength $last_added]} {
+    set delays {}
+    foreach name [lrange $last_added 0 399] {
+      set a [pin_arrival_ss $name/A]
+      set y [pin_arrival_ss $name/Y]
+      if {$a ne "" && $y ne ""} {
+        lappend delays [expr {$y - $a}]
+      }
+    }
+    set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+  set ::balance_latest {}
+  set edges {}
+  # From each port buffer down: a child needs the root's latest arrival less its own latest
+  # and less the delay already added above it. Counts are rounded, and the rounding is
+  # carried down, so that a register ends within half a step of the target.
+  set stack {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_port_* [$inst getName]] && [subtree_latest $inst] ne ""} {
+      lappend stack [list $inst [subtree_latest $inst] 0.0]
+    }
+  }
+  while {[llength $stack]} {
+    set stack [lassign $stack entry]
+    lassign $entry inst target above
+    foreach iterm [[[tree_output $inst] getNet] getITerms] {
+      if {[$iterm isOutputSignal] || ![tree_child $iterm]} continue
+      set child [subtree_latest [$iterm getInst]]
+      if {$child eq ""} continue
+      set count [expr {max(0, int(round(($target - $child - $above) / $step)))}]
+      if {$count > 0} {
+        lappend edges [list $iterm $count]
+      }
+      lappend stack [list [$iterm getInst] $target [expr {$above + $count * $step}]]
+    }
+  }
+  set added 0
+  set last_added {}
+  foreach edge $edges {
+    lassign $edge iterm count
+    set previous [$iterm getNet]
+    set location [[$iterm getInst] getLocation]
+    $iterm disconnect
+    for {set index 1} {$index <= $count} {incr index} {
+      incr balanced
+      set buffer [odb::dbInst_create $block $balance_master clkbuf_balance_$balanced]
+      lappend last_added [$buffer getName]
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block clknet_balance_$balanced]
+      $previous setSigType CLOCK
+      [$buffer findITerm Y] connect $previous
+    }
+    $iterm connect $previous
+    incr added $count
+  }
+  puts [format "latency balancing pass %d: step %.1f ps, %d edges, %d buffers" $pass $step [llength $edges] $added]
+  if {!$added} break
+}
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM hangs on a buffer of the ungated register tree through a chain of buffers at most
 # FLOW_CTS_SRAM_SPACING apart, whose last one stands at the clock pin. A fakeram clock pin
@@ -241,7 +588,8 @@ proc centre {box} {
 
 set feeders {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] && ![string match clkbuf_port* [$inst getName]]} {
+  if {[string match clkbuf* [$inst getName]] && ![string match clkbuf_port* [$inst getName]]
+      && ![string match clkbuf_feed* [$inst getName]] && ![string match clkbuf_balance* [$inst getName]]} {
     dict lappend feeders [tree_root $inst] $inst
   }
 }
