@@ -53,11 +53,15 @@ export FLOW_ROUTE_HOLD_LIMIT ?= 100
 
 # ECO
 # The post-route repair runs between detailed routing and finishing. With FLOW_ECO = 0 the
-# routed database goes to finishing as it is. It is off: in its one complete trial, on
-# route-2's routed database, the repair read -36 ps of setup before routing, but -1,107 ps
-# after the design was routed again (repair buffers driving 88 to 93 fF at the staging SRAM's
-# write data), and the cause is not found yet.
+# routed database goes to finishing as it is. It is off: it routes the whole design again
+# from the guides, and that route is far longer than the first. On route-2's routed database
+# the repair read -36 ps of setup before routing and -1,107 ps after it. On route-3's (trial
+# eco-3b, 640 cells added and 860 resized or moved) hold went from -39.5 to -0.5 ps and slew
+# misses from 1,500 to 841, but setup fell from -292 to -766 ps: the read data of u_fwd_lo
+# (rd_out[33]) took 829 ps on a 109 fF net, and some inputs saw 1,700 ps of slew. The stage
+# fails rather than keep a result that is worse (FLOW_ECO_TOLERANCE, in ps).
 export FLOW_ECO ?= 0
+export FLOW_ECO_TOLERANCE ?= 5
 
 # FINISHING
 export FLOW_FILL_CELLS ?= $(foreach vt,$(FLOW_VT),$(foreach cell,FILLERxp5 FILLER,$(cell)_ASAP7_75t_$(call flow_vt_tag,$(vt))))
@@ -118,7 +122,7 @@ $(FB)/route/ote.odb: $(FB)/route/detail.key
 
 # ECO
 $(FB)/eco/inputs.key: $(FB)/route/ote.odb FORCE
-	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/eco.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_ANTENNA_ITERATIONS) $(FLOW_RCX_RULES))
+	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/eco.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_ANTENNA_ITERATIONS) $(FLOW_RCX_RULES) $(FLOW_ECO_TOLERANCE))
 
 $(FB)/eco/ote.odb: $(FB)/eco/inputs.key
 	FLOW_IN=$(FB)/route/ote.odb FLOW_OUT=$@ $(FLOW_OPENROAD) -log $(FB)/eco/eco.log flow/eco.tcl

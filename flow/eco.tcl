@@ -33,6 +33,8 @@ proc extract_and_read {spef} {
 extract_and_read $stage/before.spef
 puts "BEFORE ECO"
 flow_report_timing $stage
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/electrical_before.rpt
 
 # NETLIST BEFORE THE CHANGES
@@ -110,8 +112,11 @@ puts [format "eco cells: %d added, %d resized or moved, %d removed, %.2f%% of %d
 # Every signal wire is taken out and the whole design is routed again on the updated guides.
 # Taking out only the wires of the changed nets (2,813 on route-2, around 1,455 changed cells)
 # and routing incrementally made the detailed router report over two million violations in
-# its first pass and stop with a connectivity fault on an untouched port net; a route from
-# the guides is the same run as the routing stage, about 45 minutes here.
+# its first pass and stop with a connectivity fault on an untouched port net. A second trial
+# on route-3's routed database (640 cells added, 860 resized or moved, 2,482 nets taken out)
+# stopped four times with DRT-1231 on pins of untouched registers, and once those nets were
+# taken out too, its violations stayed at 11,715 (5,647 shorts) from the fifth pass to the
+# 64th. A route from the guides is the same run as the routing stage.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -179,12 +184,23 @@ if {![file exists $stage/drc.rpt]} {
 if {[set violations [backend_drc_count $stage/drc.rpt]]} {
   error "$violations violations remain after the detailed route, see $stage/drc.rpt"
 }
-write_db $::env(FLOW_OUT)
 
-# REPORTS
+# REPORTS AND ACCEPTANCE
+# The repaired design is kept only if neither its worst setup nor its worst hold slack on the
+# extracted wires is worse than the routed database's by more than FLOW_ECO_TOLERANCE ps.
+# Otherwise the stage fails and writes nothing, and the flow runs with FLOW_ECO = 0.
 extract_and_read $stage/ote.spef
 puts "AFTER ECO"
 flow_report_timing $stage
+set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "eco worst setup %.1f -> %.1f ps, worst hold %.1f -> %.1f ps" \
+  $setup_before $setup_after $hold_before $hold_after]
+if {$setup_after < $setup_before - $::env(FLOW_ECO_TOLERANCE)
+    || $hold_after < $hold_before - $::env(FLOW_ECO_TOLERANCE)} {
+  error "the ECO made timing worse: setup $setup_before -> $setup_after ps, hold $hold_before -> $hold_after ps"
+}
+write_db $::env(FLOW_OUT)
 backend_clock_report
 backend_instance_count
 backend_drc_count $stage/drc.rpt
