@@ -42,12 +42,32 @@ if {$::env(FLOW_ROUTE_PHASE) eq "repair"} {
   # REPAIR ON GLOBAL ROUTES
   # Setup first, then hold on the settled paths (Performing Postroute Optimization, "The
   # postroute_opt Engine").
+  # The incremental router's edge usage can wrap below zero during repair (GRT-0229 with a
+  # usage of 65,535, route-4, first setup pass after repair_design). The design itself is
+  # whole then, only the router's state is not: the step routes the whole design again from
+  # scratch, reads its parasitics and goes on from where the repair stopped, once per step.
+  # Any other error, or a second one, stops the stage.
+  proc repair_step {label command} {
+    for {set attempt 1} {1} {incr attempt} {
+      if {![catch {uplevel #0 $command} message]} {
+        return
+      }
+      if {$attempt > 1 || ![regexp {GRT-022[89]} $message]} {
+        error "$label stopped: $message"
+      }
+      puts "$label stopped by the incremental router ($message); routing again from scratch"
+      catch {global_route -end_incremental}
+      global_route -congestion_iterations $::env(FLOW_ROUTE_ITERATIONS) -allow_congestion
+      estimate_parasitics -global_routing
+      global_route -start_incremental
+    }
+  }
   if {$::env(FLOW_ROUTE_REPAIR)} {
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
+    repair_step "slew repair" repair_design
+    repair_step "setup repair" [list repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)]
     unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
-    if {[catch {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)} message]} {
+    if {[catch {repair_step "hold repair" [list repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)]} message]} {
       puts "hold repair stopped: $message"
     }
     set_dont_use $::env(FLOW_DONT_USE)
