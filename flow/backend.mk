@@ -102,9 +102,21 @@ $(FB)/cts/ote.odb: $(FB)/cts/inputs.key
 $(FB)/route/global.key: $(FB)/cts/ote.odb FORCE
 	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_global.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_ITERATIONS) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_ROUTE_REPAIR))
 
+# A session that meets a wrapped usage counter of the incremental router ends with status 3
+# after writing resume.odb, and the next session goes on from there (at most three more).
 $(FB)/route/repaired.odb: $(FB)/route/global.key
-	FLOW_IN=$(FB)/cts/ote.odb FLOW_OUT=$@ FLOW_ROUTE_PHASE=repair \
-	  $(FLOW_OPENROAD) -log $(FB)/route/repair.log flow/route_global.tcl
+	rm -f $(FB)/route/resume.odb $(FB)/route/repair_*.log
+	status=0; FLOW_IN=$(FB)/cts/ote.odb FLOW_OUT=$@ FLOW_ROUTE_PHASE=repair FLOW_ROUTE_RESUME=0 \
+	  FLOW_ROUTE_RESUME_DB=$(FB)/route/resume.odb FLOW_ROUTE_RESUME_STATUS=3 \
+	  $(FLOW_OPENROAD) -log $(FB)/route/repair.log flow/route_global.tcl || status=$$?; \
+	for session in 1 2 3; do \
+	  [ $$status -eq 3 ] || break; \
+	  mv $(FB)/route/resume.odb $(FB)/route/resume_in.odb; status=0; \
+	  FLOW_IN=$(FB)/route/resume_in.odb FLOW_OUT=$@ FLOW_ROUTE_PHASE=repair FLOW_ROUTE_RESUME=1 \
+	    FLOW_ROUTE_RESUME_DB=$(FB)/route/resume.odb FLOW_ROUTE_RESUME_STATUS=3 \
+	    $(FLOW_OPENROAD) -log $(FB)/route/repair_$$session.log flow/route_global.tcl || status=$$?; \
+	done; \
+	exit $$status
 
 $(FB)/route/gate.key: $(FB)/route/repaired.odb FORCE
 	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_global.tcl flow/congestion_map.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_ITERATIONS) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_ROUTE_SETUP_LIMIT) $(FLOW_ROUTE_HOLD_LIMIT))

@@ -43,33 +43,56 @@ if {$::env(FLOW_ROUTE_PHASE) eq "repair"} {
   # Setup first, then hold on the settled paths (Performing Postroute Optimization, "The
   # postroute_opt Engine").
   # The incremental router's edge usage can wrap below zero during repair (GRT-0229 with a
-  # usage of 65,535, route-4, first setup pass after repair_design). The design itself is
-  # whole then, only the router's state is not: the step routes the whole design again from
-  # scratch, reads its parasitics and goes on from where the repair stopped, once per step.
-  # Any other error, or a second one, stops the stage.
-  proc repair_step {label command} {
-    for {set attempt 1} {1} {incr attempt} {
-      if {![catch {uplevel #0 $command} message]} {
-        return
-      }
-      if {$attempt > 1 || ![regexp {GRT-022[89]} $message]} {
-        error "$label stopped: $message"
-      }
-      puts "$label stopped by the incremental router ($message); routing again from scratch"
-      catch {global_route -end_incremental}
-      global_route -congestion_iterations $::env(FLOW_ROUTE_ITERATIONS) -allow_congestion
-      estimate_parasitics -global_routing
-      global_route -start_incremental
+  # usage of 65,535 at one M5 edge beside u_stage, route-4, in the first setup pass after
+  # repair_design, at 8 and at 12 threads alike), and a route from scratch in the same
+  # session then aborted. The design itself is whole at that point, only the router's state
+  # is not. So the step that met it writes the database as it stands and the session ends
+  # with FLOW_ROUTE_RESUME_STATUS; make starts a new session on that database
+  # (FLOW_ROUTE_RESUME = 1), which routes it from scratch and goes on with the remaining
+  # steps. The steps done are kept in repair_steps.txt. Any other error stops the stage.
+  set steps_file $stage/repair_steps.txt
+  set done {}
+  if {$::env(FLOW_ROUTE_RESUME)} {
+    set file [open $steps_file]
+    set done [read -nonewline $file]
+    close $file
+    puts "resumed after: $done"
+  } else {
+    set file [open $steps_file w]
+    close $file
+  }
+  proc repair_step {name command} {
+    upvar done done steps_file steps_file
+    if {$name in $done} {
+      return
     }
+    if {[catch {uplevel #0 $command} message]} {
+      if {![regexp {GRT-022[89]} $message]} {
+        error "$name repair stopped: $message"
+      }
+      puts "$name repair stopped by the incremental router ($message); the database is written for a new session"
+      write_db $::env(FLOW_ROUTE_RESUME_DB)
+      exit $::env(FLOW_ROUTE_RESUME_STATUS)
+    }
+    lappend done $name
+    set file [open $steps_file w]
+    puts $file $done
+    close $file
   }
   if {$::env(FLOW_ROUTE_REPAIR)} {
     global_route -start_incremental
-    repair_step "slew repair" repair_design
-    repair_step "setup repair" [list repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)]
+    repair_step slew repair_design
+    repair_step setup [list repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)]
     unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
-    if {[catch {repair_step "hold repair" [list repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)]} message]} {
-      puts "hold repair stopped: $message"
-    }
+    # Hold repair may also stop at its limits (RSZ-0064); what it leaves is in the reports.
+    repair_step hold [list apply {{} {
+      if {[catch {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)} message]} {
+        if {[regexp {GRT-022[89]} $message]} {
+          error $message
+        }
+        puts "hold repair stopped: $message"
+      }
+    }}]
     set_dont_use $::env(FLOW_DONT_USE)
     detailed_placement -max_displacement $::env(FLOW_HOLD_DISPLACEMENT)
     check_placement -verbose
