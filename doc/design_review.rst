@@ -105,7 +105,9 @@ it.
 |       |                                                |           |                                                | after the tree of            |
 |       |                                                |           |                                                | ``route-3`` and 289 ps       |
 |       |                                                |           |                                                | routed (74 pins over 75);    |
-|       |                                                |           |                                                | not met yet                  |
+|       |                                                |           |                                                | 47.1 ps after the tree of    |
+|       |                                                |           |                                                | ``route-4``, none over 75;   |
+|       |                                                |           |                                                | not routed yet               |
 +-------+------------------------------------------------+-----------+------------------------------------------------+------------------------------+
 | DR-16 | With one feed point a bump on the 50 um grid,  | serious,  | Each bump feeds all the strap points under its | sign-off ``ir`` of every     |
 |       | the macro columns at about 2 W/mm\ :sup:`2`    | estimate  | pad footprint (``power.sources``).             | routed run: passes in        |
@@ -252,13 +254,31 @@ The bench and the flow have these known weaknesses:
 - The own clock check read only one corner's parasitics until it was compared
   with sign-off on ``route-1``, where it reported 32.5 ps of slew against a
   routed 654 ps. It now reads the extracted file at both corners.
-- The ECO stage is written but off (``FLOW_ECO`` = 0). In its one complete
-  trial, on route-2's routed database, its repair read -36 ps of setup before
-  routing and -1,107 ps after the design was routed again, with repair buffers
-  driving 88 to 93 fF at the staging SRAM's write data; the cause is not found.
-  An incremental detailed route over only the 2,813 changed nets had reported
-  over two million violations in its first pass and crashed on an untouched
-  port net, so the stage routes the whole design again from its guides.
+- The ECO stage is written but off (``FLOW_ECO`` = 0), and it now fails
+  rather than keep a result with worse worst setup or hold slack than the
+  routed database (``FLOW_ECO_TOLERANCE``, 5 ps). That check has not yet run
+  on a bad result; the trials below ran before it was written. On route-2's
+  routed database its repair read -36 ps of setup before routing and
+  -1,107 ps after the design was routed again from its guides. On route-3's
+  (trial eco-3b: 640 cells added, 860 resized or moved) hold went from -39.5
+  to -0.5 ps and the slew misses from 1,500 to 841, but setup fell from -292
+  to -766 ps: the route from the stored guides was far longer than the first
+  (``u_fwd_lo`` ``rd_out[33]``, 109 fF and 829 ps; some pins at 1,700 ps of
+  slew). Incremental routing of only the changed nets failed twice: on
+  route-2 with over two million violations and a crash, and on route-3
+  (trial eco-3a, 2,482 nets) with four stops on DRT-1231 at untouched
+  registers and then 11,715 violations (5,647 shorts) that did not fall from
+  the fifth pass to the 64th. The cause of the long routes is not found.
+- With the balanced tree, repair on the global routes cannot run: the
+  incremental router's usage counters wrap (GRT-0229 and GRT-0228, a usage
+  of 65,535) in the first setup pass of every session (route-4, three
+  sessions), and a route from scratch in the same session after that error
+  aborted. The stage now resumes in a new session, which has not helped.
+- Every one of the 25 worst slew misses of route-3 (up to 842 ps) is on a net
+  that crosses ``u_stage`` or runs between it and ``u_fwd_lo``: their routes
+  are 2 to 7 times their bounding boxes (``_38083_``: 22.7 um apart, 123.4 um
+  routed, round the macro's pin edge, where global routing is most used).
+  The floorplan is frozen, so nothing was changed for it.
 - The core_clk registers that capture from the peer receive inputs
   (``u_peer_rx`` ``in_data``, ``in_epoch``, ``in_kind``, about 250) hang on
   the latest leaves of the tree: at the frozen outline they arrive 50 to 57 ps

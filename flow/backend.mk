@@ -58,8 +58,9 @@ export FLOW_ROUTE_HOLD_LIMIT ?= 100
 # the repair read -36 ps of setup before routing and -1,107 ps after it. On route-3's (trial
 # eco-3b, 640 cells added and 860 resized or moved) hold went from -39.5 to -0.5 ps and slew
 # misses from 1,500 to 841, but setup fell from -292 to -766 ps: the read data of u_fwd_lo
-# (rd_out[33]) took 829 ps on a 109 fF net, and some inputs saw 1,700 ps of slew. The stage
-# fails rather than keep a result that is worse (FLOW_ECO_TOLERANCE, in ps).
+# (rd_out[33]) took 829 ps on a 109 fF net, and some inputs saw 1,700 ps of slew. A route
+# from scratch after the same repair (eco-3c) kept setup at -290.5 ps but took hold to
+# -73.1 ps. The stage fails rather than keep a result that is worse (FLOW_ECO_TOLERANCE, ps).
 export FLOW_ECO ?= 0
 export FLOW_ECO_TOLERANCE ?= 5
 

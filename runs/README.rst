@@ -25,7 +25,15 @@ route-1  see record  GDS, sign-off    -880.1    -618,100     -330.1     0       
 route-2  see record  GDS               -204.1    not kept     -34.3      0         0      14,334 (56.1%)
 route-3  3c4ffee     GDS, sign-off    -292.3    -41,040      -39.5      0         0      14,333 (53.0% of
                                                                                           195.5 x 293.3)
+route-4  b486636     GR repair,       -257.4    not kept     -94.6      0         n/a    14,417 (53%, after
+                     stopped                                                              the tree)
 =======  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
 commits, so they cannot be rebuilt exactly; their records keep the report lines.
+
+For route-4, WNS and hold are OpenROAD's at global route after ``repair_design``
+in the second repair session, before any setup or hold repair there, which
+the incremental router's wrapped usage counter stopped (``route-4.rst``). The
+trials of ``trials-4.rst`` (clock tree and ECO, on route-3's databases) have
+no row.

@@ -26,7 +26,9 @@ OpenROAD's after detailed placement with ideal clocks at the slow corner (SS,
 `make signoff` in a clean clone at commit `3c4ffee` (see
 `runs/route-3.rst` for the three attempts that it took); figures named
 "sign-off" come from its `signoff run`, the others from OpenROAD on the routed
-database with extracted parasitics. The bench figures come from
+database with extracted parasitics. The figures "after the tree" marked
+route-4 come from the clock tree of this flow (commit `35f904c`, placement
+estimates), whose run has not yet passed global routing (`runs/route-4.rst`). The bench figures come from
 `signoff run signoff/ote.toml --only bench`.
 
 | Target | Specification | Measured | Run |
@@ -43,8 +45,8 @@ database with extracted parasitics. The bench figures come from
 | Placed instances | about 50,000 | 87,690 cells and macros after routing (61,065 after synthesis) at `TAGS` = 768 | route-3 |
 | SLVT share | at most 35% of instances | 4.3% (3,755 of 87,690) | route-3 |
 | Max transition | 120 ps (B0), 80 ps (C0) | fails: 1,500 pins over 120 ps at SS in sign-off (worst 842 ps) | route-3 |
-| Clock slew at SS (base tree) | at most 75 ps (DR-15) | 99.7 ps after the tree (20 pins over 75), 289.1 ps routed (74 pins over 75) | route-3 |
-| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | 116.2 ps at SS (`make check-clocks`) | route-3 |
+| Clock slew at SS (base tree) | at most 75 ps (DR-15) | 47.1 ps after the tree, none over 75 (route-4); 289.1 ps routed with the earlier tree (74 pins over 75, route-3) | route-4, route-3 |
+| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | 37.5 ps at SS after the tree (route-4); 116.2 ps routed with the earlier tree (`make check-clocks`, route-3) | route-4, route-3 |
 | Global route overflow, DRC | 0, 0 | 0, 0 (sign-off DRC and LVS pass) | route-3 |
 | Static IR drop | 3% per rail | passes in sign-off | route-3 |
 | Hold buffers | under 10% of cell area (C0) | not measured yet | |
@@ -52,9 +54,9 @@ database with extracted parasitics. The bench figures come from
 
 ## Status
 
-The figures above are from runs `place-5` (commit `3e22117`) and `route-3`
-(commit `3c4ffee`, the flow of this commit). The RTL and the outline are
-frozen (`doc/specification.rst`, RTL freeze).
+The figures above are from runs `place-5` (commit `3e22117`), `route-3`
+(commit `3c4ffee`) and, for the clock tree, `route-4` (commit `35f904c`).
+The RTL and the outline are frozen (`doc/specification.rst`, RTL freeze).
 
 Closed:
 - the specification, interface, integration notes and review table in `doc/`;
@@ -65,36 +67,51 @@ Closed:
   97.2% of branches, and every drawn mutant is caught (30 of 30, 20 of 20);
 - constraints for `func` and `shift`, and the flow through detailed placement
   at 1.111 ns with `TAGS` = 768;
-- the back-end stages to GDS at the frozen outline from one `make signoff`:
-  scan stitching (17 chains, checked by a shift simulation of the final
-  netlist), clock trees, global routing with repair, detailed routing with no
-  overflow and no DRC violation, finishing and GDS;
+- the back-end stages to GDS at the frozen outline, run once from one
+  `make signoff` with the earlier clock tree (`route-3`): scan stitching (17
+  chains, checked by a shift simulation of the final netlist), clock trees,
+  global routing with repair, detailed routing with no overflow and no DRC
+  violation, finishing and GDS;
 - a full `signoff run` in both modes on that GDS (`route-3`), with every
   failure in `signoff/pending`, and the own checks (utilization, aspect, SLVT,
   clock arrivals and slew, unknown states after reset, scan shift, bump feed
-  points), each seen to fail on a committed bad input.
+  points), each seen to fail on a committed bad input;
+- a base clock tree within 75 ps at SS after the tree (DR-15): 47.1 ps, with
+  the port registers within 37.5 ps of the mean (`route-4`, placement
+  estimates). Tree buffers stand at the centre of their loads, long edges get
+  repeaters, the ports feed their roots through a chain, and the subtrees of
+  the clock gates are balanced from the port down (`flow/cts.tcl`).
 
 Open:
-- Sign-off fails on slack, clocks and electrical (`signoff/pending`).
-- The clock tree: one branch buffer of the `u_peer_tx` link clock stands east
-  of `u_stage` and drives seven leaf buffers west of it, and that net reads
-  289 ps of slew once routed; the core_clk registers spread over 263 ps at SS
-  after routing, and the port registers lie up to 116 ps from the mean
-  (against 55.6). The peer receive registers hang on the latest leaves.
-- Setup misses by up to 292 ps at SS after routing (the peer transmit link
-  registers, the namespace map's C1 compare and the peer SRAMs' write data),
-  and the routed design has slew misses that the global-route estimates did
-  not show.
-- The ECO stage is written but off: its one complete trial went from -36 ps
-  estimated to -1,107 ps once routed again (`doc/design_review.rst`).
-- The route gate is open to 250 ps of setup and 100 ps of hold for this first
-  pass; the target is 56 ps and 5 ps.
-- `make signoff` ran in three attempts on one clean clone (`runs/route-3.rst`),
-  so its wall time from an empty build is the sum of its stages: about 14 min
-  to placement, 15 min for the tree, 68 min for the repair session of global
-  routing, 7 min for its route session, 25 min of detailed routing on 12
-  threads, 4 min to finish, a few minutes of own checks and 37 min of
-  sign-off.
+- At this commit `make signoff` from an empty build stops in the repair
+  session of global routing: with the new tree, the incremental router's
+  usage counters wrap (GRT-0229, then GRT-0228, a usage of 65,535) in the
+  first setup pass of every session, three sessions in a row
+  (`runs/route-4.rst`). So the new tree has not been routed, and the routed
+  and sign-off figures are still route-3's, with the earlier tree. That tree
+  put a branch buffer of the `u_peer_tx` link clock across `u_stage` from its
+  leaves (289 ps routed slew, port registers up to 116 ps from the mean).
+- Sign-off fails on slack, clocks and electrical (`signoff/pending`, from
+  route-3).
+- Setup misses by up to 292 ps at SS after routing in route-3, and the
+  routed design has slew misses that the global-route estimates did not
+  show; all of the 25 worst lie on nets that cross `u_stage` or pass between
+  it and `u_fwd_lo`, routed 2 to 7 times their bounding box.
+- The new tree costs insertion and hold buffers: mean insertion 612 ps
+  against 396, and 5,561 hold buffers after the tree against 3,260; setup
+  after the tree's repair is -85.0 ps against -48.7.
+- The ECO stage is written but off, and now fails rather than keep a worse
+  result. Three trials on route-3's routed database failed: an incremental
+  route stalled at 11,715 violations, a full route from the stored guides took
+  setup from -292 to -766 ps, and a route from scratch kept setup (-290.5 ps)
+  but took hold from -39.5 to -73.1 ps (`runs/trials-4.rst`).
+- The route gate is open to 250 ps of setup and 100 ps of hold; the target
+  is 56 ps and 5 ps.
+- The wall time of one `make signoff` from an empty build is only known as
+  the sum of route-3's stages: about 14 min to placement, 15 min for the
+  tree, 68 min for the repair session of global routing, 7 min for its
+  route session, 25 min of detailed routing on 12 threads, 4 min to finish,
+  a few minutes of own checks and 37 min of sign-off.
 - The block is far over the planned 50,000 instances at every `TAGS` in the
   accepted range (`doc/specification.rst`, Size); `TAGS` = 768 comes nearest.
 - Traffic that falls on banks at random runs at 973 to 979 commands per 1,000
