@@ -25,7 +25,7 @@ check:
 OWN_CHECKS := check-scan check-scan-bad check-layout check-layout-bad check-clocks check-clocks-bad \
   check-xprop check-xprop-bad check-power-sources power-sources-bad
 
-signoff: final
+signoff: final handoff
 	@failed=""; for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	  echo "own checks failed:$${failed:- none}"

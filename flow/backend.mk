@@ -73,7 +73,7 @@ export FLOW_GDS_ALLOW_EMPTY ?= fakeram.*
 
 BACKEND_SCRIPTS := $(FLOW_STAGE_SCRIPTS) flow/backend.tcl
 
-.PHONY: scan cts route route_global eco final check-scan check-scan-bad backend-clean
+.PHONY: scan cts route route_global eco final handoff check-scan check-scan-bad backend-clean
 
 scan: $(FB)/scan/ote.odb
 cts: $(FB)/cts/ote.odb
@@ -167,6 +167,35 @@ $(FB)/final/ote.gds: $(FB)/final/ote.odb $(FB)/final/ote.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FB)/final/gds.log 2>&1 || { tail -20 $(FB)/final/gds.log; exit 1; }
 	@grep -E '^\[(ERROR|WARNING)\]' $(FB)/final/gds.log || true
 
+# HAND-OFF VIEWS
+# GDS, abstract LEF, one Liberty view for each corner, netlist, SPEF and the SDC of both
+# modes, in one folder for chip integration (flow/handoff.tcl writes the LEF and each Liberty
+# view in a session of its own).
+HANDOFF := $(FB)/handoff
+HANDOFF_CORNERS := ss ff
+
+handoff: $(HANDOFF)/ote.gds $(HANDOFF)/ote.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/ote_%.lib) \
+  $(HANDOFF)/ote.v $(HANDOFF)/ote.spef $(HANDOFF)/ote_func.sdc $(HANDOFF)/ote_shift.sdc
+
+$(HANDOFF)/ote.gds $(HANDOFF)/ote.v $(HANDOFF)/ote.spef: $(HANDOFF)/%: $(FB)/final/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/ote_func.sdc $(HANDOFF)/ote_shift.sdc: $(HANDOFF)/%: constraints/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(FB)/final/ote.v $(FB)/final/ote.spef: $(FB)/final/ote.odb
+
+$(HANDOFF)/ote.lef: $(FB)/final/ote.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	FLOW_IN=$< FLOW_OUT=$@ FLOW_HANDOFF_VIEW=lef $(FLOW_OPENROAD) -log $(HANDOFF)/lef.log flow/handoff.tcl
+
+$(HANDOFF)/ote_%.lib: $(FB)/final/ote.odb $(FB)/final/ote.spef flow/handoff.tcl $(FLOW_SDC)
+	@mkdir -p $(HANDOFF)
+	FLOW_IN=$< FLOW_OUT=$@ FLOW_HANDOFF_VIEW=lib FLOW_HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) \
+	  FLOW_HANDOFF_SPEF=$(FB)/final/ote.spef $(FLOW_OPENROAD) -log $(HANDOFF)/lib_$*.log flow/handoff.tcl
+
 # SCAN SHIFT
 # A shift through every chain of the final netlist, and the committed broken netlist, which
 # must fail on each of its faults.
@@ -185,4 +214,4 @@ check-scan-bad:
 	@echo "bad chains rejected"
 
 backend-clean:
-	rm -rf $(FB)/scan $(FB)/cts $(FB)/route $(FB)/eco $(FB)/final $(FB)/check_scan $(FB)/check_scan_bad
+	rm -rf $(FB)/scan $(FB)/cts $(FB)/route $(FB)/eco $(FB)/final $(FB)/handoff $(FB)/check_scan $(FB)/check_scan_bad
