@@ -82,7 +82,13 @@ if {$::env(FLOW_ROUTE_PHASE) eq "repair"} {
   if {$::env(FLOW_ROUTE_REPAIR)} {
     global_route -start_incremental
     repair_step slew repair_design
-    repair_step setup [list repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)]
+    # Buffer removal is left out of the setup repair: with it, the first pass wrapped an edge
+    # usage of the incremental router (GRT-0228/0229) in every session of route-4. On the
+    # same database after repair_design, the repair without it ran to the end in 442 s
+    # (setup -257.4 to -102.9 ps at 4 threads), and without cloning and threshold swaps as
+    # well it reached only -149.6 ps (runs/route-5.rst).
+    repair_step setup [list repair_timing -setup -skip_buffer_removal \
+      -setup_margin $::env(FLOW_SETUP_MARGIN)]
     unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
     # Hold repair may also stop at its limits (RSZ-0064); what it leaves is in the reports.
     repair_step hold [list apply {{} {
