@@ -16,7 +16,7 @@ include murphi/model.mk
 check:
 	signoff run signoff/ote.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/check
 	$(MAKE) ci-flow
-	$(MAKE) check-xprop check-xprop-bad check-layout-bad check-clocks-bad check-scan-bad power-sources-bad
+	$(MAKE) check-xprop check-xprop-bad check-layout-bad check-clocks-bad check-scan-bad power-sources-bad check-eco-accept
 
 # FULL SIGN-OFF
 # The project's own checks run first and their misses stand in signoff/pending, so each one

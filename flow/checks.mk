@@ -11,7 +11,7 @@ XPROP_FILES = tb/macros/fakeram_256x64.v tb/macros/fakeram7_64x256.v tb/macros/f
   tb/cells/ICGx1_ASAP7_75t_R.v tb/xprop/ote_xprop_tb.sv
 
 .PHONY: check-layout check-layout-bad check-clocks check-clocks-bad check-xprop check-xprop-bad \
-  power-sources power-sources-bad check-power-sources
+  power-sources power-sources-bad check-power-sources check-eco-accept
 
 # Each committed bad input must fail, and on every one of its faults.
 # $(1) log, $(2) command, $(3) the lines expected, each a quoted pattern
@@ -90,3 +90,12 @@ check-power-sources: $(FB)/pdn/ote.odb
 	FLOW_IN=$< FLOW_OUT=$(CHECK_DIR)/ote_power.toml $(CHECK_PYTHON) flow/power_sources.py
 	@if diff <(tail -n +2 signoff/ote_power.toml) <(tail -n +2 $(CHECK_DIR)/ote_power.toml); then \
 	  echo "feed points match the grid"; else echo "signoff/ote_power.toml is out of date: make power-sources"; exit 1; fi
+
+# ECO ACCEPTANCE
+# The acceptance rule of the ECO stage on figures of earlier trials: the bad ones (setup or
+# hold worse by more than the tolerance, or a figure missing) must be rejected, the good ones
+# kept.
+check-eco-accept:
+	@mkdir -p $(CHECK_DIR)
+	timeout 60 openroad -no_init -no_splash -exit tests/eco_accept_cases.tcl 2>&1 | tee $(CHECK_DIR)/eco_accept.log; \
+	  exit $${PIPESTATUS[0]}

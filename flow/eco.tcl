@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/backend.tcl
+source flow/eco_accept.tcl
 flow_read_design {SS FF}
 set ::clock_tree_built 1
 flow_read_sdc
@@ -194,12 +195,7 @@ puts "AFTER ECO"
 flow_report_timing $stage
 set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "eco worst setup %.1f -> %.1f ps, worst hold %.1f -> %.1f ps" \
-  $setup_before $setup_after $hold_before $hold_after]
-if {$setup_after < $setup_before - $::env(FLOW_ECO_TOLERANCE)
-    || $hold_after < $hold_before - $::env(FLOW_ECO_TOLERANCE)} {
-  error "the ECO made timing worse: setup $setup_before -> $setup_after ps, hold $hold_before -> $hold_after ps"
-}
+puts [eco_accept $setup_before $setup_after $hold_before $hold_after $::env(FLOW_ECO_TOLERANCE)]
 write_db $::env(FLOW_OUT)
 backend_clock_report
 backend_instance_count
