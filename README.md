@@ -128,11 +128,12 @@ from `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks; it runs `make check` |
-| `make check` | `signoff run` on lock, design, bench, coverage and mutants, then `make ci-flow`, the unknown-state check and the bad inputs of the own checks |
+| `make check` | `signoff run` on lock, design, bench, coverage and mutants, then `make ci-flow`, the unknown-state check, the bad inputs of the own checks and the ECO acceptance cases (`make check-eco-accept`) |
 | `make ci-flow` | synthesis, floorplan, power grid and global placement, the early sign-off on that database, and the floorplan check with its bad-input case |
 | `make place` | through detailed placement, into `build/ote/` |
 | `make final` | scan, clock tree, global routing with repair, detailed routing, ECO (off by default), fill and GDS |
-| `make signoff` | everything from synthesis to GDS, the own checks, then `signoff run` with every check, whose figures go to `runs/signoff.csv` |
+| `make handoff` | the views for chip integration in `build/ote/handoff/`: GDS, abstract LEF, one Liberty view for each corner (SS, FF), netlist, SPEF and the SDC of both modes |
+| `make signoff` | everything from synthesis to GDS and the hand-off views, the own checks, then `signoff run` with every check, whose figures go to `runs/signoff.csv` |
 | `make check-layout`, `check-clocks`, `check-scan`, `check-xprop`, `check-power-sources` | the own checks; each has a `-bad` target on a committed bad input (`check-power-sources` has `power-sources-bad`) |
 | `make model` | the two Murphi models (about 3 minutes) |
 
@@ -145,7 +146,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `rtl/` | the RTL, one module per file; top `ote` |
 | `tb/` | the top-level bench; `tb/macros/` holds the plain-write SRAM models |
 | `model/` | the Python reference model and its vector generator |
-| `tests/cases/` | vectors from the model, and bad inputs for the flow's own checks |
+| `tests/` | `tests/cases/`: vectors from the model and bad inputs for the flow's own checks; `eco_accept_cases.tcl`: the ECO acceptance cases |
 | `murphi/` | the link and update-loop models |
 | `constraints/` | one SDC for each mode |
 | `flow/` | the OpenROAD and Yosys stages and their make fragments |
