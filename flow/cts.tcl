@@ -306,11 +306,175 @@ puts "branch buffers added: $added"
 # set among its loads again.
 centre_tree
 
+# MACRO CROSSINGS
+# Only M6 runs east-west over an SRAM (M1 to M4 are its obstructions) and M5 and M7 north-south,
+# and the signal nets fill those tracks over the staging SRAM. Route-5's tree edges with their
+# ends on opposite sides of it were routed around it instead, 2.6 to 4.3 times their length
+# (clknet_leaf_42: 151.5 um for 51.2 um, 230 ps at SS), and the registers' arrivals spread by
+# 259 ps. An edge crosses a macro when its ends lie on opposite sides of the macro's blocked
+# box (with its halo) and both within its span, so that no L-shaped route passes it. Such an
+# edge is laid around the nearer end of the box, FLOW_CTS_DETOUR_MARGIN beyond it, with a
+# buffer at each corner and at most FLOW_CTS_SRAM_SPACING between buffers, so that no wire of
+# the tree has to cross or pass around a macro.
+proc crossed_box {x0 y0 x1 y1} {
+  foreach box $::blocked {
+    lassign $box bx0 by0 bx1 by1
+    set inside_y [expr {$y0 >= $by0 && $y0 <= $by1 && $y1 >= $by0 && $y1 <= $by1}]
+    set inside_x [expr {$x0 >= $bx0 && $x0 <= $bx1 && $x1 >= $bx0 && $x1 <= $bx1}]
+    if {$inside_y && (($x0 < $bx0 && $x1 > $bx1) || ($x1 < $bx0 && $x0 > $bx1))} {
+      return [list x $box]
+    }
+    if {$inside_x && (($y0 < $by0 && $y1 > $by1) || ($y1 < $by0 && $y0 > $by1))} {
+      return [list y $box]
+    }
+  }
+  return ""
+}
+
+# The corners of the way around the first macro that the edge crosses, or none.
+proc detour_corners {x0 y0 x1 y1} {
+  set crossed [crossed_box $x0 $y0 $x1 $y1]
+  if {$crossed eq ""} {
+    return {}
+  }
+  lassign $crossed axis box
+  lassign $box bx0 by0 bx1 by1
+  set margin [ord::microns_to_dbu $::env(FLOW_CTS_DETOUR_MARGIN)]
+  if {$axis eq "x"} {
+    set low [expr {$by0 - $margin}]
+    set high [expr {$by1 + $margin}]
+    set y [expr {abs($y0 - $low) + abs($y1 - $low) <= abs($y0 - $high) + abs($y1 - $high) ? $low : $high}]
+    set corners [list [list $x0 $y] [list $x1 $y]]
+  } else {
+    set low [expr {$bx0 - $margin}]
+    set high [expr {$bx1 + $margin}]
+    set x [expr {abs($x0 - $low) + abs($x1 - $low) <= abs($x0 - $high) + abs($x1 - $high) ? $low : $high}]
+    set corners [list [list $x $y0] [list $x $y1]]
+  }
+  foreach corner $corners {
+    if {[point_blocked {*}$corner $::blocked] || ![point_in_core {*}$corner]} {
+      incr ::detours_refused
+      return {}
+    }
+  }
+  incr ::detours
+  return $corners
+}
+
+proc point_in_core {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [expr {$x >= [$core xMin] && $x <= [$core xMax] && $y >= [$core yMin] && $y <= [$core yMax]}]
+}
+
+# The length of the edge from one point to another along its way around.
+proc path_length {from to} {
+  set points [concat [list $from] [detour_corners {*}$from {*}$to] [list $to]]
+  set length 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
+# The buffer positions on the edge from one point to another: one at each corner of the way
+# around, and each leg cut into equal steps of at most the spacing. The ends are not included.
+proc path_points {from to spacing} {
+  set ends [concat [list $from] [detour_corners {*}$from {*}$to] [list $to]]
+  set points {}
+  foreach a [lrange $ends 0 end-1] b [lrange $ends 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set distance [expr {abs($bx - $ax) + abs($by - $ay)}]
+    set steps [expr {max(1, int(ceil(double($distance) / $spacing)))}]
+    for {set index 1} {$index <= $steps} {incr index} {
+      set share [expr {double($index) / $steps}]
+      lappend points [list [expr {int($ax + $share * ($bx - $ax))}] [expr {int($ay + $share * ($by - $ay))}]]
+    }
+  }
+  return [lrange $points 0 end-1]
+}
+set ::detours 0
+set ::detours_refused 0
+
+# Loads of one tree net on the far side of a macro from its driver are first gathered under one
+# buffer for each macro side, at their centre, so that one edge goes around instead of one for
+# each load. In the first trial of this pass without a buffer for the near side, the far
+# registers arrived up to 162 ps after the near ones on the same net (core_clk skew 161.9 ps
+# after four balancing passes).
+set gathered 0
+foreach net [sta::find_all_clk_nets] {
+  if {[llength [$net getBTerms]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set output $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set master [$driver getMaster]
+  } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+    set master $port_master
+  } else {
+    continue
+  }
+  lassign [load_centre $output] from_x from_y
+  set sides {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    lassign [load_centre $iterm] x y
+    set crossed [crossed_box $from_x $from_y $x $y]
+    if {$crossed eq ""} continue
+    lassign $crossed axis box
+    dict lappend sides [list $box [expr {$axis eq "x" ? ($x > $from_x) : ($y > $from_y)}]] $iterm
+  }
+  # The loads on the driver's side then get a buffer of their own as well, so that the
+  # balancing below can delay them to meet the far side, which it can't do for a register
+  # on the driver's own net.
+  if {[dict size $sides]} {
+    set crossing [concat {*}[dict values $sides]]
+    set near {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]
+          || $iterm in $crossing} continue
+      lappend near $iterm
+    }
+    if {[llength $near]} {
+      dict set sides near $near
+    }
+  }
+  dict for {side loads} $sides {
+    if {[llength $loads] < 2 && $side ne "near"} continue
+    set points [lmap iterm $loads {load_centre $iterm}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    if {[point_blocked $x $y $::blocked]} {
+      lassign [lindex $points 0] x y
+    }
+    incr gathered
+    set buffer [odb::dbInst_create $block $master clkbuf_side_$gathered]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set side_net [odb::dbNet_create $block clknet_side_$gathered]
+    $side_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $side_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $side_net
+  }
+}
+puts "loads gathered beyond a macro under $gathered buffers"
+
 # LONG TREE EDGES
 # A branch buffer at the centre of its loads can still stand far from one of them:
 # clkbuf_3_5_0 read 110 ps at SS at the end of an edge of about 90 um. Every edge of the tree
-# longer than FLOW_CTS_SRAM_SPACING gets repeaters on the straight line to its load, at most
-# that far apart, of the driver's size (of the port buffer's after a clock gate). The balancing below evens out the delay they add.
+# longer than FLOW_CTS_SRAM_SPACING gets repeaters on the straight line to its load, or on
+# its way around a macro (MACRO CROSSINGS above), at most that far apart, of the driver's
+# size (of the port buffer's after a clock gate). The balancing below evens out the delay
+# they add.
 set spacing [ord::microns_to_dbu $::env(FLOW_CTS_SRAM_SPACING)]
 set repeaters 0
 foreach net [sta::find_all_clk_nets] {
@@ -334,18 +498,14 @@ foreach net [sta::find_all_clk_nets] {
   lassign [load_centre $output] from_x from_y
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
-    lassign [load_centre $iterm] x y
-    set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
-    set count [expr {int(ceil(double($distance) / $spacing)) - 1}]
-    if {$count < 1} continue
+    set points [path_points [list $from_x $from_y] [load_centre $iterm] $spacing]
+    if {![llength $points]} continue
     $iterm disconnect
     set previous $net
-    for {set index 1} {$index <= $count} {incr index} {
+    foreach point $points {
       incr repeaters
-      set share [expr {double($index) / ($count + 1)}]
       set buffer [odb::dbInst_create $block $repeater_master clkbuf_repeat_$repeaters]
-      $buffer setLocation [expr {int($from_x + $share * ($x - $from_x))}] \
-        [expr {int($from_y + $share * ($y - $from_y))}]
+      $buffer setLocation {*}$point
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $previous
       set previous [odb::dbNet_create $block clknet_repeat_$repeaters]
@@ -355,7 +515,7 @@ foreach net [sta::find_all_clk_nets] {
     $iterm connect $previous
   }
 }
-puts "tree edge repeaters: $repeaters"
+puts "tree edge repeaters: $repeaters; edges around a macro: $::detours, ways around refused: $::detours_refused"
 
 # PORT FEEDS
 # The port buffer stands at the pin, and the root buffers at the centre of their trees. The
@@ -379,8 +539,19 @@ foreach bterm [$block getBTerms] {
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
   lassign [load_centre [$port_buffer findITerm Y]] from_x from_y
-  set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
-  set count [expr {int(ceil(double($distance) / $spacing)) - 1}]
+  set distance [path_length [list $from_x $from_y] [list $x $y]]
+  if {[llength [detour_corners $from_x $from_y $x $y]]} {
+    set points [concat [path_points [list $from_x $from_y] [list $x $y] $spacing] [list [list $x $y]]]
+  } else {
+    set points {}
+    set count [expr {int(ceil(double($distance) / $spacing)) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set share [expr {double($index) / $count}]
+      lappend points [list [expr {int($from_x + $share * ($x - $from_x))}] \
+        [expr {int($from_y + $share * ($y - $from_y))}]]
+    }
+  }
+  set count [llength $points]
   if {$count < 1} continue
   set previous $output
   set next [odb::dbNet_create $block clknet_feed_[$bterm getName]_1]
@@ -390,10 +561,8 @@ foreach bterm [$block getBTerms] {
     $iterm connect $next
   }
   for {set index 1} {$index <= $count} {incr index} {
-    set share [expr {double($index) / $count}]
     set buffer [odb::dbInst_create $block [$port_buffer getMaster] clkbuf_feed_[$bterm getName]_$index]
-    $buffer setLocation [expr {int($from_x + $share * ($x - $from_x))}] \
-      [expr {int($from_y + $share * ($y - $from_y))}]
+    $buffer setLocation {*}[lindex $points [expr {$index - 1}]]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
     if {$index == $count} {
@@ -630,7 +799,7 @@ foreach entry $srams {
   set best_error 0
   foreach feeder [dict get $feeders $root] {
     lassign [centre [$feeder getBBox]] feeder_x feeder_y
-    set distance [expr {abs($feeder_x - $x) + abs($feeder_y - $y)}]
+    set distance [path_length [list $feeder_x $feeder_y] [list $x $y]]
     set count [expr {max(1, int(ceil(double($distance) / $spacing)))}]
     set arrival [expr {[dict get $feeder_arrivals [$feeder getName]] + $count * $::env(FLOW_CTS_SRAM_STAGE)}]
     set error [expr {abs($arrival - [dict get $means $clock]) + 0.1 * [ord::dbu_to_microns $distance]}]
@@ -646,14 +815,30 @@ foreach entry $srams {
   }
 
   set name [string map {.u_macro "" . _} [$inst getName]]
-  set count [expr {max(1, int(ceil(double($best_distance) / $spacing)))}]
-  set last [expr {$best_distance > $reach ? 1.0 - double($reach) / $best_distance : 1.0}]
+  set corners [detour_corners {*}$from $x $y]
+  set points {}
+  if {[llength $corners]} {
+    # Around a macro: the steps of the way around, and the last buffer on the last leg, at
+    # most 3 um before the pin.
+    set points [path_points $from [list $x $y] $spacing]
+    lassign [lindex [concat [list $from] $corners $points] end] px py
+    set leg [expr {abs($x - $px) + abs($y - $py)}]
+    set last [expr {$leg > $reach ? 1.0 - double($reach) / $leg : 1.0}]
+    lappend points [list [expr {int($px + $last * ($x - $px))}] [expr {int($py + $last * ($y - $py))}]]
+  } else {
+    set count [expr {max(1, int(ceil(double($best_distance) / $spacing)))}]
+    set last [expr {$best_distance > $reach ? 1.0 - double($reach) / $best_distance : 1.0}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set share [expr {$index == $count ? $last : double($index) / $count}]
+      lappend points [list [expr {int([lindex $from 0] + $share * ($x - [lindex $from 0]))}] \
+        [expr {int([lindex $from 1] + $share * ($y - [lindex $from 1]))}]]
+    }
+  }
+  set count [llength $points]
   set previous [[$best findITerm Y] getNet]
   for {set index 1} {$index <= $count} {incr index} {
-    set share [expr {$index == $count ? $last : double($index) / $count}]
     set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_${name}_$index]
-    $buffer setLocation [expr {int([lindex $from 0] + $share * ($x - [lindex $from 0]))}] \
-      [expr {int([lindex $from 1] + $share * ($y - [lindex $from 1]))}]
+    $buffer setLocation {*}[lindex $points [expr {$index - 1}]]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
     set previous [odb::dbNet_create $block clk_sram_${name}_$index]
@@ -664,6 +849,7 @@ foreach entry $srams {
   puts [format "%-40s fed from %-32s %6.1f um away through %d buffers, cost %5.1f ps" \
     [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance] $count $best_error]
 }
+puts "edges around a macro: $::detours, ways around refused: $::detours_refused"
 global_connect
 
 # LEGALIZATION
