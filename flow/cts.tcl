@@ -333,6 +333,7 @@ proc crossed_box {x0 y0 x1 y1} {
 
 # The corners of the way around the first macro that the edge crosses, or none.
 proc detour_corners {x0 y0 x1 y1} {
+  set ::refused 0
   set crossed [crossed_box $x0 $y0 $x1 $y1]
   if {$crossed eq ""} {
     return {}
@@ -353,11 +354,10 @@ proc detour_corners {x0 y0 x1 y1} {
   }
   foreach corner $corners {
     if {[point_blocked {*}$corner $::blocked] || ![point_in_core {*}$corner]} {
-      incr ::detours_refused
+      set ::refused 1
       return {}
     }
   }
-  incr ::detours
   return $corners
 }
 
@@ -378,8 +378,16 @@ proc path_length {from to} {
 
 # The buffer positions on the edge from one point to another: one at each corner of the way
 # around, and each leg cut into equal steps of at most the spacing. The ends are not included.
+# Each call builds an edge, and the edges laid around a macro, and those whose way around
+# was refused (a corner on another macro or outside the core), are counted.
 proc path_points {from to spacing} {
-  set ends [concat [list $from] [detour_corners {*}$from {*}$to] [list $to]]
+  set corners [detour_corners {*}$from {*}$to]
+  if {[llength $corners]} {
+    incr ::detours
+  } elseif {$::refused} {
+    incr ::detours_refused
+  }
+  set ends [concat [list $from] $corners [list $to]]
   set points {}
   foreach a [lrange $ends 0 end-1] b [lrange $ends 1 end] {
     lassign $a ax ay
@@ -849,7 +857,7 @@ foreach entry $srams {
   puts [format "%-40s fed from %-32s %6.1f um away through %d buffers, cost %5.1f ps" \
     [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance] $count $best_error]
 }
-puts "edges around a macro: $::detours, ways around refused: $::detours_refused"
+puts "edges around a macro in all: $::detours, ways around refused: $::detours_refused"
 global_connect
 
 # LEGALIZATION
