@@ -269,16 +269,32 @@ The bench and the flow have these known weaknesses:
   (trial eco-3a, 2,482 nets) with four stops on DRT-1231 at untouched
   registers and then 11,715 violations (5,647 shorts) that did not fall from
   the fifth pass to the 64th. The cause of the long routes is not found.
-- With the balanced tree, repair on the global routes cannot run: the
-  incremental router's usage counters wrap (GRT-0229 and GRT-0228, a usage
-  of 65,535) in the first setup pass of every session (route-4, three
-  sessions), and a route from scratch in the same session after that error
-  aborted. The stage now resumes in a new session, which has not helped.
-- Every one of the 25 worst slew misses of route-3 (up to 842 ps) is on a net
-  that crosses ``u_stage`` or runs between it and ``u_fwd_lo``: their routes
-  are 2 to 7 times their bounding boxes (``_38083_``: 22.7 um apart, 123.4 um
-  routed, round the macro's pin edge, where global routing is most used).
-  The floorplan is frozen, so nothing was changed for it.
+- Repair on the global routes runs without buffer removal in its setup
+  pass: with it, the incremental router's usage counters wrapped (GRT-0229
+  and GRT-0228, a usage of 65,535) in the first setup pass of every session
+  of route-4. Without it the pass ran through in route-5 (-219.3 to -108.3
+  ps). The router fault itself is not explained, and the resume in a new
+  session stays in the flow for it.
+- Over an SRAM only M6 runs east-west, and round ``u_stage`` it is full.
+  In route-5, 750 signal nets with pins east and west of ``u_stage`` within
+  its height were routed at a median 1.78 and a 90th percentile 3.87 times
+  their half-perimeter (up to 8.4); nets across the directory banks route at
+  1.00. The worst slew misses of route-3 and route-5 (up to 842 and 750 ps)
+  lie on such nets, and the global routes already run round the macro
+  (``net43842``: guide down to y = 150.5 um for pins from y = 195.6 um).
+  Clock nets across it were routed 2.6 to 4.3 times their length, which took
+  the tree from 65.6 ps of skew after the tree to 259 ps routed. The
+  floorplan is frozen; the tree's edges are now laid round macros
+  (``flow/cts.tcl``, MACRO CROSSINGS), but the signal nets are not.
+- The tree with edges round the macros (route-6) balances worse: its
+  balancing target rose by about 10 ps in each of eight passes, and it read
+  113.7 ps of skew and port registers 67.8 ps from the mean after the tree
+  (route-4's tree: 65.6 and 37.5). The cause of the rising target is not
+  found.
+- The hand-off Liberty views are written from a copy of the functional SDC
+  with the clock ports' driving cell taken out by a text edit (the edit
+  must apply exactly once, or the view fails). Nothing compares the views
+  with the sign-off timing beyond the worst slacks that their sessions print.
 - The core_clk registers that capture from the peer receive inputs
   (``u_peer_rx`` ``in_data``, ``in_epoch``, ``in_kind``, about 250) hang on
   the latest leaves of the tree: at the frozen outline they arrive 50 to 57 ps

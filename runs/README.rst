@@ -8,7 +8,7 @@ fast corner before any hold repair. For the routed runs, timing is on
 extracted parasitics with propagated clocks after detailed routing (route-1:
 sign-off's worst setup and its total over failing endpoints), hold is the
 worst over both corners, overflow is that of the final global route, and DRC
-is the router's count. For route-3, WNS, TNS and hold are sign-off's.
+is the router's count. For route-3 and route-5, WNS, TNS and hold are sign-off's.
 
 =======  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 Run      Commit      Stage reached    WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC    Cell area (um2)
@@ -27,6 +27,7 @@ route-3  3c4ffee     GDS, sign-off    -292.3    -41,040      -39.5      0       
                                                                                           195.5 x 293.3)
 route-4  b486636     GR repair,       -257.4    not kept     -94.6      0         n/a    14,417 (53%, after
                      stopped                                                              the tree)
+route-5  b3c934c     GDS, sign-off    -279.2    -43,390      -44.1      0         0      14,691 (53.6%)
 =======  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those

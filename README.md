@@ -10,9 +10,9 @@ and it carries the 576-bit host-DMA data bus from west to east through two
 register stages. It is one flat block, `ote`, in ASAP7 at 900 MHz, with 17 SRAM
 macros.
 
-![Routed ote, run route-3](runs/images/route-3.png)
+![Routed ote, run route-5](runs/images/route-5.png)
 
-The picture is the routed block of run `route-3` at the frozen outline
+The picture is the routed block of run `route-5` at the frozen outline
 (195.5 x 293.3 um core): the peer buffers along the north edge, the directory
 banks in two columns, the tag banks in the south and the staging SRAM as an
 island.
@@ -22,41 +22,42 @@ island.
 The placement figures are from run `place-5`, made from the work tree of the
 commit that set `TAGS` = 768 for good (see `runs/README.rst`); its timing is
 OpenROAD's after detailed placement with ideal clocks at the slow corner (SS,
-5% OCV, 33 ps setup uncertainty). The routed figures are from run `route-3`,
-`make signoff` in a clean clone at commit `3c4ffee` (see
-`runs/route-3.rst` for the three attempts that it took); figures named
-"sign-off" come from its `signoff run`, the others from OpenROAD on the routed
-database with extracted parasitics. The figures "after the tree" marked
+5% OCV, 33 ps setup uncertainty). The figures "after the tree" marked
 route-4 come from the clock tree of this flow (commit `35f904c`, placement
-estimates), whose run has not yet passed global routing (`runs/route-4.rst`). The bench figures come from
+estimates). The routed figures are from run `route-5`: that tree routed by
+`make signoff` in the clean clone of route-4 at commit `b3c934c`, which
+rebuilt every stage from global routing on (`runs/route-5.rst`); figures
+named "sign-off" come from its `signoff run`, the others from OpenROAD on the
+routed database with extracted parasitics. The bench figures come from
 `signoff run signoff/ote.toml --only bench`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | placed and routed at 1.111 ns | route-3 |
+| Core clock | 900 MHz (1.111 ns) | placed and routed at 1.111 ns | route-5 |
 | Worst setup slack after placement (SS) | within 5% of the period (-56 ps) | +1.2 ps (`u_cmd_lane` range register); every group meets | place-5 |
-| Worst setup slack, routed (SS) | 0 | -292 ps at SS in sign-off (`u_peer_tx` link registers; 641 of 36,021 endpoints), -40 ps at TT | route-3 |
-| Worst hold slack, routed | 0 | -39.5 ps at FF in sign-off (33 endpoints, scan inputs) | route-3 |
+| Worst setup slack, routed (SS) | 0 | -279 ps at SS in sign-off (`u_payload_q` to `u_stage` write data; 842 of 36,021 endpoints); output setup -150 ps at SS, -47 ps at TT | route-5 |
+| Worst hold slack, routed | 0 | -44.1 ps at FF in sign-off (114 endpoints; `u_fwd_hi` address), -21.7 ps at SS | route-5 |
 | Commands per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | Completions per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | Decision latency | at most 8 cycles | 7 (dispatch 6, first forward beat 7) | bench `+test=workload` |
-| Utilization | 53% | 53.0% of the core after routing (cells 14,333 um2, macros 16,056 um2; `make check-layout`) | route-3 |
-| Outline | 1.5 tall to 1 wide | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um | route-3 |
-| Placed instances | about 50,000 | 87,690 cells and macros after routing (61,065 after synthesis) at `TAGS` = 768 | route-3 |
-| SLVT share | at most 35% of instances | 4.3% (3,755 of 87,690) | route-3 |
-| Max transition | 120 ps (B0), 80 ps (C0) | fails: 1,500 pins over 120 ps at SS in sign-off (worst 842 ps) | route-3 |
-| Clock slew at SS (base tree) | at most 75 ps (DR-15) | 47.1 ps after the tree, none over 75 (route-4); 289.1 ps routed with the earlier tree (74 pins over 75, route-3) | route-4, route-3 |
-| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | 37.5 ps at SS after the tree (route-4); 116.2 ps routed with the earlier tree (`make check-clocks`, route-3) | route-4, route-3 |
-| Global route overflow, DRC | 0, 0 | 0, 0 (sign-off DRC and LVS pass) | route-3 |
-| Static IR drop | 3% per rail | passes in sign-off | route-3 |
+| Utilization | 53% | 53.6% of the core after routing (cells 14,691 um2, macros 16,056 um2; `make check-layout`) | route-5 |
+| Outline | 1.5 tall to 1 wide | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um | route-5 |
+| Placed instances | about 50,000 | 91,671 cells and macros after routing (61,048 after synthesis) at `TAGS` = 768 | route-5 |
+| SLVT share | at most 35% of instances | 4.7% (4,350 of 91,671) | route-5 |
+| Max transition | 120 ps (B0), 80 ps (C0) | fails: 1,530 pins over 120 ps at SS in sign-off (worst 750 ps, nets across `u_stage`) | route-5 |
+| Clock slew at SS (base tree) | at most 75 ps (DR-15) | 47.1 ps after the tree, none over 75 (route-4); fails routed: 230.5 ps, 17 pins over 75, on tree nets routed round `u_stage` (route-5) | route-4, route-5 |
+| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | 37.5 ps at SS after the tree (route-4); fails routed: 187.4 ps at SS (`make check-clocks`, route-5) | route-4, route-5 |
+| Global route overflow, DRC | 0, 0 | 0, 0 (sign-off DRC and LVS pass) | route-5 |
+| Static IR drop | 3% per rail | passes in sign-off | route-5 |
 | Hold buffers | under 10% of cell area (C0) | not measured yet | |
-| Sign-off | SIGNOFF PASS for B0 and C0 | SIGNOFF OPEN: 24 checks pass; slack, clocks and electrical fail, each under a row in `signoff/pending` | route-3 |
+| Sign-off | SIGNOFF PASS for B0 and C0 | SIGNOFF OPEN: 24 checks pass; slack, clocks and electrical fail, each under a row in `signoff/pending` | route-5 |
 
 ## Status
 
-The figures above are from runs `place-5` (commit `3e22117`), `route-3`
-(commit `3c4ffee`) and, for the clock tree, `route-4` (commit `35f904c`).
-The RTL and the outline are frozen (`doc/specification.rst`, RTL freeze).
+The figures above are from runs `place-5` (commit `3e22117`), `route-4`
+(commit `35f904c`, the tree) and `route-5` (commit `b3c934c`, routed and
+signed off). The RTL and the outline are frozen (`doc/specification.rst`, RTL
+freeze).
 
 Closed:
 - the specification, interface, integration notes and review table in `doc/`;
@@ -67,12 +68,14 @@ Closed:
   97.2% of branches, and every drawn mutant is caught (30 of 30, 20 of 20);
 - constraints for `func` and `shift`, and the flow through detailed placement
   at 1.111 ns with `TAGS` = 768;
-- the back-end stages to GDS at the frozen outline, run once from one
-  `make signoff` with the earlier clock tree (`route-3`): scan stitching (17
-  chains, checked by a shift simulation of the final netlist), clock trees,
-  global routing with repair, detailed routing with no overflow and no DRC
-  violation, finishing and GDS;
-- a full `signoff run` in both modes on that GDS (`route-3`), with every
+- the back-end stages to GDS at the frozen outline, run through from one
+  `make signoff` with this flow's balanced tree (`route-5`, and `route-3`
+  with the earlier tree): scan stitching (17 chains, checked by a shift
+  simulation of the final netlist), clock trees, global routing with repair,
+  detailed routing with no overflow and no DRC violation, finishing, GDS and
+  the hand-off views (`make handoff`: GDS, abstract LEF, a Liberty view for
+  each of SS and FF, netlist, SPEF, SDC);
+- a full `signoff run` in both modes on that GDS (`route-5`), with every
   failure in `signoff/pending`, and the own checks (utilization, aspect, SLVT,
   clock arrivals and slew, unknown states after reset, scan shift, bump feed
   points), each seen to fail on a committed bad input;
@@ -80,38 +83,42 @@ Closed:
   the port registers within 37.5 ps of the mean (`route-4`, placement
   estimates). Tree buffers stand at the centre of their loads, long edges get
   repeaters, the ports feed their roots through a chain, and the subtrees of
-  the clock gates are balanced from the port down (`flow/cts.tcl`).
+  the clock gates are balanced from the port down (`flow/cts.tcl`);
+- the global-route repair runs through: its setup repair leaves out buffer
+  removal, which had wrapped the incremental router's usage counters in
+  every session of route-4 (`runs/route-5.rst`).
 
 Open:
-- At this commit `make signoff` from an empty build stops in the repair
-  session of global routing: with the new tree, the incremental router's
-  usage counters wrap (GRT-0229, then GRT-0228, a usage of 65,535) in the
-  first setup pass of every session, three sessions in a row
-  (`runs/route-4.rst`). So the new tree has not been routed, and the routed
-  and sign-off figures are still route-3's, with the earlier tree. That tree
-  put a branch buffer of the `u_peer_tx` link clock across `u_stage` from its
-  leaves (289 ps routed slew, port registers up to 116 ps from the mean).
 - Sign-off fails on slack, clocks and electrical (`signoff/pending`, from
-  route-3).
-- Setup misses by up to 292 ps at SS after routing in route-3, and the
-  routed design has slew misses that the global-route estimates did not
-  show; all of the 25 worst lie on nets that cross `u_stage` or pass between
-  it and `u_fwd_lo`, routed 2 to 7 times their bounding box.
-- The new tree costs insertion and hold buffers: mean insertion 612 ps
-  against 396, and 5,561 hold buffers after the tree against 3,260; setup
-  after the tree's repair is -85.0 ps against -48.7.
-- The ECO stage is written but off, and now fails rather than keep a worse
-  result. Three trials on route-3's routed database failed: an incremental
-  route stalled at 11,715 violations, a full route from the stored guides took
+  route-5): setup -279 ps at SS (842 endpoints), hold -44.1 ps at FF, 1,530
+  pins over 120 ps of slew at SS, port registers up to 187 ps from the mean.
+- The cause found for most of it: over an SRAM only M6 runs east-west, and
+  round `u_stage` it is full. 750 signal nets with pins east and west of
+  `u_stage` were routed at a median 1.78 and a 90th percentile 3.87 times
+  their half-perimeter (nets across the directory banks: 1.00), and the worst
+  slew pins lie on them. Clock nets across it were routed 2.6 to 4.3 times
+  their length, so the tree that read 65.6 ps of skew after the tree read
+  259 ps routed, with 230.5 ps of clock slew. The floorplan is frozen and
+  nothing changes the signal nets yet.
+- Commit `96c45e0` lays every tree edge across a macro round it with a buffer
+  at each corner. Its tree (run `route-6`, placement estimates) reads 40.5 ps
+  of clock slew but 113.7 ps of skew and port registers up to 67.8 ps from
+  the mean (over 55.6): the balancing target rose by about 10 ps in each of
+  its eight passes (694 to 754 ps), and the mean insertion is 763 ps.
+  See `runs/route-6.rst` for how far that run got.
+- The ECO stage is written but off, and fails rather than keep a worse
+  result (its rule is checked in CI on the figures of the failed trials).
+  Three trials on route-3's routed database failed: an incremental route
+  stalled at 11,715 violations, a full route from the stored guides took
   setup from -292 to -766 ps, and a route from scratch kept setup (-290.5 ps)
   but took hold from -39.5 to -73.1 ps (`runs/trials-4.rst`).
 - The route gate is open to 250 ps of setup and 100 ps of hold; the target
-  is 56 ps and 5 ps.
-- The wall time of one `make signoff` from an empty build is only known as
-  the sum of route-3's stages: about 14 min to placement, 15 min for the
-  tree, 68 min for the repair session of global routing, 7 min for its
-  route session, 25 min of detailed routing on 12 threads, 4 min to finish,
-  a few minutes of own checks and 37 min of sign-off.
+  is 56 ps and 5 ps. Route-5 passed it at -191.5 ps and -28.1 ps.
+- The wall time of one `make signoff` from an empty build is only known in
+  parts: route-5 took 2 h 20 min from global routing to the verdict on 12
+  threads (repair session 45 min, route session 9, detailed routing 29,
+  finishing, hand-off and own checks 15, sign-off 42), and route-3 took about
+  14 min to placement and 15 min for the tree.
 - The block is far over the planned 50,000 instances at every `TAGS` in the
   accepted range (`doc/specification.rst`, Size); `TAGS` = 768 comes nearest.
 - Traffic that falls on banks at random runs at 973 to 979 commands per 1,000
