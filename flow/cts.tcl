@@ -596,7 +596,10 @@ foreach bterm [$block getBTerms] {
 # each in the first pass and then their measured mean, and FLOW_CTS_BALANCE_PASSES passes
 # each start from the new arrivals. Balancing each edge to its parent's latest with rounded
 # counts overshot, and each overshoot raised the target of the whole tree (mean insertion
-# 613 ps against a target near 500).
+# 613 ps against a target near 500). With the edges round the macros, re-measuring the target
+# in each pass let it rise by about 10 ps a pass (694 to 754 ps in eight passes, route-6), so
+# the target of each clock is now the one measured in the first pass, and the counts are
+# rounded down: a subtree comes up to the target from below and no pass raises it.
 proc tree_output {inst} {
   foreach name {Y GCLK} {
     set iterm [$inst findITerm $name]
@@ -652,6 +655,7 @@ proc pin_arrival_ss {name} {
 }
 
 set balance_master [[ord::get_db] findMaster $::env(FLOW_CTS_BALANCE_BUFFER)]
+set balance_targets {}
 set balanced 0
 set step $::env(FLOW_CTS_BALANCE_STEP)
 set last_added {}
@@ -683,13 +687,16 @@ for {set pass 1} {$pass <= $::env(FLOW_CTS_BALANCE_PASSES)} {incr pass} {
   }
   set ::balance_latest {}
   set edges {}
-  # From each port buffer down: a child needs the root's latest arrival less its own latest
-  # and less the delay already added above it. Counts are rounded, and the rounding is
-  # carried down, so that a register ends within half a step of the target.
+  # From each port buffer down: a child needs the root's target less its own latest and
+  # less the delay already added above it. Counts are rounded down, and what is left is
+  # carried down, so that a register ends within one step below the target.
   set stack {}
   foreach inst [$block getInsts] {
     if {[string match clkbuf_port_* [$inst getName]] && [subtree_latest $inst] ne ""} {
-      lappend stack [list $inst [subtree_latest $inst] 0.0]
+      if {![dict exists $balance_targets [$inst getName]]} {
+        dict set balance_targets [$inst getName] [subtree_latest $inst]
+      }
+      lappend stack [list $inst [dict get $balance_targets [$inst getName]] 0.0]
     }
   }
   while {[llength $stack]} {
@@ -699,7 +706,7 @@ for {set pass 1} {$pass <= $::env(FLOW_CTS_BALANCE_PASSES)} {incr pass} {
       if {[$iterm isOutputSignal] || ![tree_child $iterm]} continue
       set child [subtree_latest [$iterm getInst]]
       if {$child eq ""} continue
-      set count [expr {max(0, int(round(($target - $child - $above) / $step)))}]
+      set count [expr {max(0, int(floor(($target - $child - $above) / $step)))}]
       if {$count > 0} {
         lappend edges [list $iterm $count]
       }
