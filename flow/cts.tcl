@@ -525,6 +525,60 @@ foreach net [sta::find_all_clk_nets] {
 }
 puts "tree edge repeaters: $repeaters; edges around a macro: $::detours, ways around refused: $::detours_refused"
 
+# MIXED NETS
+# A net that drives both tree buffers (repeaters, side buffers) and registers can't be
+# balanced: the balancing adds delay on edges into tree nodes, and a register on the same net
+# as a late branch stays early. In route-7's tree the 400 earliest registers filled whole
+# leaves, up to 60 ps below a target that every edge met. The registers and macro clock pins
+# of such a net are moved under a buffer of their own at their centre: 14 nets, and the
+# earliest register came from 635.0 to 670.6 ps against a mean of 689.5 ps (trial t9).
+set gathered 0
+foreach net [sta::find_all_clk_nets] {
+  if {[llength [$net getBTerms]]} continue
+  set driver ""
+  set nodes 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      continue
+    } elseif {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+      incr nodes
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || !$nodes || ![llength $sinks]} continue
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set master [$driver getMaster]
+  } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+    set master $port_master
+  } else {
+    continue
+  }
+  set points [lmap iterm $sinks {load_centre $iterm}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  if {[point_blocked $x $y $::blocked]} {
+    lassign [lindex $points 0] x y
+  }
+  incr gathered
+  set buffer [odb::dbInst_create $block $master clkbuf_mixed_$gathered]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set sink_net [odb::dbNet_create $block clknet_mixed_$gathered]
+  $sink_net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $sink_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $sink_net
+}
+puts "registers of mixed tree nets moved under $gathered buffers"
+
 # PORT FEEDS
 # The port buffer stands at the pin, and the root buffers at the centre of their trees. The
 # wire between them (up to 100 um) gave 83 ps at the root buffer's input at SS. It is cut
