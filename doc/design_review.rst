@@ -286,11 +286,20 @@ The bench and the flow have these known weaknesses:
   the tree from 65.6 ps of skew after the tree to 259 ps routed. The
   floorplan is frozen; the tree's edges are now laid round macros
   (``flow/cts.tcl``, MACRO CROSSINGS), but the signal nets are not.
-- The tree with edges round the macros (route-6) balances worse: its
-  balancing target rose by about 10 ps in each of eight passes, and it read
-  113.7 ps of skew and port registers 67.8 ps from the mean after the tree
-  (route-4's tree: 65.6 and 37.5). The cause of the rising target is not
-  found.
+- The tree with edges round the macros (route-6) balanced worse: its
+  balancing target rose by about 10 ps in each of eight passes. The target
+  is now held from the first pass and the registers of mixed tree nets get
+  a buffer of their own (trials t8 and t9): skew 84.6 ps after the tree, but
+  port registers still 68.6 ps from the mean (route-4's tree: 37.5), from
+  whole subtrees of clock gates that end late and that the balancing, which
+  only adds delay, can't bring in. The flow's tree at this commit (t9's) has
+  not been routed.
+- The repair on the global routes does not carry over to the route that
+  follows it: route-6's repair session reached -89.7 ps of setup, and the
+  fresh route of the route session read -401.0 ps, with other nets laid
+  round ``u_stage``. Estimated edges of the tree round a macro also read up
+  to 158.4 ps of slew on the global routes. Global placement runs without
+  its routability mode.
 - The hand-off Liberty views are written from a copy of the functional SDC
   with the clock ports' driving cell taken out by a text edit (the edit
   must apply exactly once, or the view fails). Nothing compares the views

@@ -28,6 +28,8 @@ route-3  3c4ffee     GDS, sign-off    -292.3    -41,040      -39.5      0       
 route-4  b486636     GR repair,       -257.4    not kept     -94.6      0         n/a    14,417 (53%, after
                      stopped                                                              the tree)
 route-5  b3c934c     GDS, sign-off    -279.2    -43,390      -44.1      0         0      14,691 (53.6%)
+route-6  96c45e0     route gate,      -401.0    not kept     -8.3       0         n/a    15,177 (54%)
+                     stopped
 =======  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -37,4 +39,7 @@ For route-4, WNS and hold are OpenROAD's at global route after ``repair_design``
 in the second repair session, before any setup or hold repair there, which
 the incremental router's wrapped usage counter stopped (``route-4.rst``). The
 trials of ``trials-4.rst`` (clock tree and ECO, on route-3's databases) have
-no row.
+no row, nor have those of ``trials-6.rst``.
+
+For route-6, WNS and hold are OpenROAD's on the route session's global routes,
+where the gate stopped the run (``route-6.rst``).

@@ -56,7 +56,8 @@ routed database with extracted parasitics. The bench figures come from
 
 The figures above are from runs `place-5` (commit `3e22117`), `route-4`
 (commit `35f904c`, the tree) and `route-5` (commit `b3c934c`, routed and
-signed off). The RTL and the outline are frozen (`doc/specification.rst`, RTL
+signed off); route-6 (commit `96c45e0`) stopped at the route gate, and the
+flow's tree at this commit is that of trial t9 (`runs/trials-6.rst`). The RTL and the outline are frozen (`doc/specification.rst`, RTL
 freeze).
 
 Closed:
@@ -89,6 +90,12 @@ Closed:
   every session of route-4 (`runs/route-5.rst`).
 
 Open:
+- `make signoff` has not been run at this commit. The last full run that
+  reached a verdict is route-5 (commit `b3c934c`); route-6 (commit
+  `96c45e0`, the tree with edges round the macros) stopped at the route gate
+  with -401.0 ps of setup, and the tree at this commit differs from it only
+  in its balancing (trials t8 and t9), so a run from an empty build may well
+  stop at the same gate.
 - Sign-off fails on slack, clocks and electrical (`signoff/pending`, from
   route-5): setup -279 ps at SS (842 endpoints), hold -44.1 ps at FF, 1,530
   pins over 120 ps of slew at SS, port registers up to 187 ps from the mean.
@@ -104,8 +111,21 @@ Open:
   at each corner. Its tree (run `route-6`, placement estimates) reads 40.5 ps
   of clock slew but 113.7 ps of skew and port registers up to 67.8 ps from
   the mean (over 55.6): the balancing target rose by about 10 ps in each of
-  its eight passes (694 to 754 ps), and the mean insertion is 763 ps.
-  See `runs/route-6.rst` for how far that run got.
+  its eight passes. Two tree trials since (`runs/trials-6.rst`) hold the
+  target (commit `41858e9`) and give the registers of mixed tree nets a
+  buffer of their own (commit `119d49f`): skew 84.6 ps, port registers 68.6
+  ps from the mean. What is left are whole subtrees of clock gates that end
+  up to 66 ps after the mean, beyond the percentile that sets the target;
+  their gates would need an earlier feed. The trees of the two trials are
+  not routed.
+- Route-6 stopped at the route gate: its repair session brought setup to
+  -89.7 ps and hold to +2.4 ps on its own global routes, but the route
+  session's fresh route read -401.0 ps (an `u_stage` write-data net of
+  40.65 fF that the repair had not seen long) and 158.4 ps of clock slew
+  (`runs/route-6.rst`). Each fresh route lays other nets round the area of
+  `u_stage`, so the repair does not carry over. Global placement runs
+  without its routability mode; spreading the cells round `u_stage` is the
+  next step, and it needs every stage from placement on.
 - The ECO stage is written but off, and fails rather than keep a worse
   result (its rule is checked in CI on the figures of the failed trials).
   Three trials on route-3's routed database failed: an incremental route
