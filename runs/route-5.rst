@@ -115,9 +115,12 @@ Hand-off views
 
 ``make handoff`` (new in commit ``3a05ec3``) wrote the GDS, abstract LEF,
 ``ote_ss.lib`` and ``ote_ff.lib`` (each in a session with that corner
-alone), netlist, SPEF and both SDC files. Written on route-3's final
-database first, the SS view's session read setup -292.27 ps and the FF
-view's hold -39.47 ps, the figures of route-3's sign-off.
+alone), netlist, SPEF and both SDC files, inside this run's ``make
+signoff``. The SS view's session read setup -279.17 ps and hold -21.65 ps,
+the FF view's setup +11.62 ps and hold -44.08 ps: the sign-off's worst setup
+at SS and worst hold at FF. Written by hand on route-3's final database
+before, they read -292.27 ps (SS setup) and -39.47 ps (FF hold), route-3's
+sign-off figures.
 
 What followed
 -------------
