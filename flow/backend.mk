@@ -43,6 +43,8 @@ export FLOW_ROUTE_ITERATIONS ?= 30
 export FLOW_ANTENNA_ITERATIONS ?= 3
 export FLOW_ROUTE_REPAIR ?= 1
 export FLOW_ROUTE_MAX_OVERFLOW ?= 0
+# Repair again on the route session's fresh route (flow/route_global.tcl, TOUCH-UP).
+export FLOW_ROUTE_TOUCHUP ?= 1
 # Detailed routing starts only within these limits of met timing after repair on the global
 # routes. The target is 5% of the period for setup (56 ps) and 5 ps for hold, which no run has
 # met yet: the tree's skew (119 ps over all registers in route-2) costs the namespace map's C1
@@ -122,11 +124,19 @@ $(FB)/route/repaired.odb: $(FB)/route/global.key
 	exit $$status
 
 $(FB)/route/gate.key: $(FB)/route/repaired.odb FORCE
-	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_global.tcl flow/congestion_map.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_ITERATIONS) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_ROUTE_SETUP_LIMIT) $(FLOW_ROUTE_HOLD_LIMIT))
+	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_global.tcl flow/congestion_map.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_ITERATIONS) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_ROUTE_SETUP_LIMIT) $(FLOW_ROUTE_HOLD_LIMIT) $(FLOW_ROUTE_TOUCHUP) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE))
 
+# A touch-up that meets a wrapped usage counter ends with status 3, and the session runs again
+# without it.
 $(FB)/route/global.odb: $(FB)/route/gate.key
-	FLOW_IN=$(FB)/route/repaired.odb FLOW_OUT=$@ FLOW_ROUTE_PHASE=route \
-	  $(FLOW_OPENROAD) -log $(FB)/route/global.log flow/route_global.tcl
+	rm -f $(FB)/route/global_plain.log
+	status=0; FLOW_IN=$(FB)/route/repaired.odb FLOW_OUT=$@ FLOW_ROUTE_PHASE=route \
+	  FLOW_ROUTE_RESUME_STATUS=3 \
+	  $(FLOW_OPENROAD) -log $(FB)/route/global.log flow/route_global.tcl || status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	  FLOW_IN=$(FB)/route/repaired.odb FLOW_OUT=$@ FLOW_ROUTE_PHASE=route FLOW_ROUTE_TOUCHUP=0 \
+	    $(FLOW_OPENROAD) -log $(FB)/route/global_plain.log flow/route_global.tcl; \
+	else exit $$status; fi
 
 # DETAILED ROUTE
 $(FB)/route/detail.key: $(FB)/route/global.odb FORCE

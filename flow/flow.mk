@@ -71,6 +71,12 @@ export FLOW_PLACE_DENSITY ?= 0.55
 # Timing-driven placement keeps its buffering. Keeping none (0), together with removing the
 # synthesis buffers, left 23,000 buffers to repair_design and a 1 ns worse slack.
 export FLOW_PLACE_KEEP_RESIZE ?= 1.0
+# Routability mode (1) inflates cells where the placer's congestion estimate, with the global
+# router's layer adjustments, runs over. It stays off: in trial place-7b its estimate read a
+# weighted congestion of 1.17 to 1.19 against the target of 1.01, it inflated only 0.2 to 0.3%
+# of the cell area (the hot tiles lie over u_stage, where no cell can move), and detailed
+# placement then read -44.1 ps of setup against -16.0 ps without it (runs/trials-7.rst).
+export FLOW_PLACE_ROUTABILITY ?= 0
 export FLOW_SETUP_MARGIN ?= 0
 export FLOW_MIN_LAYER ?= M2
 export FLOW_MAX_LAYER ?= M7
@@ -128,7 +134,7 @@ $(FB)/pdn/ote.odb: $(FB)/pdn/inputs.key
 
 # PLACEMENT
 $(FB)/place/global.key: $(FB)/pdn/ote.odb FORCE
-	$(call flow_key,$< $(FLOW_STAGE_SCRIPTS) $(FLOW_SDC) flow/global_place.tcl,$(FLOW_VT) $(FLOW_DONT_USE) $(FLOW_PLACE_DENSITY) $(FLOW_PLACE_KEEP_RESIZE) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER))
+	$(call flow_key,$< $(FLOW_STAGE_SCRIPTS) $(FLOW_SDC) flow/global_place.tcl,$(FLOW_VT) $(FLOW_DONT_USE) $(FLOW_PLACE_DENSITY) $(FLOW_PLACE_KEEP_RESIZE) $(FLOW_PLACE_ROUTABILITY) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER))
 
 $(FB)/place/global.odb: $(FB)/place/global.key
 	FLOW_IN=$(FB)/pdn/ote.odb FLOW_OUT=$@ $(FLOW_OPENROAD) -log $(FB)/place/global.log flow/global_place.tcl

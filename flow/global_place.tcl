@@ -10,7 +10,16 @@ set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
 buffer_ports
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(FLOW_PLACE_DENSITY) \
+# In routability mode the placer estimates congestion with the global router's layer
+# adjustments, so they are set here as in the global-route stage.
+set mode {}
+if {$::env(FLOW_PLACE_ROUTABILITY)} {
+  foreach {layer adjustment} $::env(FLOW_ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  lappend mode -routability_driven
+}
+global_placement -timing_driven {*}$mode -density $::env(FLOW_PLACE_DENSITY) \
   -keep_resize_below_overflow $::env(FLOW_PLACE_KEEP_RESIZE)
 write_db $::env(FLOW_OUT)
 

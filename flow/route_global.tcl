@@ -20,7 +20,8 @@ foreach {layer adjustment} $::env(FLOW_ROUTE_ADJUSTMENT) {
 # GLOBAL ROUTE
 # The stage runs in two sessions. The first (FLOW_ROUTE_PHASE = repair) routes, reports and
 # repairs on the global routes, and writes the repaired placement. The second (route) routes
-# that placement again from scratch, reports it and applies the gates. The repair's closing
+# that placement again from scratch, touches up the repair on those routes (TOUCH-UP below),
+# reports it and applies the gates. The repair's closing
 # incremental reroute is never run: after 11,863 changed nets it left usage counters wrapped
 # below zero in one run (65,528 "overflow" on M2, M4 and M5 from a route of sane length), and
 # stopped the next run with GRT-0228 (an edge usage of 65,535 against 3,300).
@@ -114,12 +115,55 @@ tee -file $stage/global_route_repair.rpt [list global_route \
   -congestion_iterations $::env(FLOW_ROUTE_ITERATIONS) \
   -congestion_report_file $stage/congestion_repair.rpt -allow_congestion -verbose]
 set_propagated_clock [all_clocks]
+set overflow_report $stage/global_route_repair.rpt
+
+# TOUCH-UP ON THE FRESH ROUTE
+# The fresh route lays some nets round the hot areas other than the repair session's routes
+# did, and the repair does not carry over (route-5: setup -108.3 ps in the repair session,
+# -191.5 ps here; route-6: -89.7 and -401.0 ps, the worst through a 663 ps slew on a net that
+# the repair had not seen long). With FLOW_ROUTE_TOUCHUP = 1, the session repairs slew and
+# capacitance, then setup and hold, on these routes, and the incremental router reroutes only
+# the nets that changed, so that detailed routing gets the routes that were timed. Any error
+# in the touch-up, such as a wrapped usage counter of the incremental router (GRT-0228/0229),
+# ends the session with FLOW_ROUTE_RESUME_STATUS, and make runs it again without the touch-up
+# (global_plain.log); the stage's log then says why.
+if {$::env(FLOW_ROUTE_TOUCHUP)} {
+  estimate_parasitics -global_routing
+  puts "FRESH ROUTE"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  set touchup {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -skip_buffer_removal -setup_margin $::env(FLOW_SETUP_MARGIN)
+    unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
+    if {[catch {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)} message]} {
+      if {[regexp {GRT-022[89]} $message]} {
+        error $message
+      }
+      puts "hold repair stopped: $message"
+    }
+    set_dont_use $::env(FLOW_DONT_USE)
+    detailed_placement -max_displacement $::env(FLOW_HOLD_DISPLACEMENT)
+    check_placement -verbose
+    # Without -allow_congestion, an overflow left by the reroute is an error, and the session
+    # runs again without the touch-up.
+    tee -file $stage/global_route_touchup.rpt [list global_route -end_incremental \
+      -congestion_report_file $stage/congestion_touchup.rpt -verbose]
+    backend_overflow_check $stage/global_route_touchup.rpt $::env(FLOW_ROUTE_MAX_OVERFLOW)
+  }
+  if {[catch $touchup message]} {
+    puts "touch-up stopped ($message); make reruns the session without it"
+    exit $::env(FLOW_ROUTE_RESUME_STATUS)
+  }
+  set overflow_report $stage/global_route_touchup.rpt
+}
 write_db $stage/routed.odb
 write_guides $stage/ote.guide
 
 # REPORTS
 estimate_parasitics -global_routing
-puts "AFTER REPAIR"
+puts [expr {$::env(FLOW_ROUTE_TOUCHUP) ? "AFTER TOUCH-UP" : "AFTER REPAIR"}]
 flow_report_timing $stage
 backend_clock_report
 backend_instance_count
@@ -156,6 +200,6 @@ puts [exec python3 flow/congestion_map.py $stage/outline.txt $stage/congestion.r
 # GATES FOR DETAILED ROUTING
 # The stage's database is written only once both gates pass, so that make never starts
 # detailed routing from a route that failed them.
-backend_overflow_check $stage/global_route_repair.rpt $::env(FLOW_ROUTE_MAX_OVERFLOW)
+backend_overflow_check $overflow_report $::env(FLOW_ROUTE_MAX_OVERFLOW)
 backend_slack_check $::env(FLOW_ROUTE_SETUP_LIMIT) $::env(FLOW_ROUTE_HOLD_LIMIT)
 file rename -force $stage/routed.odb $::env(FLOW_OUT)
