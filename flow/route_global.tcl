@@ -121,13 +121,13 @@ set overflow_report $stage/global_route_repair.rpt
 # The fresh route lays some nets round the hot areas other than the repair session's routes
 # did, and the repair does not carry over (route-5: setup -108.3 ps in the repair session,
 # -191.5 ps here; route-6: -89.7 and -401.0 ps, the worst through a 663 ps slew on a net that
-# the repair had not seen long). With FLOW_ROUTE_TOUCHUP = 1, the session repairs slew and
+# the repair had not seen long). With FLOW_ROUTE_TOUCHUP rounds, the session repairs slew and
 # capacitance, then setup and hold, on these routes, and the incremental router reroutes only
 # the nets that changed, so that detailed routing gets the routes that were timed. Any error
 # in the touch-up, such as a wrapped usage counter of the incremental router (GRT-0228/0229),
 # ends the session with FLOW_ROUTE_RESUME_STATUS, and make runs it again without the touch-up
 # (global_plain.log); the stage's log then says why.
-if {$::env(FLOW_ROUTE_TOUCHUP)} {
+if {$::env(FLOW_ROUTE_TOUCHUP) > 0} {
   estimate_parasitics -global_routing
   puts "FRESH ROUTE"
   report_worst_slack -max -digits 1
@@ -148,22 +148,32 @@ if {$::env(FLOW_ROUTE_TOUCHUP)} {
     check_placement -verbose
     # Without -allow_congestion, an overflow left by the reroute is an error, and the session
     # runs again without the touch-up.
-    tee -file $stage/global_route_touchup.rpt [list global_route -end_incremental \
-      -congestion_report_file $stage/congestion_touchup.rpt -verbose]
-    backend_overflow_check $stage/global_route_touchup.rpt $::env(FLOW_ROUTE_MAX_OVERFLOW)
+    tee -file $stage/global_route_touchup_$round.rpt [list global_route -end_incremental \
+      -congestion_report_file $stage/congestion_touchup_$round.rpt -verbose]
+    backend_overflow_check $stage/global_route_touchup_$round.rpt $::env(FLOW_ROUTE_MAX_OVERFLOW)
+    estimate_parasitics -global_routing
+    puts "AFTER TOUCH-UP ROUND $round"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
   }
-  if {[catch $touchup message]} {
-    puts "touch-up stopped ($message); make reruns the session without it"
-    exit $::env(FLOW_ROUTE_RESUME_STATUS)
+  # The reroute of the changed nets lays some of them round the hot areas again, so the
+  # touch-up runs FLOW_ROUTE_TOUCHUP rounds. In the trial on place-7a's placement (ideal
+  # clocks), one round took setup from -220.5 to -112.1 ps and left 140 slew misses, after
+  # rerouting 22,829 nets (runs/trials-7.rst).
+  for {set round 1} {$round <= $::env(FLOW_ROUTE_TOUCHUP)} {incr round} {
+    if {[catch $touchup message]} {
+      puts "touch-up stopped in round $round ($message); make reruns the session without it"
+      exit $::env(FLOW_ROUTE_RESUME_STATUS)
+    }
+    set overflow_report $stage/global_route_touchup_$round.rpt
   }
-  set overflow_report $stage/global_route_touchup.rpt
 }
 write_db $stage/routed.odb
 write_guides $stage/ote.guide
 
 # REPORTS
 estimate_parasitics -global_routing
-puts [expr {$::env(FLOW_ROUTE_TOUCHUP) ? "AFTER TOUCH-UP" : "AFTER REPAIR"}]
+puts [expr {$::env(FLOW_ROUTE_TOUCHUP) > 0 ? "AFTER TOUCH-UP" : "AFTER REPAIR"}]
 flow_report_timing $stage
 backend_clock_report
 backend_instance_count
