@@ -44,8 +44,8 @@ export FLOW_ANTENNA_ITERATIONS ?= 3
 export FLOW_ROUTE_REPAIR ?= 1
 export FLOW_ROUTE_MAX_OVERFLOW ?= 0
 # Rounds of repair on the route session's fresh route (flow/route_global.tcl, TOUCH-UP); 0
-# leaves it out.
-export FLOW_ROUTE_TOUCHUP ?= 2
+# leaves it out. Route-7 ran one round; a second is untried.
+export FLOW_ROUTE_TOUCHUP ?= 1
 # Detailed routing starts only within these limits of met timing after repair on the global
 # routes. The target is 5% of the period for setup (56 ps) and 5 ps for hold, which no run has
 # met yet: the tree's skew (119 ps over all registers in route-2) costs the namespace map's C1
