@@ -458,7 +458,7 @@ West strip            0 to 20     0 to 220               ingress skid, pass-thro
 West column           20 to 37    0 to 84, 134 to 218    ``u_dir_bank0..3`` MY
 Update channel        37 to 145   0 to 220               lanes, namespace map, loop at the corridor
                                                          centre, payload queue, sequencer, ``u_stage``
-                                                         R0 as an island near x 100, y 134 to 218,
+                                                         MY as an island near x 100, y 134 to 218,
                                                          ``u_tag_bank0..3`` as two facing pairs along
                                                          the south edge near the east
 East column           145 to 162  0 to 84, 134 to 218    ``u_dir_bank4..7`` R0
@@ -478,6 +478,12 @@ The sizes follow from the macros:
   macros.
 - Gaps under 14 um between macros get placement blockages, because rows there
   get no tap cells.
+- ``u_stage`` faces east, towards the forward link and dispatch, which read
+  the payload queue's head as it does. Facing west, it drew the head's read
+  mux to its west side while the other readers stayed east, and the worst
+  path at global route ran from the head into its write data (trial
+  place-7c in ``runs/trials-7.rst``: -220.5 ps facing west, -128.0 ps facing
+  east, at global route with ideal clocks).
 
 Pins are counted per edge. West and east pins use the horizontal layers M4
 (0.048 um pitch) and M6 (0.064 um), north pins the vertical layers M5 (0.048

@@ -24,7 +24,8 @@ ORIENTATIONS = {
     r"u_tag_bank[02]": "MY",
     r"u_tag_bank[13]": "R0",
     r"u_pin_lo|u_fwd_lo": "MY",
-    r"u_pin_hi|u_fwd_hi|u_stage": "R0",
+    r"u_pin_hi|u_fwd_hi": "R0",
+    r"u_stage": "MY",
 }
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 UTILIZATION = float(os.environ["FLOW_UTILIZATION"])

@@ -151,8 +151,12 @@ places = {
     "u_tag_bank2": (tag_pairs_west, second_row, "MY"),
     "u_tag_bank3": (tag_pairs_east, second_row, "R0"),
 
-    # staging island in the update channel, level with the upper directory banks
-    "u_stage": (stage_column, lower_upper_bank, "R0"),
+    # staging island in the update channel, level with the upper directory banks. It faces
+    # east (MY), towards the forward link and dispatch that share the payload queue's head with
+    # it: facing west, it drew the head's read mux to its west side while the other readers
+    # stayed east, and the worst path at global route ran from the head into its write data
+    # (-220.5 ps, ideal clocks; facing east -128.0 ps, trial place-7c, runs/trials-7.rst).
+    "u_stage": (stage_column, lower_upper_bank, "MY"),
 }
 
 for name, (x, y, orient) in places.items():

@@ -38,3 +38,64 @@ no cell can be inflated, so each iteration grew 0.2 to 0.3% of the cell
 area. Routability mode stays off (``flow/flow.mk``); the option remains for
 a floorplan where it has cells to move. In place-7b, 942 signal nets had pins
 both east and west of ``u_stage`` within its height.
+
+Touch-up on a fresh route
+-------------------------
+
+place-7a's database through the route session of ``flow/route_global.tcl``
+at commit ``33a659b`` (one round), with ideal clocks and without the gates,
+at 4 threads (53 min for the touch-up, with other runs on the machine)::
+
+   fresh global route:   setup -220.5 ps, hold -14.8 ps, no overflow
+   repair_design:        757 slew violations, 1,540 buffers in 756 nets,
+                         218 resized; setup then -137.1 ps (247 endpoints)
+   setup repair:         -137.1 -> +0.05 ps (239 resized, 41 buffers,
+                         3 clones, 34 pin swaps) on the incremental routes
+   hold repair:          1,078 endpoints, 1,014 hold buffers, +10.1 ps
+   detailed placement:   max displacement 34.6 um
+   incremental reroute:  22,829 nets, no overflow, no wrapped counter,
+                         wirelength 1,343,667 -> 1,340,179 um
+   after the touch-up:   setup -112.1 ps, hold +9.3 ps; 32 endpoints fail,
+                         140 slew misses left (worst 294.9 ps at place46075/A)
+
+The touch-up's steps run and its incremental reroute stays clean, but the
+reroute of 22,829 nets laid some of them round the hot area again: setup
+reached +0.05 ps on the incremental routes and read -112.1 ps after the
+reroute. The worst path runs from ``u_payload_q`` ``head[0]`` through the
+head's read mux and three wire buffers into ``u_stage`` ``wd_in[108]``
+(an AO21x2 driving 24.1 fF at 154 ps of slew). Commit ``4368a4a`` lets the
+touch-up run in rounds (``FLOW_ROUTE_TOUCHUP``); a second round is untried,
+and route-7 runs one.
+
+Staging SRAM facing east
+------------------------
+
+Trial place-7c: place-7a's synthesis with ``u_stage`` turned from R0 (pins
+west) to MY (pins east) at the same place, every stage from the floorplan
+on, ``make place FLOW_THREADS=3``, then the same global-route probe at 3
+threads::
+
+                               place-7a (R0)   place-7c (MY)
+   after detailed placement    -16.0 ps        -24.2 ps
+                               TNS -81.5 ps    TNS -968.7 ps
+   nets with pins west and     943             1,100
+     east of u_stage
+   global route, from scratch  no overflow     no overflow
+     wirelength                1,343,667 um    1,312,948 um
+     M6 use                    17.67%          16.93%
+     worst setup (ideal)       -220.5 ps       -128.0 ps
+   make place wall time        36 min 20 s     43 min 18 s
+
+``u_payload_q``'s head feeds three readers: ``u_stage``'s write data, the
+forward link (``u_peer_tx``, east of ``u_stage``) and dispatch (east strip).
+With ``u_stage``'s pins on its west edge, the head's read mux was drawn west
+of the macro while the other readers stayed east (``u_payload_q`` cells
+spread from x = 48.8 to 180.0 um at the 10th and 90th percentiles in
+place-7a), and its worst path at global route ended in ``u_stage`` write data.
+Facing east, more nets have pins on both sides of the macro within its
+height, but the global route is 2.3% shorter, M6 is less used, and the worst
+path (-128.0 ps) runs from ``u_peer_tx`` ``head_ack`` to ``u_nsmap``
+``excess_q[4]``, away from ``u_stage``. The floorplan now turns ``u_stage`` to
+MY (``flow/macros.py``, ``doc/specification.rst``). The trial was judged at
+global route with ideal clocks only: no tree, repair or detailed route has
+run on it.
