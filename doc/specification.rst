@@ -482,7 +482,7 @@ The sizes follow from the macros:
   the payload queue's head as it does. Facing west, it drew the head's read
   mux to its west side while the other readers stayed east, and the worst
   path at global route ran from the head into its write data (trial
-  place-7c in ``runs/trials-7.rst``: -220.5 ps facing west, -128.0 ps facing
+  place-7c in ``runs/trials-7.rst``: -220.5 ps facing west, -151.7 ps facing
   east, at global route with ideal clocks).
 
 Pins are counted per edge. West and east pins use the horizontal layers M4

@@ -155,7 +155,7 @@ places = {
     # east (MY), towards the forward link and dispatch that share the payload queue's head with
     # it: facing west, it drew the head's read mux to its west side while the other readers
     # stayed east, and the worst path at global route ran from the head into its write data
-    # (-220.5 ps, ideal clocks; facing east -128.0 ps, trial place-7c, runs/trials-7.rst).
+    # (-220.5 ps, ideal clocks; facing east -151.7 ps, trial place-7c, runs/trials-7.rst).
     "u_stage": (stage_column, lower_upper_bank, "MY"),
 }
 

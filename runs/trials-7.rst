@@ -4,12 +4,21 @@ Placement and touch-up trials before route-7
 Two placements of one synthesis, floorplan and power grid (the stages of
 commit ``33a659b``, rebuilt on a new machine), made side by side with
 ``make place FLOW_THREADS=7``: place-7a with ``FLOW_PLACE_ROUTABILITY=0`` (the
-flow's setting), place-7b with 1. Each placed database was then routed
-globally by a probe at 4 threads with the flow's layers and adjustments and
-ideal clocks (no tree yet), and place-7a's also went through the route
-session's touch-up (``flow/route_global.tcl``, TOUCH-UP) with the gates left
-out and ideal clocks, to see the touch-up's steps run before a full run
-relied on them. The probes are not part of the flow; the figures are theirs.
+flow's setting), place-7b with 1. Two probes, neither part of the flow,
+routed placed databases globally with ideal clocks (no tree yet) and the
+flow's layers and adjustments:
+
+- the global-route probe: reads the SDC, routes from scratch, times, counts
+  the nets with pins on both sides of ``u_stage``;
+- the route-session probe: the route session of ``flow/route_global.tcl``
+  itself, with propagated clocks, the clock report and the gates taken out,
+  so its fresh route and touch-up (TOUCH-UP) run as in the flow.
+
+Their fresh routes of one database differ (place-7c: -128.0 ps and
+1,312,948 um in the first, -151.7 ps and 1,320,073 um in the second), so
+only figures of one probe are compared below. The global-route probe of
+place-7a was stopped unfinished to free cores; place-7a went through the
+route-session probe.
 
 Routability mode
 ----------------
@@ -26,16 +35,18 @@ Routability mode
    after detailed placement    -16.0 ps        -44.1 ps
      (SS, ideal clocks)        TNS -81.5 ps    TNS -639.0 ps
    design area                 28,531 um2      28,508 um2 (50%)
-   global route, from scratch  no overflow     no overflow
-     wirelength                1,343,667 um    1,346,780 um
-     M6 use                    17.67%          17.55%
-     worst setup (ideal)       -220.5 ps       -266.8 ps
+   global-route probe          not finished    no overflow
+     wirelength                                1,346,780 um
+     M6 use                                    17.55%
+     worst setup (ideal)                       -266.8 ps
    make place wall time        36 min 20 s     37 min 39 s
 
 The placer's estimate finds the congestion but can do little with it: the
 hot tiles lie over and round ``u_stage``, where the wires cross the macro and
 no cell can be inflated, so each iteration grew 0.2 to 0.3% of the cell
-area. Routability mode stays off (``flow/flow.mk``); the option remains for
+area, and place-7b read 28.1 ps worse than place-7a after detailed
+placement; at global route there is no figure of place-7a from the same
+probe. Routability mode stays off (``flow/flow.mk``); the option remains for
 a floorplan where it has cells to move. In place-7b, 942 signal nets had pins
 both east and west of ``u_stage`` within its height.
 
@@ -72,18 +83,21 @@ Staging SRAM facing east
 
 Trial place-7c: place-7a's synthesis with ``u_stage`` turned from R0 (pins
 west) to MY (pins east) at the same place, every stage from the floorplan
-on, ``make place FLOW_THREADS=3``, then the same global-route probe at 3
-threads::
+on, ``make place FLOW_THREADS=3``, then both probes at 3 threads (the
+route-session probe with one round of touch-up)::
 
                                place-7a (R0)   place-7c (MY)
    after detailed placement    -16.0 ps        -24.2 ps
                                TNS -81.5 ps    TNS -968.7 ps
    nets with pins west and     943             1,100
      east of u_stage
-   global route, from scratch  no overflow     no overflow
-     wirelength                1,343,667 um    1,312,948 um
-     M6 use                    17.67%          16.93%
-     worst setup (ideal)       -220.5 ps       -128.0 ps
+   route-session probe,        no overflow     no overflow
+     fresh route
+     wirelength                1,343,667 um    1,320,073 um
+     M6 use                    17.67%          16.95%
+     worst setup (ideal)       -220.5 ps       -151.7 ps
+   global-route probe          not finished    -128.0 ps, 1,312,948 um,
+                                               M6 16.93%
    make place wall time        36 min 20 s     43 min 18 s
 
 ``u_payload_q``'s head feeds three readers: ``u_stage``'s write data, the
@@ -93,8 +107,9 @@ of the macro while the other readers stayed east (``u_payload_q`` cells
 spread from x = 48.8 to 180.0 um at the 10th and 90th percentiles in
 place-7a), and its worst path at global route ended in ``u_stage`` write data.
 Facing east, more nets have pins on both sides of the macro within its
-height, but the global route is 2.3% shorter, M6 is less used, and the worst
-path (-128.0 ps) runs from ``u_peer_tx`` ``head_ack`` to ``u_nsmap``
+height, but the fresh route is 1.8% shorter, M6 is less used, the worst
+setup is 68.8 ps better, and the worst path (-128.0 ps in the global-route
+probe) runs from ``u_peer_tx`` ``head_ack`` to ``u_nsmap``
 ``excess_q[4]``, away from ``u_stage``. The floorplan now turns ``u_stage`` to
 MY (``flow/macros.py``, ``doc/specification.rst``). The trial was judged at
 global route with ideal clocks only: no tree, repair or detailed route has
