@@ -158,7 +158,7 @@ if {$::env(FLOW_ROUTE_TOUCHUP) > 0} {
   }
   # The reroute of the changed nets lays some of them round the hot areas again, so the
   # touch-up runs FLOW_ROUTE_TOUCHUP rounds. In the trial on place-7a's placement (ideal
-  # clocks), one round took setup from -220.5 to -112.1 ps and left 140 slew misses, after
+  # clocks), one round took setup from -220.5 to -112.1 ps and left 155 slew misses, after
   # rerouting 22,829 nets (runs/trials-7.rst).
   for {set round 1} {$round <= $::env(FLOW_ROUTE_TOUCHUP)} {incr round} {
     if {[catch $touchup message]} {

@@ -67,7 +67,7 @@ at 4 threads (53 min for the touch-up, with other runs on the machine)::
    incremental reroute:  22,829 nets, no overflow, no wrapped counter,
                          wirelength 1,343,667 -> 1,340,179 um
    after the touch-up:   setup -112.1 ps, hold +9.3 ps; 32 endpoints fail,
-                         140 slew misses left (worst 294.9 ps at place46075/A)
+                         155 slew misses left (worst 294.9 ps at place46075/A)
 
 The touch-up's steps run and its incremental reroute stays clean, but the
 reroute of 22,829 nets laid some of them round the hot area again: setup
@@ -98,6 +98,12 @@ route-session probe with one round of touch-up)::
      worst setup (ideal)       -220.5 ps       -151.7 ps
    global-route probe          not finished    -128.0 ps, 1,312,948 um,
                                                M6 16.93%
+   touch-up, one round         -220.5 ->       -151.7 ->
+                               -112.1 ps       -46.7 ps
+     slew misses left          155             120
+     failing endpoints left    32              21
+     nets rerouted             22,829          22,893
+     hold after                +9.3 ps         +9.7 ps
    make place wall time        36 min 20 s     43 min 18 s
 
 ``u_payload_q``'s head feeds three readers: ``u_stage``'s write data, the
@@ -114,3 +120,19 @@ probe) runs from ``u_peer_tx`` ``head_ack`` to ``u_nsmap``
 MY (``flow/macros.py``, ``doc/specification.rst``). The trial was judged at
 global route with ideal clocks only: no tree, repair or detailed route has
 run on it.
+
+After its touch-up, place-7c's worst paths run from ``u_peer_tx``
+``link_state[3]`` to ``u_nsmap`` ``excess_q[4]`` (-46.7 ps) and from
+``u_payload_q`` ``head[0]`` into ``u_stage`` write data (-20.4 ps). The
+congestion maps of the route-session probe after the touch-up, place-7a
+(``u_stage`` facing west) and place-7c (facing east); the shading is the
+guides' use of all layers:
+
+.. image:: images/place-7a-congestion.png
+
+.. image:: images/place-7c-congestion.png
+
+In both, the hottest area is the channel between ``u_stage`` and the east
+directory column and the area south-west of ``u_stage``; facing east, the
+area west of the macro is cooler and the channel east of it hotter, where
+its pins now lie.
