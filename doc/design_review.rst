@@ -284,8 +284,15 @@ The bench and the flow have these known weaknesses:
   (``net43842``: guide down to y = 150.5 um for pins from y = 195.6 um).
   Clock nets across it were routed 2.6 to 4.3 times their length, which took
   the tree from 65.6 ps of skew after the tree to 259 ps routed. The
-  floorplan is frozen; the tree's edges are now laid round macros
-  (``flow/cts.tcl``, MACRO CROSSINGS), but the signal nets are not.
+  tree's edges are now laid round macros (``flow/cts.tcl``, MACRO
+  CROSSINGS). ``u_stage`` now faces east (MY): facing west it drew the
+  payload queue head's read mux to its west side while the head's other
+  readers stayed east, and turned at the same place it took the worst
+  setup at global route from -220.5 to -151.7 ps with ideal clocks (trial
+  place-7c, ``runs/trials-7.rst``). That was judged at global route only;
+  1,100 nets still have pins on both sides of the macro within its height
+  (943 facing west). Routability mode in global placement inflated only
+  0.2 to 0.3% of the cell area and made timing worse (trial place-7b).
 - The tree with edges round the macros (route-6) balanced worse: its
   balancing target rose by about 10 ps in each of eight passes. The target
   is now held from the first pass and the registers of mixed tree nets get
@@ -298,8 +305,13 @@ The bench and the flow have these known weaknesses:
   follows it: route-6's repair session reached -89.7 ps of setup, and the
   fresh route of the route session read -401.0 ps, with other nets laid
   round ``u_stage``. Estimated edges of the tree round a macro also read up
-  to 158.4 ps of slew on the global routes. Global placement runs without
-  its routability mode.
+  to 158.4 ps of slew on the global routes. The route session now repairs
+  again on its own fresh route and reroutes the changed nets
+  (``FLOW_ROUTE_TOUCHUP``); in its trial with ideal clocks that reroute
+  (22,829 nets) undid part of the gain, from +0.05 ps on the incremental
+  routes to -112.1 ps after them, with 155 slew misses left (with
+  ``u_stage`` facing east: -46.7 ps and 120). Route-7,
+  the first full run with the touch-up, was stopped before it reached it.
 - The hand-off Liberty views are written from a copy of the functional SDC
   with the clock ports' driving cell taken out by a text edit (the edit
   must apply exactly once, or the view fails). Nothing compares the views

@@ -30,6 +30,8 @@ route-4  b486636     GR repair,       -257.4    not kept     -94.6      0       
 route-5  b3c934c     GDS, sign-off    -279.2    -43,390      -44.1      0         0      14,691 (53.6%)
 route-6  96c45e0     route gate,      -401.0    not kept     -8.3       0         n/a    15,177 (54%)
                      stopped
+route-7  47c623e     GR repair,       -410.6    not kept     -79.4      0         n/a    14,455 (53%, after
+                     stopped                                                              the tree)
 =======  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -43,3 +45,10 @@ no row, nor have those of ``trials-6.rst``.
 
 For route-6, WNS and hold are OpenROAD's on the route session's global routes,
 where the gate stopped the run (``route-6.rst``).
+
+For route-7, WNS and hold are OpenROAD's at the first global route of the
+repair session, before any repair there; the end of the session stopped the
+run in that session's setup repair (``route-7.rst``). Its make process
+started at ``33a659b`` and the clone was brought to ``47c623e`` before any
+stage read the changed file. The trials of ``trials-7.rst`` (routability
+mode, touch-up probe, ``u_stage`` facing east) have no row.

@@ -56,9 +56,13 @@ routed database with extracted parasitics. The bench figures come from
 
 The figures above are from runs `place-5` (commit `3e22117`), `route-4`
 (commit `35f904c`, the tree) and `route-5` (commit `b3c934c`, routed and
-signed off); route-6 (commit `96c45e0`) stopped at the route gate, and the
-flow's tree at this commit is that of trial t9 (`runs/trials-6.rst`). The RTL and the outline are frozen (`doc/specification.rst`, RTL
-freeze).
+signed off). Run `route-7` (`make signoff` from an empty build in a clean
+clone of `33a659b`, brought to `47c623e` during its tree stage) was stopped by the
+end of the session in the setup repair of its global-route repair session,
+with no figure past the first global route (`runs/route-7.rst`). At this commit the floorplan turns `u_stage` to face
+east (trial place-7c, `runs/trials-7.rst`), which no run has taken past
+global routing. The RTL and the outline are frozen (`doc/specification.rst`,
+RTL freeze); the outline is unchanged by the turn.
 
 Closed:
 - the specification, interface, integration notes and review table in `doc/`;
@@ -90,12 +94,14 @@ Closed:
   every session of route-4 (`runs/route-5.rst`).
 
 Open:
-- `make signoff` has not been run at this commit. The last full run that
-  reached a verdict is route-5 (commit `b3c934c`); route-6 (commit
-  `96c45e0`, the tree with edges round the macros) stopped at the route gate
-  with -401.0 ps of setup, and the tree at this commit differs from it only
-  in its balancing (trials t8 and t9), so a run from an empty build may well
-  stop at the same gate.
+- No `make signoff` has reached a verdict since route-5 (commit `b3c934c`).
+  Route-7, from an empty build, was stopped in the setup repair on its
+  global routes when the session's time ran out: at its first global route
+  setup read -410.6 ps (`u_stage` write data again) and hold -79.4 ps, and
+  repair_design left -331.7 ps at 970 endpoints. The touch-up has not yet
+  run with a clock tree.
+  At this commit `u_stage` faces east, so the next run starts again from the
+  floorplan.
 - Sign-off fails on slack, clocks and electrical (`signoff/pending`, from
   route-5): setup -279 ps at SS (842 endpoints), hold -44.1 ps at FF, 1,530
   pins over 120 ps of slew at SS, port registers up to 187 ps from the mean.
@@ -105,8 +111,15 @@ Open:
   their half-perimeter (nets across the directory banks: 1.00), and the worst
   slew pins lie on them. Clock nets across it were routed 2.6 to 4.3 times
   their length, so the tree that read 65.6 ps of skew after the tree read
-  259 ps routed, with 230.5 ps of clock slew. The floorplan is frozen and
-  nothing changes the signal nets yet.
+  259 ps routed, with 230.5 ps of clock slew. Commit `f0b1481` turns
+  `u_stage` to face east (MY), towards the forward link and dispatch, which
+  read the payload queue's head as it does: at global route with ideal
+  clocks the worst setup went from -220.5 to -151.7 ps and the wirelength
+  fell 1.8% (trial place-7c, `runs/trials-7.rst`), although more nets now
+  have pins on both sides of the macro (1,100 against 943). No tree, repair
+  or detailed route has run on that floorplan. Routability mode in global
+  placement did not help: it inflated 0.2 to 0.3% of the cell area, since
+  the hot tiles lie over the macro (trial place-7b).
 - Commit `96c45e0` lays every tree edge across a macro round it with a buffer
   at each corner. Its tree (run `route-6`, placement estimates) reads 40.5 ps
   of clock slew but 113.7 ps of skew and port registers up to 67.8 ps from
@@ -123,9 +136,13 @@ Open:
   session's fresh route read -401.0 ps (an `u_stage` write-data net of
   40.65 fF that the repair had not seen long) and 158.4 ps of clock slew
   (`runs/route-6.rst`). Each fresh route lays other nets round the area of
-  `u_stage`, so the repair does not carry over. Global placement runs
-  without its routability mode; spreading the cells round `u_stage` is the
-  next step, and it needs every stage from placement on.
+  `u_stage`, so the repair does not carry over. The route session now
+  touches up the repair on its own fresh route and reroutes only the
+  changed nets (commit `33a659b`, `FLOW_ROUTE_TOUCHUP`): on a placement with
+  ideal clocks one round took setup from -220.5 to -112.1 ps, but the
+  reroute of 22,829 nets left 155 slew misses and 32 failing endpoints;
+  with `u_stage` facing east, -151.7 to -46.7 ps, 120 slew misses and 21
+  endpoints (`runs/trials-7.rst`). A second round is possible and untried.
 - The ECO stage is written but off, and fails rather than keep a worse
   result (its rule is checked in CI on the figures of the failed trials).
   Three trials on route-3's routed database failed: an incremental route
@@ -134,11 +151,13 @@ Open:
   but took hold from -39.5 to -73.1 ps (`runs/trials-4.rst`).
 - The route gate is open to 250 ps of setup and 100 ps of hold; the target
   is 56 ps and 5 ps. Route-5 passed it at -191.5 ps and -28.1 ps.
-- The wall time of one `make signoff` from an empty build is only known in
-  parts: route-5 took 2 h 20 min from global routing to the verdict on 12
-  threads (repair session 45 min, route session 9, detailed routing 29,
-  finishing, hand-off and own checks 15, sign-off 42), and route-3 took about
-  14 min to placement and 15 min for the tree.
+- The wall time of one `make signoff` from an empty build is still only
+  known in parts. Route-7 on 12 threads took 38 min from an empty build to
+  scan stitching and 127 min for the tree stage (98 of them in its
+  setup repair, against 58 in route-6); route-5 took 2 h 20 min from global
+  routing to the verdict (repair session 45 min, route session 9, detailed
+  routing 29, finishing, hand-off and own checks 15, sign-off 42). Route-7's repair session had run 1 h 41 min, 45 of them in
+  its setup repair, when it was stopped.
 - The block is far over the planned 50,000 instances at every `TAGS` in the
   accepted range (`doc/specification.rst`, Size); `TAGS` = 768 comes nearest.
 - Traffic that falls on banks at random runs at 973 to 979 commands per 1,000
