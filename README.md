@@ -57,8 +57,8 @@ routed database with extracted parasitics. The bench figures come from
 The figures above are from runs `place-5` (commit `3e22117`), `route-4`
 (commit `35f904c`, the tree) and `route-5` (commit `b3c934c`, routed and
 signed off). Run `route-7` (`make signoff` from an empty build in a clean
-clone of `33a659b`, brought to `47c623e` during its tree stage) was stopped by the
-end of the session in the setup repair of its global-route repair session,
+clone of `33a659b`, brought to `47c623e` during its tree stage) was stopped, for the
+end of the session, in the setup repair of its global-route repair session,
 with no figure past the first global route (`runs/route-7.rst`). At this commit the floorplan turns `u_stage` to face
 east (trial place-7c, `runs/trials-7.rst`), which no run has taken past
 global routing. The RTL and the outline are frozen (`doc/specification.rst`,
@@ -96,7 +96,8 @@ Closed:
 Open:
 - No `make signoff` has reached a verdict since route-5 (commit `b3c934c`).
   Route-7, from an empty build, was stopped in the setup repair on its
-  global routes when the session's time ran out: at its first global route
+  global routes so that the session's work could land in its time: at its
+  first global route
   setup read -410.6 ps (`u_stage` write data again) and hold -79.4 ps, and
   repair_design left -331.7 ps at 970 endpoints. The touch-up has not yet
   run with a clock tree.
