@@ -941,8 +941,14 @@ backend_clock_report
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at SS without breaking FF and hold at FF
 # without breaking SS.
+# The setup repair here works on the worst endpoint only and skips the last sizing pass over
+# all endpoints. On placement estimates its TNS work does not survive the first global route:
+# route-7's tree stage took end-point TNS from -31,998 to -1,775 ps in 98 min, and the first
+# route read -30,816 ps again after repair_design, so the repair session on the global routes
+# does that work. In a probe of route-7's tree database (3 threads), the repair reached
+# -96.7 ps in its first 70 moves (4 min) and -91.4 ps after 3,020 (about 100 min).
 repair_design
-repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 0 -skip_last_gasp
 write_db $stage/setup.odb
 
 # The HB delay cells are freed for hold repair only. A delay cell there replaces two or three
