@@ -46,6 +46,11 @@ export FLOW_ROUTE_MAX_OVERFLOW ?= 0
 # Rounds of repair on the route session's fresh route (flow/route_global.tcl, TOUCH-UP); 0
 # leaves it out. Route-7 ran one round; a second is untried.
 export FLOW_ROUTE_TOUCHUP ?= 1
+# Share of the violating endpoints, in percent, that the setup repairs on global routes work
+# through after the worst one (repair_timing -repair_tns). On this machine the full repair
+# took about 2 s per move, and route-7's ran 45 min on 970 endpoints without finishing; the
+# worst slack settles in the first moves and the rest only lowers TNS.
+export FLOW_ROUTE_REPAIR_TNS ?= 10
 # Detailed routing starts only within these limits of met timing after repair on the global
 # routes. The target is 5% of the period for setup (56 ps) and 5 ps for hold, which no run has
 # met yet: the tree's skew (119 ps over all registers in route-2) costs the namespace map's C1
@@ -106,7 +111,7 @@ $(FB)/cts/ote.odb: $(FB)/cts/inputs.key
 # The repair session and the route session have keys of their own, so that the gates and the
 # congestion map rerun only the second.
 $(FB)/route/global.key: $(FB)/cts/ote.odb FORCE
-	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_global.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_ITERATIONS) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_ROUTE_REPAIR))
+	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_global.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_ITERATIONS) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_ROUTE_REPAIR) $(FLOW_ROUTE_REPAIR_TNS))
 
 # A session that meets a wrapped usage counter of the incremental router ends with status 3
 # after writing resume.odb, and the next session goes on from there (at most three more).
@@ -125,7 +130,7 @@ $(FB)/route/repaired.odb: $(FB)/route/global.key
 	exit $$status
 
 $(FB)/route/gate.key: $(FB)/route/repaired.odb FORCE
-	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_global.tcl flow/congestion_map.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_ITERATIONS) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_ROUTE_SETUP_LIMIT) $(FLOW_ROUTE_HOLD_LIMIT) $(FLOW_ROUTE_TOUCHUP) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE))
+	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_global.tcl flow/congestion_map.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_ITERATIONS) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_ROUTE_SETUP_LIMIT) $(FLOW_ROUTE_HOLD_LIMIT) $(FLOW_ROUTE_TOUCHUP) $(FLOW_ROUTE_REPAIR_TNS) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE))
 
 # A touch-up that meets a wrapped usage counter ends with status 3, and the session runs again
 # without it.

@@ -89,7 +89,7 @@ if {$::env(FLOW_ROUTE_PHASE) eq "repair"} {
     # (setup -257.4 to -102.9 ps at 4 threads), and without cloning and threshold swaps as
     # well it reached only -149.6 ps (runs/route-5.rst).
     repair_step setup [list repair_timing -setup -skip_buffer_removal \
-      -setup_margin $::env(FLOW_SETUP_MARGIN)]
+      -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns $::env(FLOW_ROUTE_REPAIR_TNS)]
     unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
     # Hold repair may also stop at its limits (RSZ-0064); what it leaves is in the reports.
     repair_step hold [list apply {{} {
@@ -135,7 +135,8 @@ if {$::env(FLOW_ROUTE_TOUCHUP) > 0} {
   set touchup {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -skip_buffer_removal -setup_margin $::env(FLOW_SETUP_MARGIN)
+    repair_timing -setup -skip_buffer_removal -setup_margin $::env(FLOW_SETUP_MARGIN) \
+      -repair_tns $::env(FLOW_ROUTE_REPAIR_TNS)
     unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
     if {[catch {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)} message]} {
       if {[regexp {GRT-022[89]} $message]} {
