@@ -241,14 +241,27 @@ these points. None of them is fixed yet.
 
 The bench and the flow have these known weaknesses:
 
-- The bench no longer checks that ``scan_out`` is low, because the same bench
-  runs on the stitched netlist, where each bit follows the last flop of its
-  chain. A mutant of the tie in the RTL would survive the bench if drawn; the
-  chains themselves are checked by ``make check-scan``.
+- The netlist runs take the same bench and plusargs as the RTL runs, so the
+  bench cannot tell a tied ``scan_out`` from a stitched one in ``func``. The
+  end of ``+test=vectors`` therefore raises ``scan_en`` with the checks
+  disarmed and holds ``scan_in`` low and then high for 2,048 shifts each. A
+  tied bit must stay low there and in every ``func`` cycle of the run, a
+  stitched bit must change exactly once, and a mixture of the two fails. On
+  the final netlist the ``func`` check is off, and the chain lengths are left
+  to ``make check-scan``. The stitched case has not yet run, because no final
+  netlist has been built since the check was added.
 - The flow, not the sign-off SDC, gives the paths from ``scan_en`` ten core
-  periods for setup. In ``func`` the pin is held low, and in ``shift`` the
-  shift SDC times it at 100 MHz, so the relaxation only steers repair. No
-  bench assertion covers it.
+  periods for setup on ``core_clk`` (hold on the launch edge) and into
+  ``fab_clk``. Both sign-off modes hold the pin constant, so the relaxation
+  only steers repair, and it is safe only while no clock edge comes within
+  ten core periods of a change of ``scan_en``. The scan shift simulation
+  (``make check-scan``) checks that on every edge of both clocks, and it
+  holds both clocks for ten shift periods after ``scan_en`` rises. The bench
+  fails if ``scan_en`` changes while its checks are armed. The check has
+  rejected the committed early protocol (``make check-scan-bad``) and passed
+  on route-7's clock-tree netlist, but it has not yet run on a final
+  netlist. A tester program must keep the same wait, and nothing here checks
+  it.
 - The ``other`` crossing of the raw core reset into the port-gating registers
   is listed with its reason and is not verified by the sign-off command.
 - The own clock check read only one corner's parasitics until it was compared

@@ -72,6 +72,9 @@ Checks made in every cycle:
   stay low before ``ENABLE``, and ``cpl_ready`` stays low for the 257 cycles
   of the directory clear. ``ing_ready`` and ``cpl_ready`` must be high at
   every point where a run waits for the engine to go idle.
+- ``scan_en`` does not change while the checks are armed. The flow times its
+  paths over ten core periods, which a free-running clock does not allow
+  after a change.
 - Outside a fabric reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low
   with no transfer, an ERROR takes its two cycles, and ``ahb_irq`` stays low
   while ``IRQ_ENABLE`` is zero. At each interrupt check ``ahb_irq`` must equal
@@ -80,10 +83,14 @@ Checks made in every cycle:
   ``fab_clk`` edge. The synchronized reset releases at the second edge at the
   earliest, and the interrupt must then pass both flops of its synchronizer
   again.
-- ``scan_out`` is not checked. The RTL ties it low, but after stitching each
-  bit follows the last flop of its chain, and the same bench also runs on the
-  final netlist. The chains are checked by the flow's own scan shift
-  simulation (``make check-scan``).
+- ``scan_out`` is recorded in every cycle and judged at the end of
+  ``+test=vectors``. There the checks are disarmed, ``scan_en`` is raised and
+  ``scan_in`` is held low and then high for 2,048 shifts each. A tied bit
+  must stay low in that step and in every ``func`` cycle, a stitched bit must
+  change exactly once, and a mixture fails. The same bench runs on the
+  netlists, so a stitched ``scan_out`` is told from a tie by the step. Chain
+  lengths and order are checked by the flow's own scan shift simulation
+  (``make check-scan``).
 
 Every run ends by draining all traffic and reading the error log (word, flags
 and overflow count against the completions that should have been logged),

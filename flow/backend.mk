@@ -216,7 +216,8 @@ $(HANDOFF)/ote_%.lib: $(FB)/final/ote.odb $(FB)/final/ote.spef flow/handoff.tcl 
 
 # SCAN SHIFT
 # A shift through every chain of the final netlist, and the committed broken netlist, which
-# must fail on each of its faults.
+# must fail on each of its faults. The broken netlist is shifted with a protocol that starts
+# four shift periods after scan_en rises, which the scan enable check must catch.
 check-scan: $(FB)/final/ote.odb
 	python3 flow/check_scan.py --netlist $(FB)/final/ote.v --chains $(FB)/scan/chains.json \
 	  --work $(FB)/check_scan
@@ -224,12 +225,13 @@ check-scan: $(FB)/final/ote.odb
 check-scan-bad:
 	@mkdir -p $(FB)
 	@if python3 flow/check_scan.py --netlist tests/cases/bad_scan.v --chains tests/cases/bad_scan.json \
+	  --protocol tests/cases/bad_scan_protocol.json \
 	  --work $(FB)/check_scan_bad > $(FB)/check_scan_bad.log 2>&1; then \
 	  echo "check_scan.py passed the bad chains"; exit 1; fi
-	@for item in 'chain 0' 'chain 1' 'chain 2' 'chain 4'; do \
+	@for item in 'chain 0' 'chain 1' 'chain 2' 'chain 4' 'scan_en'; do \
 	  grep "^FAIL $$item" $(FB)/check_scan_bad.log || { echo "check_scan.py missed: $$item"; exit 1; }; \
 	done
-	@echo "bad chains rejected"
+	@echo "bad chains and shift protocol rejected"
 
 backend-clean:
 	rm -rf $(FB)/scan $(FB)/cts $(FB)/route $(FB)/eco $(FB)/final $(FB)/handoff $(FB)/check_scan $(FB)/check_scan_bad

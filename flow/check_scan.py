@@ -13,12 +13,24 @@ parser.add_argument("--chains", required=True)
 parser.add_argument("--work", required=True)
 parser.add_argument("--top", default="ote")
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--protocol")
 arguments = parser.parse_args()
 os.makedirs(arguments.work, exist_ok=True)
 
 with open(arguments.chains) as file:
     chains = json.load(file)["chains"]
 clocks = sorted({chain["clock"] for chain in chains})
+
+# SHIFT PROTOCOL
+# Both clocks shift at 100 MHz. The flow times the paths from scan_en over ten core periods,
+# so both clocks are held for ten shift periods after scan_en rises, and
+# tb/scan/ote_scan_enable_check.sv fails any edge that comes sooner. A protocol file can
+# change both figures.
+protocol = {"shift_period_ns": 10, "enable_settle_cycles": 10}
+if arguments.protocol:
+    with open(arguments.protocol) as file:
+        protocol.update(json.load(file))
+period = protocol["shift_period_ns"]
 
 
 def plain(name):
@@ -95,7 +107,7 @@ for clock in clocks:
     for cycle in range(cycles):
         for index, chain in members:
             lines.append(f"    {chain['scan_in']} = 1'b{words[index][cycle]};")
-        lines.append(f"    #5 {clock} = 1'b1; #5 {clock} = 1'b0;")
+        lines.append(f"    #{period / 2} {clock} = 1'b1; #{period / 2} {clock} = 1'b0;")
         for index, chain in members:
             length = len(chain["flops"])
             if cycle >= length - 1:
@@ -126,6 +138,9 @@ module scan_tb;
 
   {arguments.top} dut ({connections});
 
+  ote_scan_enable_check #(.PERIOD_NS({period})) enable_check (
+    .scan_en(scan_en), .core_clk(core_clk), .fab_clk(fab_clk));
+
   task expect_out(input integer index, input value, input expected, input integer cycle);
     if (value !== expected) begin
       if (out_errors[index] == 0)
@@ -149,7 +164,8 @@ module scan_tb;
     end
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
-    scan_en = 1'b1;
+    #{period} scan_en = 1'b1;
+    #{protocol["enable_settle_cycles"] * period};
 {chr(10).join(lines)}
     for (chain = 0; chain < {len(chains)}; chain = chain + 1) begin
       if (out_errors[chain] || flop_errors[chain]) begin
@@ -159,6 +175,7 @@ module scan_tb;
       end else
         $display("PASS chain %0d", chain);
     end
+    $display("SCAN ENABLE %0d clock edges too soon after a change", enable_check.early);
     $display("SCAN %0d of {len(chains)} chains failed", failures);
     $finish;
   end
@@ -168,7 +185,7 @@ endmodule
 # SIMULATION
 simulation = os.path.join(arguments.work, "scan.vvp")
 compiled = subprocess.run(["iverilog", "-g2012", "-o", simulation, "-s", "scan_tb",
-                           bench, arguments.netlist, cells] + macros,
+                           bench, arguments.netlist, cells, "tb/scan/ote_scan_enable_check.sv"] + macros,
                           capture_output=True, text=True)
 if compiled.returncode:
     print(compiled.stdout + compiled.stderr)
@@ -176,9 +193,10 @@ if compiled.returncode:
 run = subprocess.run(["vvp", "-n", simulation], capture_output=True, text=True)
 print(run.stdout, end="")
 summary = re.search(r"^SCAN (\d+) of (\d+) chains failed$", run.stdout, re.MULTILINE)
-if run.returncode or summary is None:
+early = re.search(r"^SCAN ENABLE (\d+) clock edges", run.stdout, re.MULTILINE)
+if run.returncode or summary is None or early is None:
     print(run.stderr)
     sys.exit("FAIL the simulation did not finish")
 total = sum(len(chain["flops"]) for chain in chains)
 print(f"{len(chains)} chains, {total} flops shifted, {len(faults)} faults in the chain record")
-sys.exit(1 if int(summary.group(1)) or faults else 0)
+sys.exit(1 if int(summary.group(1)) or int(early.group(1)) or faults else 0)

@@ -333,6 +333,13 @@ module ote_tb;
     $finish;
   end
 
+  // SCAN ENABLE
+  // The flow times the paths from scan_en over ten core periods, and both clocks run freely
+  // here, so scan_en must not change while the checks are armed.
+  always @(scan_en)
+    if (armed)
+      fail($sformatf("scan_en changed to %b with both clocks running", scan_en));
+
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -834,8 +841,6 @@ module ote_tb;
   endfunction
 
   // STATUS OUTPUTS
-  // scan_out is not checked, because after stitching each bit follows the last flop of its
-  // chain in func and only the RTL ties it low.
   always @(posedge core_clk) begin
     if (armed && !enable_requested && core_rst_n) begin
       if (ing_ready)
@@ -848,6 +853,16 @@ module ote_tb;
         fail("peer_tx_valid high before ENABLE");
     end
   end
+
+  // SCAN OUTPUTS
+  // The RTL ties scan_out low, but after stitching each bit follows the last flop of its chain
+  // in func, and the netlist runs take the same bench and plusargs. The bits seen high in func
+  // are kept here and judged by check_scan_out, whose shift step tells a tie from a chain.
+  logic [16:0] scan_out_high = '0;
+
+  always @(negedge core_clk)
+    if (armed)
+      scan_out_high |= scan_out;
 
   // Completions wait for the directory clear after a core reset.
   longint release_cycle = 0;
@@ -1144,6 +1159,52 @@ module ote_tb;
       fail($sformatf("peer holds %0d credits after the run, expected %0d", u_peer.credits, CREDITS));
     $display("run %s: %0d accepted, %0d dispatched, %0d forwarded, %0d completed, %0d retried, %0d shipped",
              test_name, accepted_commands, dispatched, forwarded, completed, retries, shipped);
+  endtask
+
+  // A step on scan_in in shift leaves a tied bit low and changes a stitched bit exactly once,
+  // as many shifts later as its chain is long. The shift overwrites the design state and raises
+  // scan_en with both clocks running, which only a zero-delay simulation allows, so it ends a
+  // run with the checks disarmed.
+  localparam int SHIFTS = 2048;   // about twice the longest chain
+
+  task automatic check_scan_out();
+    logic [16:0] previous;
+    int          changes [17] = '{default: 0};
+    int          stitched = 0;
+
+    armed = 1'b0;
+    u_ftl.ready_percent = 0;
+    freeze_ftl();
+
+    // Flush
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    scan_in = '0;
+    repeat (SHIFTS) @(negedge core_clk);
+
+    // Step
+    scan_in  = '1;
+    previous = scan_out;
+    repeat (SHIFTS) begin
+      @(negedge core_clk);
+      for (int n = 0; n < 17; n++)
+        if (scan_out[n] != previous[n])
+          changes[n]++;
+      previous = scan_out;
+    end
+
+    for (int n = 0; n < 17; n++) begin
+      if (changes[n] > 1)
+        fail($sformatf("scan_out[%0d] changed %0d times after one step on scan_in", n, changes[n]));
+      if (changes[n] == 1)
+        stitched++;
+    end
+    if (stitched != 0 && stitched != 17)
+      fail($sformatf("only %0d of 17 scan_out bits follow a chain in shift", stitched));
+    if (stitched == 0 && scan_out_high != '0)
+      fail($sformatf("scan_out %h high in func, where the RTL ties it low", scan_out_high));
+    if (stitched == 0 && previous != '0)
+      fail($sformatf("scan_out %h high in shift, where the RTL ties it low", previous));
   endtask
 
   task automatic pass();
@@ -1643,6 +1704,7 @@ module ote_tb;
     irq_enable_view = 32'h7F;
     reg_write(REG_IRQ_ENABLE, irq_enable_view);
     final_checks();
+    check_scan_out();
   endtask
 
   // MIGRATIONS

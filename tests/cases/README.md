@@ -35,7 +35,7 @@ These are written by hand, each with faults that the check must report.
 | File | Check | Faults |
 |---|---|---|
 | `bad_floorplan.def` | `flow/check_floorplan.py` (`make check-floorplan-bad`) | a macro turned away from its logic, a macro off the site grid and overlapping, a row under a keep-out, a pin on the wrong edge |
-| `bad_scan.v`, `bad_scan.json` | `flow/check_scan.py` (`make check-scan-bad`) | a broken chain, a misordered chain, a chain that crosses clock domains (chain 2) and a chain that ends on a synchronizer's first stage (chain 4) |
+| `bad_scan.v`, `bad_scan.json`, `bad_scan_protocol.json` | `flow/check_scan.py` (`make check-scan-bad`) | a broken chain, a misordered chain, a chain that crosses clock domains (chain 2), a chain that ends on a synchronizer's first stage (chain 4), and a shift that starts four shift periods after `scan_en` rises |
 | `bad_layout.def` | `flow/check_layout.py` (`make check-layout-bad`) | utilization off target, a core and a die off the 1.5 to 1 aspect, too many SLVT cells |
 | `bad_clocks.def`, `bad_clocks.sdc` | `flow/check_clocks.tcl` (`make check-clocks-bad`) | port registers clocked far from the mean arrival at both corners, a slow clock edge |
 | `bad_xprop.sv` | `tb/xprop/ote_xprop_tb.sv` (`make check-xprop-bad`) | the ingress occupancy left out of reset, so `ing_ready` is unknown |
