@@ -323,8 +323,19 @@ The bench and the flow have these known weaknesses:
   (``FLOW_ROUTE_TOUCHUP``); in its trial with ideal clocks that reroute
   (22,829 nets) undid part of the gain, from +0.05 ps on the incremental
   routes to -112.1 ps after them, with 155 slew misses left (with
-  ``u_stage`` facing east: -46.7 ps and 120). Route-7,
-  the first full run with the touch-up, was stopped before it reached it.
+  ``u_stage`` facing east: -46.7 ps and 120). In route-8, with a tree, the
+  touch-up reached -26.0 ps on the incremental routes and -72.9 ps after the
+  reroute of 1,992 nets (``runs/route-8.rst``).
+- With ``u_stage`` facing east, route-8's tree read 173.3 ps of core_clk
+  skew after the tree and 249.2 ps routed. The latest registers stand east
+  of the macro on a subtree that is fed from west of it, round its south
+  end. The tree builder clusters the sinks without regard to the macro, so
+  a cluster can straddle it.
+- The setup repairs are bounded to fit one session on a machine where a
+  resizer move takes about 2 s: the tree stage repairs the worst endpoint
+  only, and the repairs on the global routes work through the worst 10% of
+  the violating endpoints (``FLOW_ROUTE_REPAIR_TNS``). The TNS they leave
+  has not been measured against full repairs on a routed database.
 - The hand-off Liberty views are written from a copy of the functional SDC
   with the clock ports' driving cell taken out by a text edit (the edit
   must apply exactly once, or the view fails). Nothing compares the views

@@ -10,12 +10,12 @@ and it carries the 576-bit host-DMA data bus from west to east through two
 register stages. It is one flat block, `ote`, in ASAP7 at 900 MHz, with 17 SRAM
 macros.
 
-![Routed ote, run route-5](runs/images/route-5.png)
+![Routed ote, run route-8](runs/images/route-8.png)
 
-The picture is the routed block of run `route-5` at the frozen outline
+The picture is the routed block of run `route-8` at the frozen outline
 (195.5 x 293.3 um core): the peer buffers along the north edge, the directory
 banks in two columns, the tag banks in the south and the staging SRAM as an
-island.
+island facing east.
 
 ## Targets and results
 
@@ -56,13 +56,15 @@ routed database with extracted parasitics. The bench figures come from
 
 The figures above are from runs `place-5` (commit `3e22117`), `route-4`
 (commit `35f904c`, the tree) and `route-5` (commit `b3c934c`, routed and
-signed off). Run `route-7` (`make signoff` from an empty build in a clean
-clone of `33a659b`, brought to `47c623e` during its tree stage) was stopped, for the
-end of the session, in the setup repair of its global-route repair session,
-with no figure past the first global route (`runs/route-7.rst`). At this commit the floorplan turns `u_stage` to face
-east (trial place-7c, `runs/trials-7.rst`), which no run has taken past
-global routing. The RTL and the outline are frozen (`doc/specification.rst`,
-RTL freeze); the outline is unchanged by the turn.
+signed off). Run `route-8` (`make signoff` from an empty build in a clean
+clone of `3a46e1a`, brought to `670cd54` before its repair session) is the
+first to route the floorplan with `u_stage` facing east: it reached GDS with
+no DRC violation, and OpenROAD read setup -121.0 ps at SS and hold -3.45 ps
+at FF on the routed database with extracted parasitics (route-5: -279.2
+and -44.1 ps in sign-off), but a core_clk skew of 249.2 ps
+(`runs/route-8.rst`). Its `signoff run` was still running when this was
+written. The RTL and the outline are frozen (`doc/specification.rst`, RTL
+freeze).
 
 Closed:
 - the specification, interface, integration notes and review table in `doc/`;
@@ -94,15 +96,23 @@ Closed:
   every session of route-4 (`runs/route-5.rst`).
 
 Open:
-- No `make signoff` has reached a verdict since route-5 (commit `b3c934c`).
-  Route-7, from an empty build, was stopped in the setup repair on its
-  global routes so that the session's work could land in its time: at its
-  first global route
-  setup read -410.6 ps (`u_stage` write data again) and hold -79.4 ps, and
-  repair_design left -331.7 ps at 970 endpoints. The touch-up has not yet
-  run with a clock tree.
-  At this commit `u_stage` faces east, so the next run starts again from the
-  floorplan.
+- Route-8 (`runs/route-8.rst`) took 4 h 58 min from an empty build to the
+  start of `signoff run` on 12 threads: the tree stage 53 min, the repair
+  session 69 min, the route session 38 min and detailed routing 58 min. To
+  fit a session on this machine, the tree stage's setup repair now works on
+  the worst endpoint only (commit `e1fe9c2`), and the setup repairs on
+  global routes on the worst 10% of the violating endpoints
+  (`FLOW_ROUTE_REPAIR_TNS`, commit `670cd54`). The TNS they leave is larger:
+  on the route session's global routes 21 endpoints still failed after the
+  touch-up's setup repair.
+- Route-8's tree has a core_clk skew of 173.3 ps after the tree (route-7,
+  `u_stage` facing west: 85.1 ps) and 249.2 ps routed. With `u_stage`
+  facing east its logic and the `u_migrate` and `u_peer_tx` pointer
+  registers stand east of the macro, but they hang on a subtree west of
+  it, whose edges go round the south end of the macro (up to 776 ps of
+  insertion against a mean of 578 ps). The core_clk port registers read
+  up to 114.8 ps from the mean routed (limit 55.6), and one `u_peer_tx`
+  link-clock repeater reads 122.7 ps of clock slew.
 - Sign-off fails on slack, clocks and electrical (`signoff/pending`, from
   route-5): setup -279 ps at SS (842 endpoints), hold -44.1 ps at FF, 1,530
   pins over 120 ps of slew at SS, port registers up to 187 ps from the mean.
@@ -117,8 +127,10 @@ Open:
   read the payload queue's head as it does: at global route with ideal
   clocks the worst setup went from -220.5 to -151.7 ps and the wirelength
   fell 1.8% (trial place-7c, `runs/trials-7.rst`), although more nets now
-  have pins on both sides of the macro (1,100 against 943). No tree, repair
-  or detailed route has run on that floorplan. Routability mode in global
+  have pins on both sides of the macro (1,100 against 943). Route-8 routed
+  that floorplan: the `u_stage` write data is now the second worst routed
+  path (-75.3 ps), after `u_fwd_lo` read data into `u_nsmap` (-121.0 ps).
+  Routability mode in global
   placement did not help: it inflated 0.2 to 0.3% of the cell area, since
   the hot tiles lie over the macro (trial place-7b).
 - Commit `96c45e0` lays every tree edge across a macro round it with a buffer
@@ -143,7 +155,10 @@ Open:
   ideal clocks one round took setup from -220.5 to -112.1 ps, but the
   reroute of 22,829 nets left 155 slew misses and 32 failing endpoints;
   with `u_stage` facing east, -151.7 to -46.7 ps, 120 slew misses and 21
-  endpoints (`runs/trials-7.rst`). A second round is possible and untried.
+  endpoints (`runs/trials-7.rst`). In route-8, with a tree, one round took
+  the fresh route from -228.1 to -26.0 ps on incremental routes and the
+  reroute of 1,992 nets brought it back to -72.9 ps, hold +2.8 ps. A second
+  round is possible and untried.
 - The ECO stage is written but off, and fails rather than keep a worse
   result (its rule is checked in CI on the figures of the failed trials).
   Three trials on route-3's routed database failed: an incremental route
@@ -151,14 +166,8 @@ Open:
   setup from -292 to -766 ps, and a route from scratch kept setup (-290.5 ps)
   but took hold from -39.5 to -73.1 ps (`runs/trials-4.rst`).
 - The route gate is open to 250 ps of setup and 100 ps of hold; the target
-  is 56 ps and 5 ps. Route-5 passed it at -191.5 ps and -28.1 ps.
-- The wall time of one `make signoff` from an empty build is still only
-  known in parts. Route-7 on 12 threads took 38 min from an empty build to
-  scan stitching and 127 min for the tree stage (98 of them in its
-  setup repair, against 58 in route-6); route-5 took 2 h 20 min from global
-  routing to the verdict (repair session 45 min, route session 9, detailed
-  routing 29, finishing, hand-off and own checks 15, sign-off 42). Route-7's repair session had run 1 h 41 min, 45 of them in
-  its setup repair, when it was stopped.
+  is 56 ps and 5 ps. Route-5 passed it at -191.5 ps and -28.1 ps, route-8
+  at -72.9 ps and +2.8 ps.
 - The block is far over the planned 50,000 instances at every `TAGS` in the
   accepted range (`doc/specification.rst`, Size); `TAGS` = 768 comes nearest.
 - Traffic that falls on banks at random runs at 973 to 979 commands per 1,000
