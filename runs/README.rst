@@ -32,7 +32,7 @@ route-6  96c45e0     route gate,      -401.0    not kept     -8.3       0       
                      stopped
 route-7  47c623e     GR repair,       -410.6    not kept     -79.4      0         n/a    14,455 (53%, after
                      stopped                                                              the tree)
-route-8  670cd54     GDS, sign-off    -121.0    not kept     -3.45      0         0      14,478 (53.3%)
+route-8  670cd54     GDS, sign-off    -121.0    -6,414       -3.45      0         0      14,478 (53.3%)
 =======  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -54,8 +54,8 @@ started at ``33a659b`` and the clone was brought to ``47c623e`` before any
 stage read the changed file. The trials of ``trials-7.rst`` (routability
 mode, touch-up probe, ``u_stage`` facing east) have no row.
 
-For route-8, WNS and hold are OpenROAD's on the routed database with
-extracted parasitics. Its first make process started at ``3a46e1a``; the
+For route-8, WNS, TNS and hold are sign-off's (OpenROAD on the routed
+database read the same -121.0 and -3.45 ps). Its first make process started at ``3a46e1a``; the
 clone was brought to ``e1fe9c2`` before the tree stage and to ``670cd54``
 before the repair session, for which make was started again
 (``route-8.rst``).

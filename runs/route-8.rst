@@ -59,7 +59,10 @@ Stage times
    finishing, GDS           -> 10:25:46             10 min
    hand-off views, own      -> about 10:46          21 min
    checks
-   signoff run              from about 10:46
+   signoff run              10:46 -> 12:42:54       1 h 57 min
+   make signoff in all      05:48:43 -> 12:42:54    6 h 54 min (two make
+                                                    processes, 312 min in
+                                                    the second)
 
 Placement and tree
 ------------------
@@ -181,3 +184,24 @@ the feed points pass, and every bad input is rejected.
 .. image:: images/route-8.png
 
 The routed block (``build/ote/final/ote.png``, reduced).
+
+Sign-off
+--------
+
+``signoff run signoff/ote.toml --record`` on the GDS: SIGNOFF FAIL, 24 checks
+pass, slack and clocks fail, electrical is open. The failures::
+
+   slack       setup SS -121.0 ps (u_fwd_lo rd_out[62] to u_nsmap any_match),
+               306 of 36,021 endpoints, 6.41 ns in all (route-5: -279.2 ps,
+               842, 43.4 ns); hold FF -3.45 ps (4 endpoints), TT -0.73 ps (2),
+               both modes; output setup passes
+   electrical  slew: 544 pins over 120 ps at SS (worst place43078/A 288 ps),
+               116 at TT, 106 at FF, both modes (route-5: 1,530, 750 ps)
+   clocks      port registers up to 119.4 ps from the mean at SS (66 of 3,423
+               over 55.6), 108.5 ps at TT, 101.6 ps at FF; clock slew passes
+
+Two pending rows failed because nothing failed under them any more (output
+setup and clock slew); they are removed. DRC, LVS, gate-level simulation
+(with the new ``scan_out`` check of the bench on the final netlist), IR
+drop, routing, parasitics and the rest pass. The command took 1 h 57 min,
+with the landing checks running beside it for 37 min.

@@ -24,9 +24,9 @@ commit that set `TAGS` = 768 for good (see `runs/README.rst`); its timing is
 OpenROAD's after detailed placement with ideal clocks at the slow corner (SS,
 5% OCV, 33 ps setup uncertainty). The figures "after the tree" marked
 route-4 come from the clock tree of this flow (commit `35f904c`, placement
-estimates). The routed figures are from run `route-5`: that tree routed by
-`make signoff` in the clean clone of route-4 at commit `b3c934c`, which
-rebuilt every stage from global routing on (`runs/route-5.rst`); figures
+estimates). The routed figures are from run `route-8`: `make signoff` from
+an empty build in a clean clone brought to commit `670cd54`, with `u_stage`
+facing east (`runs/route-8.rst`); figures
 named "sign-off" come from its `signoff run`, the others from OpenROAD on the
 routed database with extracted parasitics. The bench figures come from
 `signoff run signoff/ote.toml --only bench`.
@@ -35,35 +35,37 @@ routed database with extracted parasitics. The bench figures come from
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) | placed and routed at 1.111 ns | route-5 |
 | Worst setup slack after placement (SS) | within 5% of the period (-56 ps) | +1.2 ps (`u_cmd_lane` range register); every group meets | place-5 |
-| Worst setup slack, routed (SS) | 0 | -279 ps at SS in sign-off (`u_payload_q` to `u_stage` write data; 842 of 36,021 endpoints); output setup -150 ps at SS, -47 ps at TT | route-5 |
-| Worst hold slack, routed | 0 | -44.1 ps at FF in sign-off (114 endpoints; `u_fwd_hi` address), -21.7 ps at SS | route-5 |
+| Worst setup slack, routed (SS) | 0 | -121 ps at SS in sign-off (`u_fwd_lo` read data to `u_nsmap` any_match; 306 of 36,021 endpoints, 6.4 ns in all); output setup passes | route-8 |
+| Worst hold slack, routed | 0 | -3.5 ps at FF in sign-off (4 endpoints; `u_fwd_lo` write data), -0.7 ps at TT | route-8 |
 | Commands per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | Completions per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | Decision latency | at most 8 cycles | 7 (dispatch 6, first forward beat 7) | bench `+test=workload` |
-| Utilization | 53% | 53.6% of the core after routing (cells 14,691 um2, macros 16,056 um2; `make check-layout`) | route-5 |
-| Outline | 1.5 tall to 1 wide | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um | route-5 |
-| Placed instances | about 50,000 | 91,671 cells and macros after routing (61,048 after synthesis) at `TAGS` = 768 | route-5 |
-| SLVT share | at most 35% of instances | 4.7% (4,350 of 91,671) | route-5 |
-| Max transition | 120 ps (B0), 80 ps (C0) | fails: 1,530 pins over 120 ps at SS in sign-off (worst 750 ps, nets across `u_stage`) | route-5 |
-| Clock slew at SS (base tree) | at most 75 ps (DR-15) | 47.1 ps after the tree, none over 75 (route-4); fails routed: 230.5 ps, 17 pins over 75, on tree nets routed round `u_stage` (route-5) | route-4, route-5 |
-| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | 37.5 ps at SS after the tree (route-4); fails routed: 187.4 ps at SS (`make check-clocks`, route-5) | route-4, route-5 |
-| Global route overflow, DRC | 0, 0 | 0, 0 (sign-off DRC and LVS pass) | route-5 |
-| Static IR drop | 3% per rail | passes in sign-off | route-5 |
+| Utilization | 53% | 53.3% of the core after routing (cells 14,478 um2, macros 16,056 um2; `make check-layout`) | route-8 |
+| Outline | 1.5 tall to 1 wide | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um | route-8 |
+| Placed instances | about 50,000 | 89,360 cells and macros after routing (61,048 after synthesis) at `TAGS` = 768 | route-8 |
+| SLVT share | at most 35% of instances | 4.9% (4,407 of 89,360) | route-8 |
+| Max transition | 120 ps (B0), 80 ps (C0) | fails: 544 pins over 120 ps at SS in sign-off (worst 288 ps) | route-8 |
+| Clock slew at SS (base tree) | at most 75 ps (DR-15) | 44.7 ps after the tree, none over 75; fails routed: 122.7 ps, 2 pins over 75, on the `u_peer_tx` link clock (`make check-clocks`); sign-off's clock slew item passes | route-8 |
+| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | 37.5 ps at SS after the tree (route-4); fails routed: 119.4 ps at SS in sign-off, 66 of 3,423 over (route-8) | route-4, route-8 |
+| Global route overflow, DRC | 0, 0 | 0, 0 (sign-off DRC and LVS pass) | route-8 |
+| Static IR drop | 3% per rail | passes in sign-off | route-8 |
 | Hold buffers | under 10% of cell area (C0) | not measured yet | |
-| Sign-off | SIGNOFF PASS for B0 and C0 | SIGNOFF OPEN: 24 checks pass; slack, clocks and electrical fail, each under a row in `signoff/pending` | route-5 |
+| Sign-off | SIGNOFF PASS for B0 and C0 | SIGNOFF FAIL: 24 checks pass; slack, clocks and electrical fail, each under a row in `signoff/pending` | route-8 |
 
 ## Status
 
 The figures above are from runs `place-5` (commit `3e22117`), `route-4`
-(commit `35f904c`, the tree) and `route-5` (commit `b3c934c`, routed and
+(commit `35f904c`, the tree) and `route-8` (commit `670cd54`, routed and
 signed off). Run `route-8` (`make signoff` from an empty build in a clean
 clone of `3a46e1a`, brought to `670cd54` before its repair session) is the
 first to route the floorplan with `u_stage` facing east: it reached GDS with
 no DRC violation, and OpenROAD read setup -121.0 ps at SS and hold -3.45 ps
 at FF on the routed database with extracted parasitics (route-5: -279.2
 and -44.1 ps in sign-off), but a core_clk skew of 249.2 ps
-(`runs/route-8.rst`). Its `signoff run` was still running when this was
-written. The RTL and the outline are frozen (`doc/specification.rst`, RTL
+(`runs/route-8.rst`). Its `signoff run` gave SIGNOFF FAIL: setup -121.0 ps
+at SS (306 endpoints), hold -3.45 ps at FF, 544 slew pins at SS and port
+registers up to 119.4 ps from the mean; `make signoff` took 6 h 54 min in
+all. The RTL and the outline are frozen (`doc/specification.rst`, RTL
 freeze).
 
 Closed:
@@ -96,8 +98,9 @@ Closed:
   every session of route-4 (`runs/route-5.rst`).
 
 Open:
-- Route-8 (`runs/route-8.rst`) took 4 h 58 min from an empty build to the
-  start of `signoff run` on 12 threads: the tree stage 53 min, the repair
+- Route-8 (`runs/route-8.rst`) took 6 h 54 min from an empty build to the
+  verdict on 12 threads, 1 h 57 min of it in `signoff run`, which is too
+  long for one session to land its record: the tree stage 53 min, the repair
   session 69 min, the route session 38 min and detailed routing 58 min. To
   fit a session on this machine, the tree stage's setup repair now works on
   the worst endpoint only (commit `e1fe9c2`), and the setup repairs on
@@ -114,8 +117,9 @@ Open:
   up to 114.8 ps from the mean routed (limit 55.6), and one `u_peer_tx`
   link-clock repeater reads 122.7 ps of clock slew.
 - Sign-off fails on slack, clocks and electrical (`signoff/pending`, from
-  route-5): setup -279 ps at SS (842 endpoints), hold -44.1 ps at FF, 1,530
-  pins over 120 ps of slew at SS, port registers up to 187 ps from the mean.
+  route-8): setup -121 ps at SS (306 endpoints), hold -3.5 ps at FF, 544
+  pins over 120 ps of slew at SS, port registers up to 119 ps from the mean.
+  The ECO stage that would repair them on the routed database is off.
 - The cause found for most of it: over an SRAM only M6 runs east-west, and
   round `u_stage` it is full. 750 signal nets with pins east and west of
   `u_stage` were routed at a median 1.78 and a 90th percentile 3.87 times
