@@ -62,17 +62,33 @@ export FLOW_ROUTE_SETUP_LIMIT ?= 250
 export FLOW_ROUTE_HOLD_LIMIT ?= 100
 
 # ECO
-# The post-route repair runs between detailed routing and finishing. With FLOW_ECO = 0 the
-# routed database goes to finishing as it is. It is off: it routes the whole design again
-# from the guides, and that route is far longer than the first. On route-2's routed database
-# the repair read -36 ps of setup before routing and -1,107 ps after it. On route-3's (trial
-# eco-3b, 640 cells added and 860 resized or moved) hold went from -39.5 to -0.5 ps and slew
-# misses from 1,500 to 841, but setup fell from -292 to -766 ps: the read data of u_fwd_lo
-# (rd_out[33]) took 829 ps on a 109 fF net, and some inputs saw 1,700 ps of slew. A route
-# from scratch after the same repair (eco-3c) kept setup at -290.5 ps but took hold to
-# -73.1 ps. The stage fails rather than keep a result that is worse (FLOW_ECO_TOLERANCE, ps).
-export FLOW_ECO ?= 0
+# The post-route repair runs between detailed routing and finishing, and changes only cell
+# flavours, so no wire moves (flow/eco.tcl). With FLOW_ECO = 0 the routed database goes to
+# finishing as it is. Its earlier form resized and buffered and then routed the whole design
+# again from the guides, which was far longer than the first route: on route-3's routed
+# database (trial eco-3b, 640 cells added and 860 resized or moved) hold went from -39.5 to
+# -0.5 ps and slew misses from 1,500 to 841, but setup fell from -292 to -766 ps. The stage
+# fails rather than keep a result that is worse (FLOW_ECO_TOLERANCE, ps).
+export FLOW_ECO ?= 1
 export FLOW_ECO_TOLERANCE ?= 5
+# Port registers are brought within this many ps of the mean arrival over all registers (the
+# limit is 5% of the period, 55.6 ps), in at most so many passes; a flavour step of a tree
+# cell is counted as this many ps at SS.
+export FLOW_ECO_PORT_SPREAD ?= 45
+export FLOW_ECO_CLOCK_PASSES ?= 6
+export FLOW_ECO_CLOCK_STEP ?= 4
+# A tree cell is changed only while every register below it stays on its side of the mean
+# or within this many ps of it.
+export FLOW_ECO_CLOCK_FLOOR ?= 20
+# Setup: paths under this slack at SS (ps) are made faster, a flavour a pass.
+export FLOW_ECO_SETUP_MARGIN ?= 5
+export FLOW_ECO_SETUP_PASSES ?= 4
+# Slew: drivers of pins over the limit take a faster flavour where hold keeps this much (ps).
+export FLOW_ECO_SLEW_HOLD_ROOM ?= 15
+# Hold: paths under this slack (ps) take a slower flavour where setup keeps this much.
+export FLOW_ECO_HOLD_MARGIN ?= 5
+export FLOW_ECO_HOLD_SETUP_ROOM ?= 30
+export FLOW_ECO_HOLD_PASSES ?= 6
 
 # FINISHING
 export FLOW_FILL_CELLS ?= $(foreach vt,$(FLOW_VT),$(foreach cell,FILLERxp5 FILLER,$(cell)_ASAP7_75t_$(call flow_vt_tag,$(vt))))
@@ -153,7 +169,7 @@ $(FB)/route/ote.odb: $(FB)/route/detail.key
 
 # ECO
 $(FB)/eco/inputs.key: $(FB)/route/ote.odb FORCE
-	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/eco.tcl flow/eco_accept.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_ANTENNA_ITERATIONS) $(FLOW_RCX_RULES) $(FLOW_ECO_TOLERANCE))
+	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/eco.tcl flow/eco_accept.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_ECO_TOLERANCE) $(FLOW_ECO_PORT_SPREAD) $(FLOW_ECO_CLOCK_PASSES) $(FLOW_ECO_CLOCK_STEP) $(FLOW_ECO_CLOCK_FLOOR) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_SETUP_PASSES) $(FLOW_ECO_SLEW_HOLD_ROOM) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_HOLD_SETUP_ROOM) $(FLOW_ECO_HOLD_PASSES))
 
 $(FB)/eco/ote.odb: $(FB)/eco/inputs.key
 	FLOW_IN=$(FB)/route/ote.odb FLOW_OUT=$@ $(FLOW_OPENROAD) -log $(FB)/eco/eco.log flow/eco.tcl

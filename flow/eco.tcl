@@ -6,198 +6,535 @@ set ::clock_tree_built 1
 flow_read_sdc
 backend_scan_enable_paths
 set_propagated_clock [all_clocks]
-set_dont_use $::env(FLOW_DONT_USE)
-set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
-  -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
-foreach {layer adjustment} $::env(FLOW_ROUTE_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set stage [flow_stage_dir]
 set block [ord::get_db_block]
 
-if {![grt::have_routes]} {
-  error "$::env(FLOW_IN) has no global routes"
-}
+# POST-ROUTE ECO
+# Only threshold-voltage flavours change here. An R, L and SL cell of one function and size
+# share one outline and one pin layout in the kit, so a swap leaves every cell and wire where
+# it is and nothing is routed again. The earlier form of this stage resized and buffered and
+# then routed the whole design again from the guides, and on route-3's database that route
+# took setup from -292 to -766 ps. The result is kept only if neither worst slack is worse
+# than before (flow/eco_accept.tcl).
 
 # PARASITICS OF THE ROUTED WIRES
 # Each corner reads the extracted file on its own, so the fast corner is not timed with the
 # slow corner's annotation.
-proc extract_and_read {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+write_spef $stage/before.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $stage/before.spef
 }
 
-extract_and_read $stage/before.spef
-puts "BEFORE ECO"
-flow_report_timing $stage
+proc eco_reports {stage label} {
+  puts "$label"
+  file mkdir $stage/$label
+  flow_report_timing $stage/$label
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/$label/electrical.rpt
+  backend_clock_report
+}
+eco_reports $stage before
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/electrical_before.rpt
 
-# NETLIST BEFORE THE CHANGES
-proc net_pins {net} {
-  set pins {}
+# FLAVOURS
+# Slowest to fastest. A twin must exist in the loaded Liberty and have the same outline.
+set ::eco_flavours {R L SL}
+set ::eco_changes {}
+set ::eco_original {}
+
+proc eco_twin {inst step} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $name -> base flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $::eco_flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::eco_flavours]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_[lindex $::eco_flavours $index]
+  set master [[ord::get_db] findMaster $twin]
+  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]
+      || [$master getHeight] != [[$inst getMaster] getHeight]} {
+    return ""
+  }
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+proc eco_swap {inst step reason} {
+  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM"} {
+    return 0
+  }
+  set twin [eco_twin $inst $step]
+  if {$twin eq ""} {
+    return 0
+  }
+  set name [$inst getName]
+  set from [[$inst getMaster] getName]
+  if {![dict exists $::eco_original $name]} {
+    dict set ::eco_original $name $from
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+  if {[[$inst getMaster] getName] ne $twin} {
+    error "eco: $name is still [[$inst getMaster] getName] after the swap to $twin"
+  }
+  lappend ::eco_changes [list $name $from $twin $reason]
+  return 1
+}
+
+# The database instance of a timer pin; NULL for a port.
+proc eco_inst_of_pin {pin} {
+  if {[string first / [get_full_name $pin]] < 0} {
+    return "NULL"
+  }
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+    return "NULL"
+  }
+  return [$iterm getInst]
+}
+
+# The database instance of a pin named as the timer reports it. The database keeps the
+# brackets of a register's name escaped.
+proc eco_inst_of_name {name} {
+  set cut [string last / $name]
+  if {$cut < 0} {
+    return [list "NULL" ""]
+  }
+  set inst_name [string range $name 0 [expr {$cut - 1}]]
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  return [list $inst [string range $name [expr {$cut + 1}] end]]
+}
+
+# The instances on a path's data pins, launch and capture registers included.
+proc eco_path_insts {path_end} {
+  set insts {}
+  foreach pin [[$path_end path] pins] {
+    set inst [eco_inst_of_pin $pin]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      dict set insts [$inst getName] $inst
+    }
+  }
+  return [dict values $insts]
+}
+
+proc eco_worst {} {
+  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+# CLOCK
+# The tree as a graph of its cells: the sinks and child cells that each tree cell drives.
+set sink_pins [backend_clock_sinks]
+set sink_names {}
+foreach pin $sink_pins {
+  dict set sink_names [get_full_name $pin] 1
+}
+set port_names {}
+foreach pin [backend_port_sinks] {
+  dict set port_names [get_full_name $pin] 1
+}
+set tree_children {}
+set tree_sinks {}
+set tree_parent {}
+foreach net [sta::find_all_clk_nets] {
+  set driver "NULL"
   foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
   }
-  return [lsort $pins]
-}
-
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set nets_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set nets_before [$net getName] [net_pins $net]
-}
-
-# REPAIR
-# Setup, slew and capacitance first, hold last on the settled paths (Performing Postroute
-# Optimization, "The postroute_opt Engine"). The clock nets are left as they are.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
-unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
-if {[catch {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)} message]} {
-  puts "hold repair stopped: $message"
-}
-set_dont_use $::env(FLOW_DONT_USE)
-
-# LEGALIZATION OF THE CHANGED CELLS
-# Cells that kept their master and place are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {$driver eq "NULL"} continue
+  set dname [$driver getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set pname [$load getName]/[[$iterm getMTerm] getName]
+    set sta_pin [sta::find_pin $pname]
+    if {$sta_pin ne "NULL" && $sta_pin ne ""} {
+      set pname [get_full_name $sta_pin]
+    }
+    if {[dict exists $sink_names $pname]} {
+      dict lappend tree_sinks $dname $pname
+    } elseif {[$load getName] ne $dname} {
+      dict lappend tree_children $dname [$load getName]
+      dict set tree_parent [$load getName] $dname
+    }
   }
 }
-detailed_placement -max_displacement $::env(FLOW_HOLD_DISPLACEMENT)
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# CHANGED CELLS AND NETS
-set added 0
-set changed 0
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    incr added
-    dict set touched $name 1
-  } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    incr changed
-    dict set touched $name 1
-  }
+# Cells that drive a clock net change only in the clock steps.
+set clock_cells {}
+foreach name [concat [dict keys $tree_children] [dict keys $tree_sinks]] {
+  dict set clock_cells $name 1
 }
-set removed 0
-dict for {name entry} $cells_before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-set cells [dict size $cells_before]
-puts [format "eco cells: %d added, %d resized or moved, %d removed, %.2f%% of %d" \
-  $added $changed $removed [expr {100.0 * ($added + $changed) / $cells}] $cells]
 
-# Every signal wire is taken out and the whole design is routed again on the updated guides.
-# Taking out only the wires of the changed nets (2,813 on route-2, around 1,455 changed cells)
-# and routing incrementally made the detailed router report over two million violations in
-# its first pass and stop with a connectivity fault on an untouched port net. A second trial
-# on route-3's routed database (640 cells added, 860 resized or moved, 2,482 nets taken out)
-# stopped four times with DRT-1231 on pins of untouched registers, and once those nets were
-# taken out too, its violations stayed at 11,715 (5,647 shorts) from the fifth pass to the
-# 64th. A route from the guides is the same run as the routing stage.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco nets to route again: $rerouted"
-
-# The incremental route only guides the detailed router over the changed nets. On route-2 it
-# left two overflowing edges (one on M2, one on M5) after 570 new cells, which the detailed
-# router's own search clears. Its table is read and printed here (a missing table still stops
-# the stage), and the stage's gate is the detailed route's violation count below.
-tee -file $stage/global_route.rpt [list global_route -end_incremental \
-  -congestion_report_file $stage/congestion.rpt -allow_congestion -verbose]
-backend_overflow_check $stage/global_route.rpt inf
-
-# DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin without an access point on a net that was not
-# changed. The wires of the nets it names are taken out too, and the route is run again.
-set route_args [list -output_drc $stage/drc.rpt -save_guide_updates -verbose 1]
-set round 0
-while {[catch {tee -variable log [list detailed_route {*}$route_args]} message]} {
-  incr round
-  set lines [join [regexp -all -line -inline {^.*(?:DRT-1231|access point).*$} $log] \n]
-  set nets {}
-  foreach word [regexp -all -inline {[^\s{}()',]+} $lines] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [string match */* $word]} {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
+proc eco_core_arrivals {} {
+  set arrivals {}
+  dict for {key entries} [backend_clock_arrivals $::sink_pins] {
+    if {[lindex $key 0] eq "core_clk" && [lindex $key 1] eq "ss"} {
+      foreach entry $entries {
+        dict set arrivals {*}$entry
       }
     }
-    if {$net ne "NULL"} {
-      dict set nets [$net getName] $net
+  }
+  if {![dict size $arrivals]} {
+    error "eco: no core_clk arrivals at ss"
+  }
+  return $arrivals
+}
+
+# Lowest and highest arrival of the sinks below a tree cell, and whether late or early port
+# registers lie below it, as {low high late early}.
+proc eco_subtree {name arrivals mean spread} {
+  if {[dict exists $::eco_subtree_memo $name]} {
+    return [dict get $::eco_subtree_memo $name]
+  }
+  set low inf
+  set high -inf
+  set late 0
+  set early 0
+  if {[dict exists $::tree_sinks $name]} {
+    foreach pin [dict get $::tree_sinks $name] {
+      if {![dict exists $arrivals $pin]} continue
+      set t [dict get $arrivals $pin]
+      set low [expr {min($low, $t)}]
+      set high [expr {max($high, $t)}]
+      if {[dict exists $::port_names $pin]} {
+        if {$t > $mean + $spread} { set late 1 }
+        if {$t < $mean - $spread} { set early 1 }
+      }
     }
   }
-  if {![regexp {DRT-1231} $message] || ![dict size $nets] || $round > 3} {
-    error "detailed route failed: $message"
+  if {[dict exists $::tree_children $name]} {
+    foreach child [dict get $::tree_children $name] {
+      lassign [eco_subtree $child $arrivals $mean $spread] clow chigh clate cearly
+      set low [expr {min($low, $clow)}]
+      set high [expr {max($high, $chigh)}]
+      set late [expr {$late || $clate}]
+      set early [expr {$early || $cearly}]
+    }
   }
-  puts "detailed route stopped on [dict size $nets] nets without access, routing them again"
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set result [list $low $high $late $early]
+  dict set ::eco_subtree_memo $name $result
+  return $result
+}
+
+# Top down from the roots. A cell is changed when a port register below it is out of the
+# window and no sink below it comes nearer than FLOW_ECO_CLOCK_FLOOR ps to the other side of
+# the mean after the estimated step.
+proc eco_clock_visit {name shift arrivals mean spread step} {
+  set floor $::env(FLOW_ECO_CLOCK_FLOOR)
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  lassign [eco_subtree $name $arrivals $mean $spread] low high late early
+  if {$late && $low + $shift - $step >= $mean - $floor} {
+    if {[eco_swap $inst 1 clock-late]} {
+      set shift [expr {$shift - $step}]
+    }
+  } elseif {$early && $high + $shift + $step <= $mean + $floor} {
+    if {[eco_swap $inst -1 clock-early]} {
+      set shift [expr {$shift + $step}]
+    }
+  }
+  if {[dict exists $::tree_children $name]} {
+    foreach child [dict get $::tree_children $name] {
+      eco_clock_visit $child $shift $arrivals $mean $spread $step
     }
   }
 }
 
-# ANTENNAS
-set round 0
-while {[check_antennas -report_file $stage/antenna.rpt] && $round < $::env(FLOW_ANTENNA_ITERATIONS)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr round
+# The tree cells above the port register furthest from the mean, with the sinks below each.
+proc eco_clock_chain {arrivals mean spread} {
+  set worst ""
+  set worst_offset 0
+  dict for {pin t} $arrivals {
+    if {[dict exists $::port_names $pin] && abs($t - $mean) > $worst_offset} {
+      set worst $pin
+      set worst_offset [expr {abs($t - $mean)}]
+    }
+  }
+  if {$worst eq ""} return
+  puts [format "eco clock: tree above %s (%.1f ps from the mean)" $worst $worst_offset]
+  set name ""
+  dict for {cell pins} $::tree_sinks {
+    if {$worst in $pins} {
+      set name $cell
+    }
+  }
+  while {$name ne ""} {
+    lassign [eco_subtree $name $arrivals $mean $spread] low high late early
+    set inst [[ord::get_db_block] findInst $name]
+    puts [format "  %-50s %-22s sinks %.1f to %.1f ps, late %d early %d, faster %s" $name \
+      [[$inst getMaster] getName] $low $high $late $early [eco_twin $inst 1]]
+    set name [expr {[dict exists $::tree_parent $name] ? [dict get $::tree_parent $name] : ""}]
+  }
 }
 
+set spread $::env(FLOW_ECO_PORT_SPREAD)
+set roots {}
+foreach name [dict keys $tree_children] {
+  if {![dict exists $tree_parent $name]} {
+    lappend roots $name
+  }
+}
+puts "eco clock: [dict size $tree_children] tree cells with children, roots: $roots"
+for {set pass 1} {$pass <= $::env(FLOW_ECO_CLOCK_PASSES)} {incr pass} {
+  set arrivals [eco_core_arrivals]
+  set times [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set out 0
+  set worst 0
+  dict for {pin t} $arrivals {
+    if {[dict exists $port_names $pin] && abs($t - $mean) > $spread} {
+      incr out
+      set worst [expr {max($worst, abs($t - $mean))}]
+    }
+  }
+  puts [format "eco clock pass %d: mean %.1f ps, %d port registers beyond %s ps, worst %.1f" \
+    $pass $mean $out $spread $worst]
+  if {!$out} break
+  set before [llength $eco_changes]
+  set ::eco_subtree_memo {}
+  foreach root $roots {
+    eco_clock_visit $root 0 $arrivals $mean $spread $::env(FLOW_ECO_CLOCK_STEP)
+  }
+  if {[llength $eco_changes] == $before} {
+    puts "eco clock: no tree cell left to change"
+    eco_clock_chain $arrivals $mean $spread
+    break
+  }
+}
+lassign [eco_worst] setup hold
+puts [format "eco after clock: setup %.1f ps, hold %.1f ps, %d changes" $setup $hold [llength $eco_changes]]
+
+# SETUP
+proc eco_setup_ends {margin} {
+  return [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $margin]
+}
+
+# An SRAM that starts missing paths: the tree cells that serve only its clock pin.
+proc eco_macro_branch {macro} {
+  set cells {}
+  set iterm [$macro findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return {}
+  }
+  set net [$iterm getNet]
+  while {1} {
+    set driver "NULL"
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || $loads != 1 || [llength [$net getBTerms]]} break
+    lappend cells $driver
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+proc eco_macro_write_slack {macro} {
+  set pins [get_pins -quiet -of_objects [get_cells [$macro getName]] -filter "direction == input"]
+  set worst inf
+  foreach pe [find_timing_paths -path_delay max -scenes ss -to $pins -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$pe slack] * 1e12)}]
+  }
+  return $worst
+}
+
+set margin $::env(FLOW_ECO_SETUP_MARGIN)
+set macros_done {}
+for {set pass 1} {$pass <= $::env(FLOW_ECO_SETUP_PASSES)} {incr pass} {
+  lassign [eco_worst] setup hold
+  set ends [eco_setup_ends $margin]
+  puts [format "eco setup pass %d: %d endpoints under %s ps, worst %.1f ps" $pass [llength $ends] $margin $setup]
+  if {![llength $ends]} break
+  # The path ends belong to the timer's search and go stale at its next query or once a
+  # cell changes, so the cells are gathered first and changed afterwards.
+  set before [llength $eco_changes]
+  set cells {}
+  set macros {}
+  foreach pe $ends {
+    foreach pin [[$pe path] pins] {
+      set inst [eco_inst_of_pin $pin]
+      if {$inst eq "NULL"} continue
+      if {[[$inst getMaster] isBlock]} {
+        dict set macros [$inst getName] $inst
+      } elseif {![dict exists $clock_cells [$inst getName]]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  dict for {macro inst} $macros {
+    if {[dict exists $macros_done $macro]} continue
+    dict set macros_done $macro 1
+    set branch [eco_macro_branch $inst]
+    set room [eco_macro_write_slack $inst]
+    set need [expr {$::env(FLOW_ECO_CLOCK_STEP) * [llength $branch] + $margin}]
+    puts [format "eco setup: %s clock branch of %d cells, write side %.1f ps, needs %.1f" \
+      $macro [llength $branch] $room $need]
+    if {$room > $need} {
+      foreach cell $branch {
+        eco_swap $cell 1 clock-sram
+      }
+    }
+  }
+  dict for {name inst} $cells {
+    eco_swap $inst 1 setup
+  }
+  if {[llength $eco_changes] == $before} {
+    puts "eco setup: no cell left to change on the missing paths"
+    break
+  }
+}
+lassign [eco_worst] setup hold
+puts [format "eco after setup: setup %.1f ps, hold %.1f ps, %d changes" $setup $hold [llength $eco_changes]]
+
+# SLEW
+# A driver is made faster only while its output keeps FLOW_ECO_SLEW_HOLD_ROOM ps of hold
+# slack, since the hold step below can slow only cells with setup room.
+proc eco_slew_pins {report} {
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set pins [eco_slew_pins $stage/slew_$pass.rpt]
+  puts "eco slew pass $pass: [llength $pins] pins over the limit"
+  set drivers {}
+  foreach name $pins {
+    lassign [eco_inst_of_name $name] inst mterm
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the slew pin $name"
+    }
+    set iterm [$inst findITerm $mterm]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && ![[$driver getMaster] isBlock]
+          && ![dict exists $clock_cells [$driver getName]]} {
+        set output [sta::find_pin [$driver getName]/[[$other getMTerm] getName]]
+        if {[get_property $output slack_min] > $::env(FLOW_ECO_SLEW_HOLD_ROOM)} {
+          dict set drivers [$driver getName] $driver
+        }
+      }
+    }
+  }
+  set before [llength $eco_changes]
+  dict for {name driver} $drivers {
+    eco_swap $driver 1 slew
+  }
+  if {[llength $eco_changes] == $before} break
+}
+lassign [eco_worst] setup hold
+puts [format "eco after slew: setup %.1f ps, hold %.1f ps, %d changes" $setup $hold [llength $eco_changes]]
+
+# HOLD
+# The cell whose output has the most setup room at SS takes the step, while that room stays
+# above FLOW_ECO_HOLD_SETUP_ROOM ps.
+set hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
+set room_limit $::env(FLOW_ECO_HOLD_SETUP_ROOM)
+for {set pass 1} {$pass <= $::env(FLOW_ECO_HOLD_PASSES)} {incr pass} {
+  lassign [eco_worst] setup hold
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $hold_margin]
+  puts [format "eco hold pass %d: %d endpoints under %s ps at SS or FF, worst %.1f ps" $pass [llength $ends] $hold_margin $hold]
+  if {![llength $ends]} break
+  set before [llength $eco_changes]
+  set candidates {}
+  foreach pe $ends {
+    set pins {}
+    foreach pin [[$pe path] pins] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend pins $pin
+      }
+    }
+    lappend candidates $pins
+  }
+  set chosen {}
+  foreach pins $candidates {
+    set best "NULL"
+    set best_room -inf
+    foreach pin $pins {
+      set inst [eco_inst_of_pin $pin]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [eco_twin $inst -1] eq ""
+          || [dict exists $clock_cells [$inst getName]]} continue
+      set room [get_property $pin slack_max]
+      if {$room > $best_room} {
+        set best $inst
+        set best_room $room
+      }
+    }
+    if {$best ne "NULL" && $best_room > $room_limit} {
+      dict set chosen [$best getName] $best
+    }
+  }
+  dict for {name inst} $chosen {
+    eco_swap $inst -1 hold
+  }
+  if {[llength $eco_changes] == $before} {
+    puts "eco hold: no cell with setup room left on the missing paths"
+    break
+  }
+}
+lassign [eco_worst] setup hold
+puts [format "eco after hold: setup %.1f ps, hold %.1f ps, %d changes" $setup $hold [llength $eco_changes]]
+
+# CHANGES
+set file [open $stage/changes.tsv w]
+puts $file "# Cells changed by the post-route ECO (flow/eco.tcl), in order: instance, from, to, step."
+foreach change $eco_changes {
+  puts $file [join $change \t]
+}
+close $file
+set counts {}
+foreach change $eco_changes {
+  dict incr counts [lindex $change 3]
+}
+set flavour_counts {}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavour_counts $flavour
+  }
+}
+puts "eco changes by step: $counts; [dict size $eco_original] cells changed"
+puts "eco flavours after: $flavour_counts of [llength [$block getInsts]] instances"
+
+# The placement must be unchanged: a swap that moved or resized a cell would need routing.
+check_placement -verbose
 if {![design_is_routed -verbose]} {
-  error "unrouted nets remain"
-}
-if {![file exists $stage/drc.rpt]} {
-  error "the detailed router wrote no violation report"
-}
-if {[set violations [backend_drc_count $stage/drc.rpt]]} {
-  error "$violations violations remain after the detailed route, see $stage/drc.rpt"
+  error "unrouted nets after the ECO"
 }
 
 # REPORTS AND ACCEPTANCE
 # The repaired design is kept only if neither its worst setup nor its worst hold slack on the
 # extracted wires is worse than the routed database's by more than FLOW_ECO_TOLERANCE ps.
 # Otherwise the stage fails and writes nothing, and the flow runs with FLOW_ECO = 0.
-extract_and_read $stage/ote.spef
-puts "AFTER ECO"
-flow_report_timing $stage
+eco_reports $stage after
 set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [eco_accept $setup_before $setup_after $hold_before $hold_after $::env(FLOW_ECO_TOLERANCE)]
 write_db $::env(FLOW_OUT)
-backend_clock_report
 backend_instance_count
-backend_drc_count $stage/drc.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/electrical.rpt

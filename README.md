@@ -191,7 +191,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make check` | `signoff run` on lock, design, bench, coverage and mutants, then `make ci-flow`, the unknown-state check, the bad inputs of the own checks and the ECO acceptance cases (`make check-eco-accept`) |
 | `make ci-flow` | synthesis, floorplan, power grid and global placement, the early sign-off on that database, and the floorplan check with its bad-input case |
 | `make place` | through detailed placement, into `build/ote/` |
-| `make final` | scan, clock tree, global routing with repair, detailed routing, ECO (off by default), fill and GDS |
+| `make final` | scan, clock tree, global routing with repair, detailed routing, the post-route ECO (flavour swaps only), fill and GDS |
 | `make handoff` | the views for chip integration in `build/ote/handoff/`: GDS, abstract LEF, one Liberty view for each corner (SS, FF), netlist, SPEF and the SDC of both modes |
 | `make signoff` | everything from synthesis to GDS and the hand-off views, the own checks, then `signoff run` with every check, whose figures go to `runs/signoff.csv` |
 | `make check-layout`, `check-clocks`, `check-scan`, `check-xprop`, `check-power-sources` | the own checks; each has a `-bad` target on a committed bad input (`check-power-sources` has `power-sources-bad`) |
