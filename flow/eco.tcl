@@ -175,27 +175,36 @@ foreach name [concat [dict keys $tree_children] [dict keys $tree_sinks]] {
   dict set clock_cells $name 1
 }
 
+# Arrivals at both corners, as scene -> {pin ps}, and the mean over all registers.
 proc eco_core_arrivals {} {
-  set arrivals {}
+  set ::eco_arrivals {}
+  set ::eco_mean {}
   dict for {key entries} [backend_clock_arrivals $::sink_pins] {
-    if {[lindex $key 0] eq "core_clk" && [lindex $key 1] eq "ss"} {
-      foreach entry $entries {
-        dict set arrivals {*}$entry
-      }
+    lassign $key clock scene
+    if {$clock ne "core_clk"} continue
+    set times {}
+    foreach entry $entries {
+      dict set ::eco_arrivals $scene {*}$entry
+      lappend times [lindex $entry 1]
+    }
+    dict set ::eco_mean $scene [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  foreach scene {ss ff} {
+    if {![dict exists $::eco_arrivals $scene]} {
+      error "eco: no core_clk arrivals at $scene"
     }
   }
-  if {![dict size $arrivals]} {
-    error "eco: no core_clk arrivals at ss"
-  }
-  return $arrivals
 }
 
-# Lowest and highest arrival of the sinks below a tree cell, and whether late or early port
-# registers lie below it, as {low high late early}.
-proc eco_subtree {name arrivals mean spread} {
-  if {[dict exists $::eco_subtree_memo $name]} {
-    return [dict get $::eco_subtree_memo $name]
+# Lowest and highest arrival of the sinks below a tree cell at one corner, and whether late
+# or early port registers lie below it, as {low high late early}.
+proc eco_subtree {name scene} {
+  if {[dict exists $::eco_subtree_memo $scene,$name]} {
+    return [dict get $::eco_subtree_memo $scene,$name]
   }
+  set arrivals [dict get $::eco_arrivals $scene]
+  set mean [dict get $::eco_mean $scene]
+  set spread $::env(FLOW_ECO_PORT_SPREAD)
   set low inf
   set high -inf
   set late 0
@@ -214,7 +223,7 @@ proc eco_subtree {name arrivals mean spread} {
   }
   if {[dict exists $::tree_children $name]} {
     foreach child [dict get $::tree_children $name] {
-      lassign [eco_subtree $child $arrivals $mean $spread] clow chigh clate cearly
+      lassign [eco_subtree $child $scene] clow chigh clate cearly
       set low [expr {min($low, $clow)}]
       set high [expr {max($high, $chigh)}]
       set late [expr {$late || $clate}]
@@ -222,36 +231,49 @@ proc eco_subtree {name arrivals mean spread} {
     }
   }
   set result [list $low $high $late $early]
-  dict set ::eco_subtree_memo $name $result
+  dict set ::eco_subtree_memo $scene,$name $result
   return $result
 }
 
 # Top down from the roots. A cell is changed when a port register below it is out of the
-# window and no sink below it comes nearer than FLOW_ECO_CLOCK_FLOOR ps to the other side of
-# the mean after the estimated step.
-proc eco_clock_visit {name shift arrivals mean spread step} {
+# window at either corner and no sink below it comes nearer than FLOW_ECO_CLOCK_FLOOR ps to
+# the other side of the mean at either corner after the estimated step.
+proc eco_clock_visit {name shift} {
   set floor $::env(FLOW_ECO_CLOCK_FLOOR)
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  lassign [eco_subtree $name $arrivals $mean $spread] low high late early
-  if {$late && $low + $shift - $step >= $mean - $floor} {
+  set step $::env(FLOW_ECO_CLOCK_STEP)
+  set inst [[ord::get_db_block] findInst $name]
+  set late 0
+  set early 0
+  set faster_ok 1
+  set slower_ok 1
+  foreach scene {ss ff} {
+    lassign [eco_subtree $name $scene] low high scene_late scene_early
+    set mean [dict get $::eco_mean $scene]
+    set late [expr {$late || $scene_late}]
+    set early [expr {$early || $scene_early}]
+    if {$low + $shift - $step < $mean - $floor} { set faster_ok 0 }
+    if {$high + $shift + $step > $mean + $floor} { set slower_ok 0 }
+  }
+  if {$late && $faster_ok} {
     if {[eco_swap $inst 1 clock-late]} {
       set shift [expr {$shift - $step}]
     }
-  } elseif {$early && $high + $shift + $step <= $mean + $floor} {
+  } elseif {$early && $slower_ok} {
     if {[eco_swap $inst -1 clock-early]} {
       set shift [expr {$shift + $step}]
     }
   }
   if {[dict exists $::tree_children $name]} {
     foreach child [dict get $::tree_children $name] {
-      eco_clock_visit $child $shift $arrivals $mean $spread $step
+      eco_clock_visit $child $shift
     }
   }
 }
 
-# The tree cells above the port register furthest from the mean, with the sinks below each.
-proc eco_clock_chain {arrivals mean spread} {
+# The tree cells above the port register furthest from the mean at a corner.
+proc eco_clock_chain {scene} {
+  set arrivals [dict get $::eco_arrivals $scene]
+  set mean [dict get $::eco_mean $scene]
   set worst ""
   set worst_offset 0
   dict for {pin t} $arrivals {
@@ -261,7 +283,7 @@ proc eco_clock_chain {arrivals mean spread} {
     }
   }
   if {$worst eq ""} return
-  puts [format "eco clock: tree above %s (%.1f ps from the mean)" $worst $worst_offset]
+  puts [format "eco clock: tree above %s (%.1f ps from the mean at %s)" $worst $worst_offset $scene]
   set name ""
   dict for {cell pins} $::tree_sinks {
     if {$worst in $pins} {
@@ -269,7 +291,7 @@ proc eco_clock_chain {arrivals mean spread} {
     }
   }
   while {$name ne ""} {
-    lassign [eco_subtree $name $arrivals $mean $spread] low high late early
+    lassign [eco_subtree $name $scene] low high late early
     set inst [[ord::get_db_block] findInst $name]
     puts [format "  %-50s %-22s sinks %.1f to %.1f ps, late %d early %d, faster %s" $name \
       [[$inst getMaster] getName] $low $high $late $early [eco_twin $inst 1]]
@@ -286,28 +308,35 @@ foreach name [dict keys $tree_children] {
 }
 puts "eco clock: [dict size $tree_children] tree cells with children, roots: $roots"
 for {set pass 1} {$pass <= $::env(FLOW_ECO_CLOCK_PASSES)} {incr pass} {
-  set arrivals [eco_core_arrivals]
-  set times [dict values $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  eco_core_arrivals
   set out 0
-  set worst 0
-  dict for {pin t} $arrivals {
-    if {[dict exists $port_names $pin] && abs($t - $mean) > $spread} {
-      incr out
-      set worst [expr {max($worst, abs($t - $mean))}]
+  foreach scene {ss ff} {
+    set mean [dict get $::eco_mean $scene]
+    set count 0
+    set worst 0
+    dict for {pin t} [dict get $::eco_arrivals $scene] {
+      if {[dict exists $port_names $pin]} {
+        set worst [expr {max($worst, abs($t - $mean))}]
+        if {abs($t - $mean) > $spread} {
+          incr count
+        }
+      }
     }
+    incr out $count
+    puts [format "eco clock pass %d at %s: mean %.1f ps, %d port registers beyond %s ps, up to %.1f" \
+      $pass $scene $mean $count $spread $worst]
   }
-  puts [format "eco clock pass %d: mean %.1f ps, %d port registers beyond %s ps, worst %.1f" \
-    $pass $mean $out $spread $worst]
   if {!$out} break
   set before [llength $eco_changes]
   set ::eco_subtree_memo {}
   foreach root $roots {
-    eco_clock_visit $root 0 $arrivals $mean $spread $::env(FLOW_ECO_CLOCK_STEP)
+    eco_clock_visit $root 0
   }
   if {[llength $eco_changes] == $before} {
     puts "eco clock: no tree cell left to change"
-    eco_clock_chain $arrivals $mean $spread
+    foreach scene {ss ff} {
+      eco_clock_chain $scene
+    }
     break
   }
 }
