@@ -18,13 +18,15 @@ set block [ord::get_db_block]
 # than before (flow/eco_accept.tcl).
 
 # PARASITICS OF THE ROUTED WIRES
-# Each corner reads the extracted file on its own, so the fast corner is not timed with the
-# slow corner's annotation.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
-write_spef $stage/before.spef
+# The routing stage's extracted file is read, one corner at a time. Extraction here would
+# rewrite the routed wires before write_db: in the first eco-8 run it dropped the router's
+# 162,499 patches, and sign-off then found 7,286 M1.S.2 and 29,056 V1.M2.EN.2 violations
+# among others, and an LVS failure. No wire changes in this stage, so the file stays exact.
+if {![file isfile $::env(FLOW_ROUTE_SPEF)]} {
+  error "no routed parasitics at $::env(FLOW_ROUTE_SPEF)"
+}
 foreach corner {ss ff} {
-  read_spef -corner $corner $stage/before.spef
+  read_spef -corner $corner $::env(FLOW_ROUTE_SPEF)
 }
 
 proc eco_reports {stage label} {
