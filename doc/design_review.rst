@@ -267,21 +267,24 @@ The bench and the flow have these known weaknesses:
 - The own clock check read only one corner's parasitics until it was compared
   with sign-off on ``route-1``, where it reported 32.5 ps of slew against a
   routed 654 ps. It now reads the extracted file at both corners.
-- The ECO stage is written but off (``FLOW_ECO`` = 0), and it now fails
-  rather than keep a result with worse worst setup or hold slack than the
-  routed database (``FLOW_ECO_TOLERANCE``, 5 ps). That check has not yet run
-  on a bad result; the trials below ran before it was written. On route-2's
-  routed database its repair read -36 ps of setup before routing and
-  -1,107 ps after the design was routed again from its guides. On route-3's
-  (trial eco-3b: 640 cells added, 860 resized or moved) hold went from -39.5
-  to -0.5 ps and the slew misses from 1,500 to 841, but setup fell from -292
-  to -766 ps: the route from the stored guides was far longer than the first
-  (``u_fwd_lo`` ``rd_out[33]``, 109 fF and 829 ps; some pins at 1,700 ps of
-  slew). Incremental routing of only the changed nets failed twice: on
-  route-2 with over two million violations and a crash, and on route-3
-  (trial eco-3a, 2,482 nets) with four stops on DRT-1231 at untouched
-  registers and then 11,715 violations (5,647 shorts) that did not fall from
-  the fifth pass to the 64th. The cause of the long routes is not found.
+- The post-route ECO changes threshold-voltage flavours only (R, L and SL
+  twins share one outline and pin layout), so that no wire is routed again
+  (``flow/eco.tcl``). On route-8's routed database (run eco-8) it took setup
+  from -121.0 to -75.7 ps at SS, hold from -3.45 to +3.2 ps, the slew
+  misses from 544 to 214 and the core_clk port registers from 114.8 to
+  40.5 ps from the mean at SS, with 1,453 cells changed. It cannot reach
+  what is wire-bound: the ``u_fwd_lo`` read paths into ``u_nsmap`` are SL
+  already, seven ``u_peer_tx`` port registers stay 75.7 ps late at FF, and
+  the slew misses left lie on long nets. Its acceptance rule rejected a
+  probe that sped up launch clocks (setup -43.5 ps, hold -26.4 ps at SS).
+  Nothing in the stage checks that the routed wires are kept: its first
+  run extracted parasitics before ``write_db``, which dropped the router's
+  patches, and only sign-off's DRC and LVS showed it (run eco-8a). The
+  stage now reads the routing stage's SPEF.
+  Sizing and buffering after detailed routing stay out: on route-3's
+  database a resize-and-buffer ECO followed by a route of the whole design
+  from the guides took setup from -292 to -766 ps, and incremental routes of
+  the changed nets stalled at 11,715 violations (``runs/trials-4.rst``).
 - Repair on the global routes runs without buffer removal in its setup
   pass: with it, the incremental router's usage counters wrapped (GRT-0229
   and GRT-0228, a usage of 65,535) in the first setup pass of every session
@@ -331,6 +334,14 @@ The bench and the flow have these known weaknesses:
   of the macro on a subtree that is fed from west of it, round its south
   end. The tree builder clusters the sinks without regard to the macro, so
   a cluster can straddle it.
+- The tree stage's setup repair may swap tree cells to SLVT. In a tree-stage
+  trial of a clustering change that is not in the flow (loads across a macro
+  fed from a buffer on their own side), skew after the tree fell from 173.3
+  to 60.4 ps, and the repair then made 27 tree cells faster, among them
+  ``clkbuf_0_core_clk`` and the feeds of the clock gates, which took about
+  5,400 gated registers up to 71 ps earlier and skew back to 112.8 ps.
+  Route-8's minimum arrival fell from 582.5 to 522.6 ps in the same stage,
+  which points to the same cause; that has not been traced there.
 - The setup repairs are bounded to fit one session on a machine where a
   resizer move takes about 2 s: the tree stage repairs the worst endpoint
   only, and the repairs on the global routes work through the worst 10% of

@@ -33,6 +33,11 @@ route-6  96c45e0     route gate,      -401.0    not kept     -8.3       0       
 route-7  47c623e     GR repair,       -410.6    not kept     -79.4      0         n/a    14,455 (53%, after
                      stopped                                                              the tree)
 route-8  670cd54     GDS, sign-off    -121.0    -6,414       -3.45      0         0      14,478 (53.3%)
+eco-8a   b1da300     ECO, GDS,        -75.7     n/a          +3.2       0         0      14,478 (53.3%)
+                     sign-off (DRC
+                     and LVS fail)
+eco-8    8d8eaf2     ECO, GDS,        -75.7     n/a          +3.2       0         0      14,478 (53.3%)
+                     sign-off
 =======  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -59,3 +64,10 @@ database read the same -121.0 and -3.45 ps). Its first make process started at `
 clone was brought to ``e1fe9c2`` before the tree stage and to ``670cd54``
 before the repair session, for which make was started again
 (``route-8.rst``).
+
+For eco-8a and eco-8, WNS and hold are OpenROAD's after the ECO on
+route-8's routed database (sign-off read the same -75.7 ps of setup, and no
+hold miss). The ECO moves no cell and no wire, so overflow, DRC and cell
+area are route-8's. Eco-8a's ECO extracted parasitics before writing its
+database, which dropped the router's patches, and its GDS failed DRC and LVS;
+eco-8 reads the routing stage's SPEF instead (``eco-8.rst``).
