@@ -592,8 +592,10 @@ um\ :sup:`2` and the macros 16,056 um\ :sup:`2`, which is 56.1% of the 190 x
 um\ :sup:`2`). With the 2.16 um margin the die is 199.80 x 297.54 um, that is
 59,448 um\ :sup:`2`. The globally placed design holds about 2,000
 um\ :sup:`2` less than the routed one, because the clock tree and the repair
-and hold buffers come later, so the floorplan check holds global placement to
-49.5% with the usual tolerance of 3 points.
+and hold buffers come later, so the floorplan check holds the netlist on the
+power grid's database to 49.5% with the usual tolerance of 3 points (48.0%
+before the port buffers and the placer's repair, 50.5% after them, at commit
+417614d).
 
 Macros block M1 to M4, so M5 to M7 pass over them. Every fakeram pin is on
 the macro's x = 0 edge on M4, so each macro faces that edge towards its logic
@@ -1098,6 +1100,6 @@ crossings, timing in both modes, the layout checks, static IR drop, DRC and
 LVS. Our own scripts add a scan shift simulation through every chain, a short
 four-state simulation in which no control output is unknown after reset, and
 a check of the placed design against the floorplan and scan targets. CI runs
-the lock, design and bench checks, the flow through global placement and the
+the lock, design and bench checks, the flow through the power grid and the
 early check on every landing. ``make signoff`` rebuilds B0 and C0 from a clean
 checkout and runs everything.

@@ -173,13 +173,15 @@ route-estimate:
 	  -log $(FLOW_ESTIMATE_DIR)/estimate.log flow/route_estimate.tcl
 
 # CI
-# Through global placement, then the early sign-off and the floorplan targets on that database.
-ci-flow: $(FB)/place/global.odb
-	signoff run $(FLOW_SIGNOFF_CONFIG) --early $(FB)/place/global.odb --out $(FB)/early
+# Through the power grid, then the early sign-off and the floorplan checks on that database.
+# Global placement (about 25 min at 12 threads) is left to the full flow, so the early run
+# judges the taps by the rows only, not by placed cells.
+ci-flow: $(FB)/pdn/ote.odb
+	signoff run $(FLOW_SIGNOFF_CONFIG) --early $(FB)/pdn/ote.odb --out $(FB)/early
 	$(MAKE) check-floorplan check-floorplan-bad
 
-check-floorplan:
-	FLOW_IN=$(FB)/place/global.odb FLOW_UTILIZATION=$(FLOW_PLACE_UTILIZATION) $(FLOW_PYTHON) flow/check_floorplan.py
+check-floorplan: $(FB)/pdn/ote.odb
+	FLOW_IN=$(FB)/pdn/ote.odb FLOW_UTILIZATION=$(FLOW_PLACE_UTILIZATION) $(FLOW_PYTHON) flow/check_floorplan.py
 
 # The committed bad floorplan must fail on each of its faults.
 check-floorplan-bad:

@@ -140,7 +140,7 @@ from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `bash .ci/run` | the landing checks; it runs `make check` |
 | `make check` | `signoff run` on lock, design, bench, coverage and mutants beside `make ci-flow`, then the unknown-state check, the core reset gating check, the lane checks, the bad inputs of the own checks and the ECO acceptance cases (`make check-eco-accept`) |
-| `make ci-flow` | synthesis, floorplan, power grid and global placement, the early sign-off on that database, and the floorplan check with its bad-input case |
+| `make ci-flow` | synthesis, floorplan and power grid, the early sign-off on that database, and the floorplan check with its bad-input case |
 | `make place` | through detailed placement, into `build/ote/` |
 | `make final` | scan, clock tree, global routing with repair, detailed routing, the post-route repair when `FLOW_REPAIR` = 1 (off by default), the post-route ECO (flavour swaps only), fill and GDS |
 | `make handoff` | the views for chip integration in `build/ote/handoff/`: GDS, abstract LEF, one Liberty view for each corner (SS, FF), netlist, SPEF and the SDC of both modes |
