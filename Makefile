@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/c0.mk
 include murphi/model.mk
 
 # CHECKS RUN ON EVERY LANDING

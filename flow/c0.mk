@@ -1,0 +1,165 @@
+# REVISION C0
+# The ECO revision starts from a copy of B0's finished database, with 10 ps of hold
+# uncertainty and an 80 ps transition limit. B0's stages and files stay as they are.
+C0 := build/ote_c0
+C0_HANDOFF := $(C0)/handoff
+C0_SDC_FUNC := $(C0)/constraints/ote_c0_func.sdc
+C0_SDC_SHIFT := $(C0)/constraints/ote_c0_shift.sdc
+
+.PHONY: c0-constraints c0-repair c0-eco c0-final c0-handoff c0-check-scan c0-check-layout c0-check-clocks \
+  c0-clean
+
+c0-constraints: $(C0_SDC_FUNC) $(C0_SDC_SHIFT)
+c0-repair: $(C0)/repair/ote.odb
+c0-eco: $(C0)/eco/ote.odb
+c0-final: $(C0)/final/ote.gds
+
+# CONSTRAINTS
+# Each mode's SDC is B0's with three lines changed: the hold uncertainty of both clocks and the
+# transition limit. Every edit must match exactly one line, and no other hold uncertainty or
+# transition limit may be left at B0's value.
+define C0_SDC_EDIT
+import re
+import sys
+
+source, target = sys.argv[1:]
+edits = {
+    "set_clock_uncertainty -hold 5 [get_clocks core_clk]": "set_clock_uncertainty -hold 10 [get_clocks core_clk]",
+    "set_clock_uncertainty -hold 5 [get_clocks fab_clk]": "set_clock_uncertainty -hold 10 [get_clocks fab_clk]",
+    "set_max_transition 120 [current_design]": "set_max_transition 80 [current_design]",
+}
+lines = open(source).read().split("\n")
+for old, new in edits.items():
+    count = lines.count(old)
+    if count != 1:
+        sys.exit(f"{source}: '{old}' is on {count} lines, not on one")
+    lines[lines.index(old)] = new
+for line in lines:
+    limit = re.match(r"\s*(set_clock_uncertainty|set_max_transition)\b", line)
+    if limit and "-setup" not in line and line not in edits.values():
+        sys.exit(f"{source}: '{line.strip()}' is left as in B0")
+with open(target, "w") as file:
+    file.write("\n".join(lines))
+endef
+export C0_SDC_EDIT
+
+$(C0_SDC_FUNC) $(C0_SDC_SHIFT): $(C0)/constraints/ote_c0_%.sdc: constraints/ote_%.sdc flow/c0.mk
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	python3 -c "$$C0_SDC_EDIT" $< $@
+	@diff $< $@ || true
+
+# START
+# B0's finished database and its parasitics, copied.
+$(C0)/start/ote.odb: $(FB)/final/ote.odb
+	@mkdir -p $(dir $@)
+	cp $(FB)/final/ote.spef $(C0)/start/ote.spef
+	cp $< $@
+
+# POST-ROUTE REPAIR
+# The functional SDC, read with scan_en free, times the shift paths as well, so hold is
+# repaired in both modes. The hold margin is 5 ps above C0's 10 ps of uncertainty, the same
+# 15 ps as B0's 10 ps margin above 5 ps. The changed nets are estimated from Steiner trees,
+# so their transition target keeps 5 ps below the 80 ps limit, as the tree's 75 ps does.
+C0_HOLD_MARGIN ?= 5
+C0_DATA_SLEW ?= 75
+
+$(C0)/repair/inputs.key: $(C0)/start/ote.odb $(C0_SDC_FUNC) FORCE
+	$(call flow_key,$< $(C0)/start/ote.spef $(BACKEND_SCRIPTS) $(C0_SDC_FUNC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(C0_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(C0_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH))
+
+$(C0)/repair/ote.odb: $(C0)/repair/inputs.key
+	rm -f $(C0)/repair/accepted.odb $(C0)/repair/unchecked.odb
+	FLOW_IN=$(C0)/start/ote.odb FLOW_ROUTE_SPEF=$(C0)/start/ote.spef FLOW_OUT=$(C0)/repair/accepted.odb \
+	  FLOW_SDC=$(C0_SDC_FUNC) FLOW_HOLD_MARGIN=$(C0_HOLD_MARGIN) FLOW_DATA_SLEW=$(C0_DATA_SLEW) \
+	  $(FLOW_OPENROAD) -log $(C0)/repair/repair.log flow/route_repair.tcl
+	$(FLOW_PYTHON) flow/check_wires.py --before $(C0)/start/ote.odb --after $(C0)/repair/accepted.odb \
+	  --rerouted $(C0)/repair/rerouted.txt --report $(C0)/repair/rerouted_wires.tsv 2>&1 \
+	  | tee $(C0)/repair/wires.log; exit $${PIPESTATUS[0]}
+	mv $(C0)/repair/accepted.odb $@
+
+# ECO
+# The tree is frozen, and sign-off counts a flavour swap of a tree cell as a change of the
+# tree. The clock passes are therefore off, and a tree cell's step is priced far beyond any
+# write-side slack, so that the setup step never swaps an SRAM's clock branch either (eco.tcl
+# has no switch for that branch).
+C0_ECO_CLOCK_PASSES := 0
+C0_ECO_CLOCK_STEP := 1000000
+
+$(C0)/eco/inputs.key: $(C0)/repair/ote.odb FORCE
+	$(call flow_key,$< $(C0)/repair/ote.spef $(BACKEND_SCRIPTS) $(C0_SDC_FUNC) flow/eco.tcl flow/eco_accept.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(C0_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_ECO_TOLERANCE) $(FLOW_ECO_PORT_SPREAD) $(C0_ECO_CLOCK_PASSES) $(C0_ECO_CLOCK_STEP) $(FLOW_ECO_CLOCK_FLOOR) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_SETUP_PASSES) $(FLOW_ECO_SLEW_HOLD_ROOM) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_HOLD_SETUP_ROOM) $(FLOW_ECO_HOLD_PASSES))
+
+$(C0)/eco/ote.odb: $(C0)/eco/inputs.key
+	FLOW_IN=$(C0)/repair/ote.odb FLOW_ROUTE_SPEF=$(C0)/repair/ote.spef FLOW_OUT=$@ FLOW_SDC=$(C0_SDC_FUNC) \
+	  FLOW_ECO_CLOCK_PASSES=$(C0_ECO_CLOCK_PASSES) FLOW_ECO_CLOCK_STEP=$(C0_ECO_CLOCK_STEP) \
+	  $(FLOW_OPENROAD) -log $(C0)/eco/eco.log flow/eco.tcl
+
+# FINISHING
+$(C0)/final/inputs.key: $(C0)/eco/ote.odb FORCE
+	$(call flow_key,$< $(BACKEND_SCRIPTS) $(C0_SDC_FUNC) flow/finish.tcl $(FLOW_LAYOUT_TECH),$(FLOW_FILL_CELLS) $(FLOW_GDS) $(FLOW_GDS_ALLOW_EMPTY) $(FLOW_RCX_RULES))
+
+$(C0)/final/ote.odb: $(C0)/final/inputs.key
+	FLOW_IN=$(C0)/eco/ote.odb FLOW_OUT=$@ FLOW_SDC=$(C0_SDC_FUNC) \
+	  $(FLOW_OPENROAD) -log $(C0)/final/final.log flow/finish.tcl
+
+$(C0)/final/ote.lyt: $(C0)/final/inputs.key
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FLOW_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(FLOW_LAYOUT_TECH) > $@
+
+$(C0)/final/ote.gds: $(C0)/final/ote.odb $(C0)/final/ote.lyt
+	GDS_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' klayout -zz \
+	  -rd design_name=ote \
+	  -rd in_def=$(C0)/final/ote.def \
+	  -rd in_files="$(FLOW_GDS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(C0)/final/ote.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(C0)/final/gds.log 2>&1 || { tail -20 $(C0)/final/gds.log; exit 1; }
+	@grep -E '^\[(ERROR|WARNING)\]' $(C0)/final/gds.log || true
+
+# HAND-OFF VIEWS
+# The same views as B0's, from C0's database and with C0's constraints.
+c0-handoff: $(C0_HANDOFF)/ote.gds $(C0_HANDOFF)/ote.lef $(HANDOFF_CORNERS:%=$(C0_HANDOFF)/ote_%.lib) \
+  $(C0_HANDOFF)/ote.v $(C0_HANDOFF)/ote.spef $(C0_HANDOFF)/ote_func.sdc $(C0_HANDOFF)/ote_shift.sdc
+
+$(C0_HANDOFF)/ote.gds $(C0_HANDOFF)/ote.v $(C0_HANDOFF)/ote.spef: $(C0_HANDOFF)/%: $(C0)/final/%
+	@mkdir -p $(C0_HANDOFF)
+	cp $< $@
+
+$(C0_HANDOFF)/ote_func.sdc $(C0_HANDOFF)/ote_shift.sdc: $(C0_HANDOFF)/ote_%.sdc: $(C0)/constraints/ote_c0_%.sdc
+	@mkdir -p $(C0_HANDOFF)
+	cp $< $@
+
+$(C0)/final/ote.v $(C0)/final/ote.spef: $(C0)/final/ote.odb
+
+$(C0_HANDOFF)/ote.lef: $(C0)/final/ote.odb flow/handoff.tcl
+	@mkdir -p $(C0_HANDOFF)
+	FLOW_IN=$< FLOW_OUT=$@ FLOW_HANDOFF_VIEW=lef $(FLOW_OPENROAD) -log $(C0_HANDOFF)/lef.log flow/handoff.tcl
+
+$(C0_HANDOFF)/ote_%.lib: $(C0)/final/ote.odb $(C0)/final/ote.spef flow/handoff.tcl $(C0_SDC_FUNC)
+	@mkdir -p $(C0_HANDOFF)
+	FLOW_IN=$< FLOW_OUT=$@ FLOW_HANDOFF_VIEW=lib FLOW_HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) \
+	  FLOW_HANDOFF_SPEF=$(C0)/final/ote.spef FLOW_SDC=$(C0_SDC_FUNC) \
+	  $(FLOW_OPENROAD) -log $(C0_HANDOFF)/lib_$*.log flow/handoff.tcl
+
+# OWN CHECKS ON C0
+# The scan shift, the layout targets and the clock check, run on C0's final database as on
+# B0's. The chains are B0's, since the ECO stitches nothing.
+C0_CHECK_DIR = $(C0)/checks
+
+c0-check-scan:
+	python3 flow/check_scan.py --netlist $(C0)/final/ote.v --chains $(FB)/scan/chains.json \
+	  --work $(C0)/check_scan
+
+c0-check-layout:
+	@mkdir -p $(C0_CHECK_DIR)
+	FLOW_IN=$(C0)/final/ote.odb $(CHECK_PYTHON) flow/check_layout.py 2>&1 | tee $(C0_CHECK_DIR)/layout.log; \
+	  exit $${PIPESTATUS[0]}
+
+c0-check-clocks:
+	@mkdir -p $(C0_CHECK_DIR)
+	CHECK_DIR=$(C0_CHECK_DIR) FLOW_IN=$(C0)/final/ote.odb FLOW_SDC=$(C0_SDC_FUNC) FLOW_THREADS=$(CHECK_THREADS) \
+	  $(CHECK_OPENROAD) flow/check_clocks.tcl 2>&1 | tee $(C0_CHECK_DIR)/clocks.log; exit $${PIPESTATUS[0]}
+
+c0-clean:
+	rm -rf $(C0)
