@@ -7,7 +7,7 @@ C0_SDC_FUNC := $(C0)/constraints/ote_c0_func.sdc
 C0_SDC_SHIFT := $(C0)/constraints/ote_c0_shift.sdc
 
 .PHONY: c0-constraints c0-repair c0-eco c0-final c0-handoff c0-check-scan c0-check-layout c0-check-clocks \
-  c0-clean
+  check-hold-area check-hold-area-bad c0-clean
 
 c0-constraints: $(C0_SDC_FUNC) $(C0_SDC_SHIFT)
 c0-repair: $(C0)/repair/ote.odb
@@ -160,6 +160,26 @@ c0-check-clocks:
 	@mkdir -p $(C0_CHECK_DIR)
 	CHECK_DIR=$(C0_CHECK_DIR) FLOW_IN=$(C0)/final/ote.odb FLOW_SDC=$(C0_SDC_FUNC) FLOW_THREADS=$(CHECK_THREADS) \
 	  $(CHECK_OPENROAD) flow/check_clocks.tcl 2>&1 | tee $(C0_CHECK_DIR)/clocks.log; exit $${PIPESTATUS[0]}
+
+# HOLD BUFFER AREA
+# The bar is C0's. B0's final database is measured too, since C0 starts with its hold buffers.
+CHECK_HOLD_AREA_DBS ?= $(FB)/final/ote.odb $(C0)/final/ote.odb
+
+check-hold-area:
+	@mkdir -p $(C0_CHECK_DIR)
+	@rm -f $(C0_CHECK_DIR)/hold_area.log
+	@failed=0; for db in $(CHECK_HOLD_AREA_DBS); do \
+	  FLOW_IN=$$db $(CHECK_PYTHON) flow/check_hold_area.py 2>&1 | tee -a $(C0_CHECK_DIR)/hold_area.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	done; exit $$failed
+
+# The committed bad layout must fail, and so must a database that does not exist.
+check-hold-area-bad:
+	$(call check_bad,$(CHECK_DIR)/hold_area_bad.log,FLOW_IN=tests/cases/bad_hold_area.def $(CHECK_PYTHON) flow/check_hold_area.py,\
+	  '^FAIL hold buffer area: 4 cells' '16.55% of the standard-cell area')
+	$(call check_bad,$(CHECK_DIR)/hold_area_unread.log,FLOW_IN=tests/cases/bad_hold_area_missing.odb $(CHECK_PYTHON) flow/check_hold_area.py,\
+	  '^FAIL cannot read tests/cases/bad_hold_area_missing.odb')
+	@echo "bad hold buffer area and missing database rejected"
 
 c0-clean:
 	rm -rf $(C0)
