@@ -3,7 +3,7 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all check check-function signoff signoff-own signoff-command clean
+.PHONY: all check check-function signoff signoff-own signoff-command signoff-own-c0 signoff-command-c0 clean
 
 all: place
 
@@ -30,8 +30,15 @@ OWN_CHECKS := check-scan check-scan-bad check-layout check-layout-bad check-cloc
   check-xprop check-xprop-bad check-power-sources power-sources-bad check-reset-gate check-reset-gate-bad \
   check-lanes check-lanes-bad
 
+# C0 is built from B0's final database once B0 has been through sign-off, and B0's results
+# stand whatever becomes of C0.
+C0_OWN_CHECKS := c0-check-scan c0-check-layout c0-check-clocks check-hold-area check-hold-area-bad
+
 signoff: final handoff
-	$(MAKE) -j2 --output-sync=target signoff-own signoff-command
+	@status=0; \
+	  $(MAKE) -j2 --output-sync=target signoff-own signoff-command || status=1; \
+	  $(MAKE) c0-final c0-handoff && $(MAKE) -j2 --output-sync=target signoff-own-c0 signoff-command-c0 || status=1; \
+	  exit $$status
 
 signoff-own:
 	@failed=""; for target in $(OWN_CHECKS); do \
@@ -40,6 +47,18 @@ signoff-own:
 
 signoff-command:
 	signoff run signoff/ote.toml --record --out $(SIGNOFF_OUT)/ote
+
+signoff-own-c0:
+	@failed=""; for target in $(C0_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	  echo "own checks of C0 failed:$${failed:- none}"
+
+# The change budget of C0 is a share of B0's instances, as B0's finishing counted them.
+C0_B0_INSTANCES = $(shell sed -n 's/^instances: \([0-9]*\) cells and macros.*/\1/p' $(FB)/final/final.log 2>/dev/null | tail -1)
+
+signoff-command-c0:
+	@test -n "$(C0_B0_INSTANCES)" || { echo "no instance count in $(FB)/final/final.log"; exit 1; }
+	signoff run signoff/ote_c0.toml --record -D b0_instances=$(C0_B0_INSTANCES) --out $(SIGNOFF_OUT)/ote_c0
 
 clean:
 	rm -rf build/*
