@@ -3,7 +3,8 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all check check-function signoff signoff-own signoff-command signoff-own-c0 signoff-command-c0 clean
+.PHONY: all check check-function signoff signoff-views signoff-c0 signoff-own signoff-command signoff-own-c0 \
+  signoff-command-c0 clean
 
 all: place
 
@@ -14,11 +15,11 @@ include flow/c0.mk
 include murphi/model.mk
 
 # CHECKS RUN ON EVERY LANDING
-# The function checks and the flow through global placement run side by side.
+# The function checks and the flow through the power grid run side by side.
 check:
 	$(MAKE) -j2 --output-sync=target check-function ci-flow
 	$(MAKE) check-xprop check-xprop-bad check-layout-bad check-clocks-bad check-scan-bad power-sources-bad check-eco-accept \
-	  check-reset-gate check-reset-gate-bad check-lanes check-lanes-bad check-wires-bad
+	  check-reset-gate check-reset-gate-bad check-lanes check-lanes-bad check-wires-bad check-hold-area-bad
 
 check-function:
 	signoff run signoff/ote.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/check
@@ -30,15 +31,20 @@ OWN_CHECKS := check-scan check-scan-bad check-layout check-layout-bad check-cloc
   check-xprop check-xprop-bad check-power-sources power-sources-bad check-reset-gate check-reset-gate-bad \
   check-lanes check-lanes-bad
 
-# C0 is built from B0's final database once B0 has been through sign-off, and B0's results
-# stand whatever becomes of C0.
+# After B0's finishing, three jobs run side by side: B0's sign-off run, B0's hand-off views
+# and own checks, and C0 (its build from B0's final database, hand-off views, own checks and
+# sign-off run). B0's results stand whatever becomes of C0.
 C0_OWN_CHECKS := c0-check-scan c0-check-layout c0-check-clocks check-hold-area check-hold-area-bad
 
-signoff: final handoff
-	@status=0; \
-	  $(MAKE) -j2 --output-sync=target signoff-own signoff-command || status=1; \
-	  $(MAKE) c0-final c0-handoff && $(MAKE) -j2 --output-sync=target signoff-own-c0 signoff-command-c0 || status=1; \
-	  exit $$status
+signoff: final
+	$(MAKE) -k -j3 --output-sync=target signoff-command signoff-views signoff-c0
+
+signoff-views: handoff
+	$(MAKE) --no-print-directory signoff-own
+
+signoff-c0:
+	$(MAKE) c0-final c0-handoff
+	$(MAKE) -k -j2 --output-sync=target signoff-own-c0 signoff-command-c0
 
 signoff-own:
 	@failed=""; for target in $(OWN_CHECKS); do \
