@@ -94,8 +94,14 @@ if {$::env(FLOW_ROUTE_REPAIR)} {
   # well it reached only -149.6 ps (runs/route-5.rst).
   # The pass over the critical cells' flavours is left out with the tree frozen, as in the tree
   # stage (flow/cts.tcl, TIMING REPAIR).
-  repair_step setup [list repair_timing -setup -skip_buffer_removal -skip_crit_vt_swap \
-    -setup_margin $::env(FLOW_ROUTE_SETUP_MARGIN) -repair_tns $::env(FLOW_ROUTE_REPAIR_TNS)]
+  # Every move that the repair tries reroutes the changed nets, and each reroute runs the
+  # router's bookkeeping over the whole grid, so on route-10 the repair showed no progress
+  # row in 20 min. FLOW_ROUTE_SETUP_REPAIR = 0 leaves setup to the tree stage's margin and the
+  # repairs after detailed routing.
+  if {$::env(FLOW_ROUTE_SETUP_REPAIR)} {
+    repair_step setup [list repair_timing -setup -skip_buffer_removal -skip_crit_vt_swap \
+      -setup_margin $::env(FLOW_ROUTE_SETUP_MARGIN) -repair_tns $::env(FLOW_ROUTE_REPAIR_TNS)]
+  }
   unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
   # Hold repair may also stop at its limits (RSZ-0064); what it leaves is in the reports.
   repair_step hold [list apply {{} {
