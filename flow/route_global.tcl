@@ -94,10 +94,10 @@ if {$::env(FLOW_ROUTE_REPAIR)} {
   # well it reached only -149.6 ps (runs/route-5.rst).
   # The pass over the critical cells' flavours is left out with the tree frozen, as in the tree
   # stage (flow/cts.tcl, TIMING REPAIR).
-  # Every move that the repair tries reroutes the changed nets, and each reroute runs the
-  # router's bookkeeping over the whole grid, so on route-10 the repair showed no progress
-  # row in 20 min. FLOW_ROUTE_SETUP_REPAIR = 0 leaves setup to the tree stage's margin and the
-  # repairs after detailed routing.
+  # Every move that the repair tries reroutes the changed nets over the whole grid. On
+  # route-10 it took 37 min and printed no row between its first and its 1,510th move.
+  # FLOW_ROUTE_SETUP_REPAIR = 0 leaves setup to the tree stage's margin and the repairs after
+  # detailed routing, for trials.
   if {$::env(FLOW_ROUTE_SETUP_REPAIR)} {
     repair_step setup [list repair_timing -setup -skip_buffer_removal -skip_crit_vt_swap \
       -setup_margin $::env(FLOW_ROUTE_SETUP_MARGIN) -repair_tns $::env(FLOW_ROUTE_REPAIR_TNS)]
