@@ -9,7 +9,7 @@ from openroad import Design, Tech
 parser = argparse.ArgumentParser()
 parser.add_argument("--before", required=True)
 parser.add_argument("--after", required=True)
-parser.add_argument("--rerouted", required=True, help="nets whose wires the stage destroyed, one a line")
+parser.add_argument("--rerouted", required=True, help="nets whose wires the stage destroyed, one a line, name first")
 parser.add_argument("--report", help="per-net figures of the rerouted nets")
 args = parser.parse_args()
 
@@ -124,9 +124,9 @@ rerouted = set()
 try:
     with open(args.rerouted) as file:
         for line in file:
-            name = line.strip()
-            if name and not name.startswith("#"):
-                rerouted.add(name)
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                rerouted.add(fields[0])
 except OSError as error:
     fail(f"cannot read the rerouted list {args.rerouted}: {error}")
     finish()
