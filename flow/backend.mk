@@ -83,9 +83,15 @@ export FLOW_REPAIR_SETUP_MARGIN ?= 0
 # Share of the violating endpoints, in percent, that the setup repair works through after the
 # worst one, as on the global routes (FLOW_ROUTE_REPAIR_TNS).
 export FLOW_REPAIR_TNS ?= 10
+# A trial repair: with a count above zero only the nets of that many of the slowest pins at SS
+# are repaired for slew, and setup and hold are left alone.
+export FLOW_REPAIR_NETS ?= 0
 # Added and resized cells move at most this far (um) to a legal site. Every other cell is held
 # in place, since a moved cell would lose the wires of all its nets.
 export FLOW_REPAIR_DISPLACEMENT ?= 20
+# The first detailed-route pass works in clips of this many gcells, against the router's 7, to
+# bound its memory (runs/repair-9.rst).
+export FLOW_REPAIR_CLIP ?= 3
 # Detailed routing that stops on a pin without an access point (DRT-1231) takes that pin's net
 # out and runs again, at most this many times.
 export FLOW_REPAIR_ACCESS_RETRIES ?= 4
@@ -191,16 +197,33 @@ $(FB)/route/ote.odb: $(FB)/route/detail.key
 	FLOW_IN=$(FB)/route/global.odb FLOW_OUT=$@ $(FLOW_OPENROAD) -log $(FB)/route/detail.log flow/route_detail.tcl
 
 # POST-ROUTE REPAIR
-# The stage writes accepted.odb only when its result is no worse than the routed database's.
-# The database is kept once the wire check has compared it with the routed one.
-$(FB)/repair/inputs.key: $(FB)/route/ote.odb FORCE
-	$(call flow_key,$< $(FB)/route/ote.spef $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH))
+# The stage reads the routing stage's database and SPEF, or any routed database and its SPEF
+# given as FLOW_REPAIR_IN and FLOW_REPAIR_SPEF (the C0 revision starts from B0's final one).
+# It runs as three sessions: the repair, the detailed route of the changed nets, started
+# again while it stops on pins without access points (status 2), and the report. The report
+# session writes accepted.odb only when the result is no worse than the routed database, and
+# the database is kept once the wire check has compared it with the routed one.
+FLOW_REPAIR_IN ?= $(FB)/route/ote.odb
+FLOW_REPAIR_SPEF ?= $(patsubst %.odb,%.spef,$(FLOW_REPAIR_IN))
+FLOW_REPAIR_RUN = FLOW_OUT=$(FB)/repair/accepted.odb $(FLOW_OPENROAD)
+
+$(FB)/repair/inputs.key: $(FLOW_REPAIR_IN) FORCE
+	$(call flow_key,$< $(FLOW_REPAIR_SPEF) $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_NETS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_CLIP) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH))
 
 $(FB)/repair/ote.odb: $(FB)/repair/inputs.key
-	rm -f $(FB)/repair/accepted.odb $(FB)/repair/unchecked.odb
-	FLOW_IN=$(FB)/route/ote.odb FLOW_ROUTE_SPEF=$(FB)/route/ote.spef FLOW_OUT=$(FB)/repair/accepted.odb \
-	  $(FLOW_OPENROAD) -log $(FB)/repair/repair.log flow/route_repair.tcl
-	$(FLOW_PYTHON) flow/check_wires.py --before $(FB)/route/ote.odb --after $(FB)/repair/accepted.odb \
+	rm -f $(FB)/repair/accepted.odb $(FB)/repair/routable.odb $(FB)/repair/routed.odb \
+	  $(FB)/repair/access.txt $(FB)/repair/rerouted.txt $(FB)/repair/detail_*.log
+	FLOW_REPAIR_STEP=repair FLOW_IN=$(FLOW_REPAIR_IN) FLOW_ROUTE_SPEF=$(FLOW_REPAIR_SPEF) \
+	  $(FLOW_REPAIR_RUN) -log $(FB)/repair/repair.log flow/route_repair.tcl
+	attempt=0; while :; do status=0; \
+	  FLOW_REPAIR_STEP=route FLOW_REPAIR_ATTEMPT=$$attempt FLOW_IN=$(FB)/repair/routable.odb \
+	    $(FLOW_REPAIR_RUN) -log $(FB)/repair/route_$$attempt.log flow/route_repair.tcl || status=$$?; \
+	  [ $$status -eq 0 ] && break; \
+	  [ $$status -eq 2 ] && [ $$attempt -lt $(FLOW_REPAIR_ACCESS_RETRIES) ] || exit 1; \
+	  attempt=$$((attempt + 1)); done
+	FLOW_REPAIR_STEP=report FLOW_IN=$(FB)/repair/routed.odb \
+	  $(FLOW_REPAIR_RUN) -log $(FB)/repair/report.log flow/route_repair.tcl
+	$(FLOW_PYTHON) flow/check_wires.py --before $(FLOW_REPAIR_IN) --after $(FB)/repair/accepted.odb \
 	  --rerouted $(FB)/repair/rerouted.txt --report $(FB)/repair/rerouted_wires.tsv 2>&1 \
 	  | tee $(FB)/repair/wires.log; exit $${PIPESTATUS[0]}
 	mv $(FB)/repair/accepted.odb $@

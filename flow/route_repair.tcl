@@ -1,34 +1,71 @@
 source flow/common.tcl
 source flow/backend.tcl
 source flow/eco_accept.tcl
-flow_read_design {SS TT FF}
-set ::clock_tree_built 1
-flow_read_sdc
-backend_scan_enable_paths
-set_propagated_clock [all_clocks]
-set_dont_use $::env(FLOW_DONT_USE)
 set stage [flow_stage_dir]
-set block [ord::get_db_block]
 set started [clock seconds]
 
-proc repair_log {message} {
-  puts [format "repair %s (%d s): %s" [clock format [clock seconds] -format %H:%M:%S] \
-    [expr {[clock seconds] - $::started}] $message]
+# The stage runs in three sessions, selected by FLOW_REPAIR_STEP: the repair, the detailed
+# route of the changed nets (once for each retry), and the extraction and report. The router
+# then starts without the timer's three corners of parasitics, and every retry starts from
+# the repaired database with a new router.
+set step $::env(FLOW_REPAIR_STEP)
+if {$step ni {repair route report}} {
+  error "FLOW_REPAIR_STEP must be repair, route or report, not '$step'"
 }
 
-# PARASITICS
-# The routing stage's SPEF is read for every corner, and nothing is extracted before write_db,
-# which would rewrite the routed wires and drop the router's patches. Once the repair
-# changes a net, the resizer estimates that net itself (REPAIR below).
-if {![file isfile $::env(FLOW_ROUTE_SPEF)]} {
-  error "no routed parasitics at $::env(FLOW_ROUTE_SPEF)"
+# Each line gives the session's resident and peak memory, read from the kernel.
+proc repair_memory {} {
+  set handle [open /proc/self/status]
+  set status [read $handle]
+  close $handle
+  regexp {VmRSS:\s+(\d+)} $status -> resident
+  regexp {VmHWM:\s+(\d+)} $status -> peak
+  return [format "%.1f GB, peak %.1f GB" [expr {$resident / 1048576.0}] [expr {$peak / 1048576.0}]]
 }
-foreach corner {ss tt ff} {
-  read_spef -corner $corner $::env(FLOW_ROUTE_SPEF)
+
+proc repair_log {message} {
+  puts [format "repair %s (%d s, %s): %s" [clock format [clock seconds] -format %H:%M:%S] \
+    [expr {[clock seconds] - $::started}] [repair_memory] $message]
 }
-# The flow's own transition target is the C0 revision's 80 ps, not the SDC's 120 ps.
-set_max_transition $::env(FLOW_DATA_SLEW) [current_design]
-repair_log "parasitics read, transition target $::env(FLOW_DATA_SLEW) ps"
+
+proc repair_read_timing {} {
+  flow_read_design {SS TT FF}
+  set ::clock_tree_built 1
+  flow_read_sdc
+  backend_scan_enable_paths
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(FLOW_DONT_USE)
+}
+
+proc repair_routing_layers {} {
+  set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
+    -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
+}
+
+# Nets as "name reason" lines, with a comment line first.
+proc repair_write_nets {path nets} {
+  set file [open $path w]
+  puts $file "# Nets whose wires the repair stage took out and routed again (flow/route_repair.tcl)."
+  dict for {name reason} $nets {
+    puts $file "$name $reason"
+  }
+  close $file
+}
+
+proc repair_read_nets {path} {
+  set nets {}
+  if {[file exists $path]} {
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} continue
+      # Split at the last blank, since a name can hold backslashes that a Tcl list would eat.
+      set cut [string last " " [string trimright $line]]
+      dict set nets [string range $line 0 [expr {$cut - 1}]] [string trim [string range $line $cut end]]
+    }
+    close $file
+  }
+  return $nets
+}
 
 # FIGURES
 # Worst slack and TNS per corner, pins over 120 and 80 ps, and hold endpoints within
@@ -104,250 +141,436 @@ proc repair_figures {label} {
   return $figures
 }
 
-set before [repair_figures before]
-repair_log "figures before the repair"
+# REPAIR STEP
+if {$step eq "repair"} {
+  repair_read_timing
+  set block [ord::get_db_block]
 
-# CLOCK TREE
-# The tree is frozen: its nets are dont_touch, and every cell on them (tree buffers, clock
-# gates, registers and macros) must keep its master, which a check after the repair holds.
-# The cells themselves are not marked, since a dont_touch load pin takes no buffer (ODB-1211
-# on a register's D pin stopped the hold repair of the second trial). The clock gates and
-# scan flops are dont_use, so the resizer has no size to give them. The marks are cleared
-# before write_db, since the ECO stage's clock step swaps tree flavours.
-set frozen_nets {}
-set clock_cells {}
-foreach net [sta::find_all_clk_nets] {
-  if {![$net isDoNotTouch]} {
-    $net setDoNotTouch true
-    lappend frozen_nets $net
+  # PARASITICS
+  # The routing stage's SPEF is read for every corner, and nothing is extracted before write_db,
+  # which would rewrite the routed wires and drop the router's patches. Once the repair
+  # changes a net, the resizer estimates that net itself (REPAIR below).
+  if {![file isfile $::env(FLOW_ROUTE_SPEF)]} {
+    error "no routed parasitics at $::env(FLOW_ROUTE_SPEF)"
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    dict set clock_cells [$inst getName] [[$inst getMaster] getName]
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $::env(FLOW_ROUTE_SPEF)
   }
-}
-repair_log "[llength $frozen_nets] clock nets frozen, [dict size $clock_cells] cells on them"
+  # The flow's own transition target is the C0 revision's 80 ps, not the SDC's 120 ps.
+  set_max_transition $::env(FLOW_DATA_SLEW) [current_design]
+  repair_log "parasitics read, transition target $::env(FLOW_DATA_SLEW) ps"
 
-# ROUTING LAYERS
-set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
-  -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
-foreach {layer adjustment} $::env(FLOW_ROUTE_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-if {![grt::have_routes]} {
-  error "$::env(FLOW_IN) has no global routes"
-}
+  set before [repair_figures before]
+  set file [open $stage/before.tcl w]
+  puts $file [list set before $before]
+  close $file
+  repair_log "figures before the repair"
 
-# The wires of every net as the routing stage left them.
-proc repair_wire_sizes {} {
-  set sizes {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    dict set sizes [$net getName] [expr {$wire eq "NULL" ? -1 : [$wire length]}]
-  }
-  return $sizes
-}
-set wires_before [repair_wire_sizes]
-
-# Instance masters, for the counts of each step.
-proc repair_masters {} {
-  set masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-set changes {}
-proc repair_step {reason command} {
-  set masters [repair_masters]
-  uplevel #0 $command
-  set added 0
-  set resized 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      incr added
-      dict set ::changed_cells $name $reason
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-      incr resized
-      dict set ::changed_cells $name $reason
+  # CLOCK TREE
+  # The tree is frozen: its nets are dont_touch, and every cell on them (tree buffers, clock
+  # gates, registers and macros) must keep its master, which a check after the repair holds.
+  # The cells themselves are not marked, since a dont_touch load pin takes no buffer (ODB-1211
+  # on a register's D pin stopped the hold repair of the second trial). The clock gates and
+  # scan flops are dont_use, so the resizer has no size to give them. The marks are cleared
+  # before write_db, since the ECO stage's clock step swaps tree flavours.
+  set frozen_nets {}
+  set clock_cells {}
+  foreach net [sta::find_all_clk_nets] {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch true
+      lappend frozen_nets $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set clock_cells [$inst getName] [[$inst getMaster] getName]
     }
   }
-  set removed 0
-  foreach name [dict keys $masters] {
-    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
-      incr removed
+  repair_log "[llength $frozen_nets] clock nets frozen, [dict size $clock_cells] cells on them"
+
+  # ROUTING LAYERS
+  repair_routing_layers
+  foreach {layer adjustment} $::env(FLOW_ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {![grt::have_routes]} {
+    error "$::env(FLOW_IN) has no global routes"
+  }
+
+  # The wires of every net as the routing stage left them.
+  proc repair_wire_sizes {} {
+    set sizes {}
+    foreach net [[ord::get_db_block] getNets] {
+      set wire [$net getWire]
+      dict set sizes [$net getName] [expr {$wire eq "NULL" ? -1 : [$wire length]}]
+    }
+    return $sizes
+  }
+  set wires_before [repair_wire_sizes]
+
+  # Instance masters, for the counts of each step.
+  proc repair_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+  }
+  set changes {}
+  proc repair_step {reason command} {
+    set masters [repair_masters]
+    uplevel #0 $command
+    set added 0
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters $name]} {
+        incr added
+        dict set ::changed_cells $name $reason
+      } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+        dict set ::changed_cells $name $reason
+      }
+    }
+    set removed 0
+    foreach name [dict keys $masters] {
+      if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+        incr removed
+      }
+    }
+    dict set ::changes $reason [list $added $resized $removed]
+    lassign [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]] setup hold
+    repair_log [format "%s: %d added, %d resized, %d removed; setup %.1f ps, hold %.1f ps" \
+      $reason $added $resized $removed $setup $hold]
+  }
+  set changed_cells {}
+
+  # REPAIR
+  # Slew and capacitance first, then setup, then hold on the settled paths (Performing
+  # Postroute Optimization, "The postroute_opt Engine"). Flavour swaps are left to the ECO
+  # stage that follows, which changes them without touching a wire, and buffer removal stays
+  # off as in the routing stage's repairs.
+  # The resizer buffers along Steiner trees of the placement, not along global routes: the
+  # guides that detailed routing saved do not join every net's pins (repair_design stopped with
+  # RSZ-0074 on net37346, "found route to 1 pins, expected 10"), and a global route of the
+  # whole design in this session routes no net that already has wires. So the nets that the
+  # repair changes are estimated from their Steiner trees with the kit's layer RC, while the
+  # others keep their extracted parasitics. repair_timing chooses the global routes by itself
+  # on a routed design, so design_is_routed answers no while it runs.
+  est::set_parasitics_src placement
+  rename design_is_routed repair_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+  global_route -start_incremental
+
+  # PROBE
+  # With FLOW_REPAIR_NETS above zero only that many nets, those of the slowest pins at SS, are
+  # repaired for slew, and setup and hold are left alone. Every other signal net is dont_touch
+  # meanwhile, so the cost of the incremental route can be measured on a small change.
+  set probe_marks {}
+  if {$::env(FLOW_REPAIR_NETS) > 0} {
+    set slews {}
+    set handle [open $stage/before/slew_ss.rpt]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+        lappend slews [list $pin $slew]
+      }
+    }
+    close $handle
+    set chosen {}
+    foreach item [lsort -real -decreasing -index 1 $slews] {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $item 0]]]]
+      if {$net eq "NULL" || [$net isDoNotTouch]} continue
+      dict set chosen [$net getName] 1
+      if {[dict size $chosen] >= $::env(FLOW_REPAIR_NETS)} break
+    }
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $chosen [$net getName]]} continue
+      $net setDoNotTouch true
+      lappend probe_marks $net
+    }
+    repair_log "probe: [dict size $chosen] nets repaired, [llength $probe_marks] held"
+  }
+
+  repair_step slew repair_design
+  foreach net $probe_marks {
+    $net setDoNotTouch false
+  }
+  if {$::env(FLOW_REPAIR_NETS) == 0} {
+    repair_step setup [list repair_timing -setup -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
+      -setup_margin $::env(FLOW_REPAIR_SETUP_MARGIN) -repair_tns $::env(FLOW_REPAIR_TNS)]
+    unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
+    repair_step hold [list repair_timing -hold -skip_vt_swap -skip_crit_vt_swap \
+      -hold_margin $::env(FLOW_HOLD_MARGIN)]
+    set_dont_use $::env(FLOW_DONT_USE)
+  }
+  rename design_is_routed {}
+  rename repair_design_is_routed design_is_routed
+
+  set clock_changes 0
+  dict for {name master} $clock_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      puts "repair changed $name on a clock net"
+      incr clock_changes
     }
   }
-  dict set ::changes $reason [list $added $resized $removed]
-  lassign [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]] setup hold
-  repair_log [format "%s: %d added, %d resized, %d removed; setup %.1f ps, hold %.1f ps" \
-    $reason $added $resized $removed $setup $hold]
-}
-set changed_cells {}
-
-# REPAIR
-# Slew and capacitance first, then setup, then hold on the settled paths (Performing
-# Postroute Optimization, "The postroute_opt Engine"). Flavour swaps are left to the ECO
-# stage that follows, which changes them without touching a wire, and buffer removal stays
-# off as in the routing stage's repairs.
-# The resizer buffers along Steiner trees of the placement, not along global routes: the
-# guides that detailed routing saved do not join every net's pins (repair_design stopped with
-# RSZ-0074 on net37346, "found route to 1 pins, expected 10"), and a global route of the
-# whole design in this session routes no net that already has wires. So the nets that the
-# repair changes are estimated from their Steiner trees with the kit's layer RC, while the
-# others keep their extracted parasitics. repair_timing chooses the global routes by itself
-# on a routed design, so design_is_routed answers no while it runs.
-est::set_parasitics_src placement
-rename design_is_routed repair_design_is_routed
-proc design_is_routed {args} {
-  return 0
-}
-global_route -start_incremental
-repair_step slew repair_design
-repair_step setup [list repair_timing -setup -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
-  -setup_margin $::env(FLOW_REPAIR_SETUP_MARGIN) -repair_tns $::env(FLOW_REPAIR_TNS)]
-unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
-repair_step hold [list repair_timing -hold -skip_vt_swap -skip_crit_vt_swap \
-  -hold_margin $::env(FLOW_HOLD_MARGIN)]
-set_dont_use $::env(FLOW_DONT_USE)
-rename design_is_routed {}
-rename repair_design_is_routed design_is_routed
-
-set clock_changes 0
-dict for {name master} $clock_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-    puts "repair changed $name on a clock net"
-    incr clock_changes
+  if {$clock_changes} {
+    error "the repair changed $clock_changes cells on clock nets"
   }
-}
-if {$clock_changes} {
-  error "the repair changed $clock_changes cells on clock nets"
-}
 
-# LEGALIZATION
-# Only the cells that the repair added or resized may move. Every other cell is held FIRM
-# while detailed placement runs, since a moved cell would make all its nets dirty and lose
-# their wires.
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $changed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
+  # LEGALIZATION
+  # Only the cells that the repair added or resized may move. Every other cell is held FIRM
+  # while detailed placement runs, since a moved cell would make all its nets dirty and lose
+  # their wires.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
   }
-}
-set locations {}
-foreach name [dict keys $changed_cells] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    dict set locations $name [$inst getLocation]
+  set locations {}
+  foreach name [dict keys $changed_cells] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      dict set locations $name [$inst getLocation]
+    }
   }
-}
-detailed_placement -max_displacement $::env(FLOW_REPAIR_DISPLACEMENT)
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set moved 0
-dict for {name location} $locations {
-  if {[[$block findInst $name] getLocation] ne $location} {
-    incr moved
+  detailed_placement -max_displacement $::env(FLOW_REPAIR_DISPLACEMENT)
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
-}
-repair_log "legalized with [llength $held] cells held, $moved changed cells moved"
+  check_placement -verbose
+  set moved 0
+  dict for {name location} $locations {
+    if {[[$block findInst $name] getLocation] ne $location} {
+      incr moved
+    }
+  }
+  repair_log "legalized with [llength $held] cells held, $moved changed cells moved"
 
-# INCREMENTAL GLOBAL ROUTE
-# The router takes out the detailed wires of every dirty net and routes them again where a
-# pin left its guides.
-tee -file $stage/global_route.rpt [list global_route -end_incremental \
-  -congestion_report_file $stage/congestion.rpt -verbose]
-backend_overflow_check $stage/global_route.rpt $::env(FLOW_ROUTE_MAX_OVERFLOW)
+  # INCREMENTAL GLOBAL ROUTE
+  # The router takes out the detailed wires of every dirty net and routes them again where a
+  # pin left its guides.
+  tee -file $stage/global_route.rpt [list global_route -end_incremental \
+    -congestion_report_file $stage/congestion.rpt -verbose]
+  backend_overflow_check $stage/global_route.rpt $::env(FLOW_ROUTE_MAX_OVERFLOW)
 
-# Nets to route: every signal net with no wire, and every net that the repair made.
-proc repair_unrouted {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    lappend names [$net getName]
+  # Nets to route: every signal net with no wire, and every net that the repair made.
+  proc repair_unrouted {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      lappend names [$net getName]
+    }
+    return $names
   }
-  return $names
-}
-set rerouted {}
-foreach name [repair_unrouted] {
-  dict set rerouted $name "repair"
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $wires_before $name]} {
-    dict set rerouted $name "new"
-  } elseif {[dict get $wires_before $name] >= 0 && [$net getWire] eq "NULL"} {
+  set rerouted {}
+  foreach name [repair_unrouted] {
     dict set rerouted $name "repair"
   }
-}
-repair_log "[dict size $rerouted] nets to route after the incremental global route"
-
-# INCREMENTAL DETAILED ROUTE
-# The router routes only the nets without wires. Where it stops on a pin without an access
-# point (DRT-1231), that pin's net loses its wire as well and the router runs again, at most
-# FLOW_REPAIR_ACCESS_RETRIES times.
-proc repair_take_out {net_name reason} {
-  set net [[ord::get_db_block] findNet $net_name]
-  if {$net eq "NULL"} {
-    error "no net $net_name to take out"
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $wires_before $name]} {
+      dict set rerouted $name "new"
+    } elseif {[dict get $wires_before $name] >= 0 && [$net getWire] eq "NULL"} {
+      dict set rerouted $name "repair"
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  repair_log "[dict size $rerouted] nets to route after the incremental global route"
+
+  foreach net $frozen_nets {
+    $net setDoNotTouch false
   }
-  dict set ::rerouted $net_name $reason
+  set file [open $stage/changes.tcl w]
+  puts $file [list set changes $changes]
+  close $file
+  repair_write_nets $stage/repaired.txt $rerouted
+
+  # PIN ACCESS
+  # Pin access is found once here, for every instance, and kept in the database, so that the
+  # route step and each of its retries read it instead of searching again (23 min for all
+  # instances in trial repair-8).
+  pin_access
+  repair_log "pin access done"
+  write_db $stage/routable.odb
+  exit
 }
 
-set route_args [list -output_drc $stage/drc.rpt -output_maze $stage/maze.log -save_guide_updates -verbose 1]
-set attempt 0
-while {1} {
-  if {![catch {detailed_route {*}$route_args} message]} break
-  incr attempt
-  if {![regexp {DRT-1231\]?\s*Pin (\S+) does not have access point} $message -> pin_name]
-      || $attempt > $::env(FLOW_REPAIR_ACCESS_RETRIES)} {
-    error "detailed route failed: $message"
+# ROUTE STEP
+if {$step eq "route"} {
+  read_db $::env(FLOW_IN)
+  set_thread_count $::env(FLOW_THREADS)
+  repair_routing_layers
+  set block [ord::get_db_block]
+  set attempt $::env(FLOW_REPAIR_ATTEMPT)
+
+  # Nets whose pins had no access point in an earlier attempt (DRT-1231) lose their wires too.
+  set access [repair_read_nets $stage/access.txt]
+  dict for {name reason} $access {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name to take out"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  lassign [split [string map {\\ {}} $pin_name] /] inst_name mterm
-  set cut [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]}]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "detailed route stopped on $pin_name, which has no net: $message"
+  repair_log "route attempt $attempt, [dict size $access] nets taken out for access"
+
+  # The router's passes around violations may rip up and route again nets that kept their
+  # wires, so every wire is recorded here, entry by entry, to find the nets that it changed.
+  proc repair_wire_entries {wire} {
+    set entries {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+      lappend entries [$wire getOpcode $i] [$wire getData $i]
+    }
+    return [join $entries ,]
   }
-  repair_log "no access point at $pin_name, net [[$iterm getNet] getName] taken out"
-  repair_take_out [[$iterm getNet] getName] "access"
-}
-set drc [backend_drc_count $stage/drc.rpt]
-if {![design_is_routed -verbose]} {
-  error "unrouted nets remain after the incremental detailed route"
-}
-repair_log "detailed route done, $drc violations"
+  set entries_before {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set entries_before [$net getName] [repair_wire_entries [$net getWire]]
+    }
+  }
+  repair_log "wires of [dict size $entries_before] nets recorded"
 
-# REROUTED NETS
-set file [open $stage/rerouted.txt w]
-puts $file "# Nets whose wires the repair stage took out and routed again (flow/route_repair.tcl)."
-dict for {name reason} $rerouted {
-  puts $file $name
-}
-close $file
-set reasons {}
-dict for {name reason} $rerouted {
-  dict incr reasons $reason
-}
-repair_log "nets rerouted: [dict size $rerouted] ($reasons)"
+  # GUIDES
+  # Only the nets to route keep their guides while the router runs. With every guide of the
+  # design, track assignment laid out all 92,000 nets again beside their wires (74 s against
+  # 12 s in the probe). The other nets get their guides back, in the same order, before
+  # write_db, since the incremental global route of a later repair needs their usage.
+  set kept_guides {}
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
+    set saved {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+        [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    lappend kept_guides $net $saved
+    $net clearGuides
+  }
+  repair_log "guides set aside for [expr {[llength $kept_guides] / 2}] routed nets"
 
-foreach net $frozen_nets {
-  $net setDoNotTouch false
+  # INCREMENTAL DETAILED ROUTE
+  # The router routes only the nets without wires. Its first pass visits every clip of the
+  # die whatever the number of nets, and keeps each clip until the end of its batch of
+  # workers: with the stock clips of 7 gcells the probe on route-8's database passed 18 GB a
+  # fifth of the way through the pass (runs/repair-9.rst). The passes are therefore run one
+  # by one, the first with clips of FLOW_REPAIR_CLIP gcells, so that a batch covers a smaller
+  # part of the die, and the later ones as the router's own schedule has them.
+  # A pin without an access point (DRT-1231) stops the router only at the end of a batch,
+  # and the error that the session sees names no pin, so the pins are read from the log.
+  # Their nets are listed for the next attempt, and the session ends with status 2 for make
+  # to start it.
+  set log $stage/detail_$attempt.log
+  set route_args [list -output_drc $stage/drc.rpt -output_maze $stage/maze.log -save_guide_updates \
+    -no_pin_access -single_step_dr -verbose 1]
+  # size, offset, maze iterations, DRC, marker and fixed-shape costs, marker decay, rip-up
+  # (3 incremental, 0 around violations) and guide following, as the router's schedule has them
+  set passes [list \
+    [list 7 -2 3 8 8 8 0.95 3 1] [list 7 -5 3 8 8 8 0.95 3 1] \
+    [list 7 0 8 8 32 16 0.95 0 0] [list 7 -1 8 8 32 16 0.95 0 0] [list 7 -2 8 8 32 16 0.95 0 0] \
+    [list 7 -3 8 8 32 16 0.95 0 0] [list 7 -4 8 8 32 16 0.95 0 0] [list 7 -5 8 8 32 16 0.95 0 0] \
+    [list 7 -6 8 8 32 16 0.95 0 0] [list 7 0 8 16 32 24 0.95 0 0] [list 7 -1 8 16 32 24 0.95 0 0] \
+    [list 7 -2 8 16 32 24 0.95 0 0] [list 7 -3 8 16 32 24 0.95 0 0] [list 7 -4 8 16 32 24 0.95 0 0] \
+    [list 7 -5 8 16 32 32 0.95 0 0] [list 7 -6 8 16 32 32 0.95 0 0]]
+  proc repair_detailed_route {} {
+    detailed_route {*}$::route_args
+    drt::step_dr $::env(FLOW_REPAIR_CLIP) 0 3 8 0 8 0.95 3 1
+    repair_log "first pass done, [drt::detailed_route_num_drvs] violations"
+    foreach pass $::passes {
+      if {[drt::detailed_route_num_drvs] == 0} break
+      drt::step_dr {*}$pass
+      repair_log "pass done, [drt::detailed_route_num_drvs] violations"
+    }
+    drt::step_end
+  }
+  if {[catch {tee -file $log repair_detailed_route} message]} {
+    set handle [open $log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    set taken 0
+    foreach {line pin_name} $pins {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed route stopped on $pin_name, which has no net: $message"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] eq "NULL"} {
+        error "detailed route stopped on $pin_name, whose net [$net getName] had no wire already"
+      }
+      if {![dict exists $access [$net getName]]} {
+        dict set access [$net getName] access
+        incr taken
+        repair_log "no access point at $pin_name, net [$net getName] taken out for the next attempt"
+      }
+    }
+    if {!$taken} {
+      error "detailed route failed: $message"
+    }
+    repair_write_nets $stage/access.txt $access
+    exit 2
+  }
+  set drc [backend_drc_count $stage/drc.rpt]
+  if {![design_is_routed -verbose]} {
+    error "unrouted nets remain after the incremental detailed route"
+  }
+  repair_log "detailed route done, $drc violations"
+
+  set router {}
+  dict for {name entries} $entries_before {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [repair_wire_entries $wire] ne $entries} {
+      dict set router $name router
+    }
+  }
+  repair_log "[dict size $router] nets that kept their wires were routed again by the router"
+
+  # dbGuide_create puts each guide first, so they are made again from the last one.
+  foreach {net saved} $kept_guides {
+    foreach item [lreverse $saved] {
+      lassign $item layer via_layer x_min y_min x_max y_max congested jumper term
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] \
+        $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+  }
+  repair_log "guides restored"
+
+  # REROUTED NETS
+  set rerouted [dict merge [repair_read_nets $stage/repaired.txt] $access $router]
+  repair_write_nets $stage/rerouted.txt $rerouted
+  set reasons {}
+  dict for {name reason} $rerouted {
+    dict incr reasons $reason
+  }
+  repair_log "nets rerouted: [dict size $rerouted] ($reasons)"
+  set file [open $stage/route.tcl w]
+  puts $file [list set drc $drc]
+  puts $file [list set reasons $reasons]
+  puts $file [list set rerouted_count [dict size $rerouted]]
+  puts $file [list set attempts [expr {$attempt + 1}]]
+  close $file
+
+  # Unchecked until flow/check_wires.py has compared its wires with the routing stage's.
+  write_db $stage/routed.odb
+  exit
 }
 
-# Unchecked until flow/check_wires.py has compared its wires with the routing stage's.
-write_db $stage/unchecked.odb
+# REPORT STEP
+repair_read_timing
+foreach script {before changes route} {
+  source $stage/$script.tcl
+}
 
 # PARASITICS OF THE NEW WIRES
 # Extraction follows write_db, as in the routing stage, so the database keeps the patches.
@@ -365,7 +588,7 @@ puts $report "cells by reason (added, resized, removed)"
 dict for {reason counts} $changes {
   puts $report [format "  %-8s %6d %6d %6d" $reason {*}$counts]
 }
-puts $report "nets rerouted: [dict size $rerouted] ($reasons)"
+puts $report "nets rerouted: $rerouted_count ($reasons), route attempts $attempts"
 puts $report "violations after detailed route: $drc"
 puts $report [format "%-6s %-7s %10s %12s %6s %10s %12s %6s %8s %8s" corner when setup "setup TNS" \
   ends hold "hold TNS" ends ">120 ps" ">80 ps"]
@@ -395,4 +618,4 @@ if {$slew_after > $slew_before} {
 puts [eco_accept [dict get $before setup] [dict get $after setup] [dict get $before hold] \
   [dict get $after hold] $::env(FLOW_REPAIR_TOLERANCE)]
 backend_instance_count
-file rename -force $stage/unchecked.odb $::env(FLOW_OUT)
+file rename -force $::env(FLOW_IN) $::env(FLOW_OUT)
