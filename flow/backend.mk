@@ -74,9 +74,12 @@ export FLOW_ROUTE_HOLD_LIMIT ?= 100
 # again (flow/route_repair.tcl). Every other net must keep exactly its wires, which
 # flow/check_wires.py holds against the routing stage's database before the stage's database
 # is kept. With FLOW_REPAIR = 0 the ECO reads the routed database as it is. The stage is off
-# by default: in its trial on route-8's routed database (runs/repair-8.rst) detailed routing
-# of the changed nets met DRT-1231 on a pin that the repair had not touched and ran past
-# 20 GB, and no repaired database was written.
+# by default, since no trial has yet written a repaired database. On route-8's database a
+# probe of 40 nets (runs/repair-9.rst) held its route session at 15.4 GB with 3-gcell clips
+# (over 17 GB and rising at the stock 7). By its progress the router's first pass takes about
+# an hour on the whole die however few nets change, and it stopped twice on DRT-1231 at pins
+# of untouched nets that cross a clip edge with their access points beyond it. Each stop
+# costs about 20 min before the next route session can start.
 export FLOW_REPAIR ?= 0
 # Setup margin of this stage's repair, on extracted parasitics (ps).
 export FLOW_REPAIR_SETUP_MARGIN ?= 0
@@ -92,8 +95,8 @@ export FLOW_REPAIR_DISPLACEMENT ?= 20
 # The first detailed-route pass works in clips of this many gcells, against the router's 7, to
 # bound its memory (runs/repair-9.rst).
 export FLOW_REPAIR_CLIP ?= 3
-# Detailed routing that stops on a pin without an access point (DRT-1231) takes that pin's net
-# out and runs again, at most this many times.
+# A route session that stops on a pin without an access point (DRT-1231) lists that pin's net,
+# whose wire the next session takes out, at most this many times.
 export FLOW_REPAIR_ACCESS_RETRIES ?= 4
 # The result is kept only if neither worst slack is worse than the routed database's by more
 # than this (ps), as in the ECO's acceptance.

@@ -457,12 +457,12 @@ if {$step eq "route"} {
   repair_log "guides set aside for [expr {[llength $kept_guides] / 2}] routed nets"
 
   # INCREMENTAL DETAILED ROUTE
-  # The router routes only the nets without wires. Its first pass visits every clip of the
-  # die whatever the number of nets, and keeps each clip until the end of its batch of
-  # workers: with the stock clips of 7 gcells the probe on route-8's database passed 18 GB a
-  # fifth of the way through the pass (runs/repair-9.rst). The passes are therefore run one
-  # by one, the first with clips of FLOW_REPAIR_CLIP gcells, so that a batch covers a smaller
-  # part of the die, and the later ones as the router's own schedule has them.
+  # The router routes only the nets without wires, but its first pass visits every clip of
+  # the die whatever the number of nets, and its memory grows with the clips done: with the
+  # stock clips of 7 gcells the probe on route-8's database passed 17 GB a fifth of the way
+  # through the pass and was still rising, while clips of 3 gcells held it at 15.4 GB
+  # (runs/repair-9.rst). The passes are therefore run one by one, the first with clips of
+  # FLOW_REPAIR_CLIP gcells and the later ones as the router's own schedule has them.
   # A pin without an access point (DRT-1231) stops the router only at the end of a batch,
   # and the error that the session sees names no pin, so the pins are read from the log.
   # Their nets are listed for the next attempt, and the session ends with status 2 for make
