@@ -77,9 +77,9 @@ export FLOW_ROUTE_HOLD_LIMIT ?= 100
 # by default, since no trial has yet written a repaired database. On route-8's database a
 # probe of 40 nets (runs/repair-9.rst) held its route session at 15.4 GB with 3-gcell clips
 # (over 17 GB and rising at the stock 7). By its progress the router's first pass takes about
-# an hour on the whole die however few nets change, and it stopped twice on DRT-1231 at pins
-# of untouched nets that cross a clip edge with their access points beyond it. Each stop
-# costs about 20 min before the next route session can start.
+# an hour on the whole die however few nets change, and it stopped three times on DRT-1231
+# at pins of untouched nets that cross a clip edge with their access points beyond it. Each
+# stop costs 20 to 55 min before the next route session can start.
 export FLOW_REPAIR ?= 0
 # Setup margin of this stage's repair, on extracted parasitics (ps).
 export FLOW_REPAIR_SETUP_MARGIN ?= 0

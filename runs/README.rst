@@ -47,6 +47,11 @@ floorplan-9  5439dea     tree, global     -6.9      not kept     -15.6      0   
 place-9      4659da6,    tree (trial)     +20.6     not kept     -15.9      n/a       n/a    13,127 cells
              RTL                                                                             (51% with
              2b81417                                                                         macros)
+repair-9     cf3c531     post-route       -121.0    -6,414       -3.45      n/a       n/a    route-8's
+             (stage)     repair probe                                                        database
+                         (40 nets) on
+                         route-8,
+                         stopped
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -90,3 +95,8 @@ the tree are in ``floorplan-9.rst``. Place-9 placed the post-freeze RTL
 on the revised floorplan with the flow of ``4659da6``; its tree trials are in
 ``trials-9.rst``, and its own tree stage, run with the tree corrections of
 that commit, was stopped in a stalled setup repair.
+
+For repair-9, WNS, TNS and hold are again those of route-8's routed database
+read by the stage before a probe that repaired the nets of the 40 slowest
+pins; its route sessions stopped on DRT-1231 at untouched pins and no
+repaired database was written (``repair-9.rst``).
