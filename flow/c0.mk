@@ -64,18 +64,16 @@ $(C0)/start/ote.odb: $(FB)/final/ote.odb
 C0_HOLD_MARGIN ?= 5
 C0_DATA_SLEW ?= 75
 
-$(C0)/repair/inputs.key: $(C0)/start/ote.odb $(C0_SDC_FUNC) FORCE
-	$(call flow_key,$< $(C0)/start/ote.spef $(BACKEND_SCRIPTS) $(C0_SDC_FUNC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(C0_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(C0_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH))
+# B0's repair recipe is reused with C0's build folder, input and settings.
+# The stage stays off by default as in B0 (FLOW_REPAIR): its route sessions stop on pins
+# without access points (runs/repair-9.rst), so C0's ECO then reads B0's finished database.
+C0_REPAIR ?= 0
+C0_ECO_FROM := $(if $(filter 1,$(C0_REPAIR)),$(C0)/repair,$(C0)/start)
 
-$(C0)/repair/ote.odb: $(C0)/repair/inputs.key
-	rm -f $(C0)/repair/accepted.odb $(C0)/repair/unchecked.odb
-	FLOW_IN=$(C0)/start/ote.odb FLOW_ROUTE_SPEF=$(C0)/start/ote.spef FLOW_OUT=$(C0)/repair/accepted.odb \
-	  FLOW_SDC=$(C0_SDC_FUNC) FLOW_HOLD_MARGIN=$(C0_HOLD_MARGIN) FLOW_DATA_SLEW=$(C0_DATA_SLEW) \
-	  $(FLOW_OPENROAD) -log $(C0)/repair/repair.log flow/route_repair.tcl
-	$(FLOW_PYTHON) flow/check_wires.py --before $(C0)/start/ote.odb --after $(C0)/repair/accepted.odb \
-	  --rerouted $(C0)/repair/rerouted.txt --report $(C0)/repair/rerouted_wires.tsv 2>&1 \
-	  | tee $(C0)/repair/wires.log; exit $${PIPESTATUS[0]}
-	mv $(C0)/repair/accepted.odb $@
+$(C0)/repair/ote.odb: $(C0)/start/ote.odb $(C0_SDC_FUNC) FORCE
+	$(MAKE) --no-print-directory FLOW_BUILD=$(C0) FLOW_REPAIR_IN=$(C0)/start/ote.odb \
+	  FLOW_REPAIR_SPEF=$(C0)/start/ote.spef FLOW_SDC=$(C0_SDC_FUNC) FLOW_HOLD_MARGIN=$(C0_HOLD_MARGIN) \
+	  FLOW_DATA_SLEW=$(C0_DATA_SLEW) $@
 
 # ECO
 # The tree is frozen, and sign-off counts a flavour swap of a tree cell as a change of the
@@ -85,11 +83,11 @@ $(C0)/repair/ote.odb: $(C0)/repair/inputs.key
 C0_ECO_CLOCK_PASSES := 0
 C0_ECO_CLOCK_STEP := 1000000
 
-$(C0)/eco/inputs.key: $(C0)/repair/ote.odb FORCE
-	$(call flow_key,$< $(C0)/repair/ote.spef $(BACKEND_SCRIPTS) $(C0_SDC_FUNC) flow/eco.tcl flow/eco_accept.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(C0_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_ECO_TOLERANCE) $(FLOW_ECO_PORT_SPREAD) $(C0_ECO_CLOCK_PASSES) $(C0_ECO_CLOCK_STEP) $(FLOW_ECO_CLOCK_FLOOR) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_SETUP_PASSES) $(FLOW_ECO_SLEW_HOLD_ROOM) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_HOLD_SETUP_ROOM) $(FLOW_ECO_HOLD_PASSES))
+$(C0)/eco/inputs.key: $(C0_ECO_FROM)/ote.odb FORCE
+	$(call flow_key,$< $(C0_ECO_FROM)/ote.spef $(BACKEND_SCRIPTS) $(C0_SDC_FUNC) flow/eco.tcl flow/eco_accept.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(C0_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_ECO_TOLERANCE) $(FLOW_ECO_PORT_SPREAD) $(C0_ECO_CLOCK_PASSES) $(C0_ECO_CLOCK_STEP) $(FLOW_ECO_CLOCK_FLOOR) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_SETUP_PASSES) $(FLOW_ECO_SLEW_HOLD_ROOM) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_HOLD_SETUP_ROOM) $(FLOW_ECO_HOLD_PASSES))
 
 $(C0)/eco/ote.odb: $(C0)/eco/inputs.key
-	FLOW_IN=$(C0)/repair/ote.odb FLOW_ROUTE_SPEF=$(C0)/repair/ote.spef FLOW_OUT=$@ FLOW_SDC=$(C0_SDC_FUNC) \
+	FLOW_IN=$(C0_ECO_FROM)/ote.odb FLOW_ROUTE_SPEF=$(C0_ECO_FROM)/ote.spef FLOW_OUT=$@ FLOW_SDC=$(C0_SDC_FUNC) \
 	  FLOW_ECO_CLOCK_PASSES=$(C0_ECO_CLOCK_PASSES) FLOW_ECO_CLOCK_STEP=$(C0_ECO_CLOCK_STEP) \
 	  $(FLOW_OPENROAD) -log $(C0)/eco/eco.log flow/eco.tcl
 
