@@ -83,7 +83,7 @@ $(C0)/repair/ote.odb: $(C0)/start/ote.odb $(C0_SDC_FUNC) FORCE
 C0_ECO_CLOCK_PASSES := 0
 C0_ECO_CLOCK_STEP := 1000000
 
-$(C0)/eco/inputs.key: $(C0_ECO_FROM)/ote.odb FORCE
+$(C0)/eco/inputs.key: $(C0_ECO_FROM)/ote.odb $(C0_SDC_FUNC) FORCE
 	$(call flow_key,$< $(C0_ECO_FROM)/ote.spef $(BACKEND_SCRIPTS) $(C0_SDC_FUNC) flow/eco.tcl flow/eco_accept.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(C0_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_ECO_TOLERANCE) $(FLOW_ECO_PORT_SPREAD) $(C0_ECO_CLOCK_PASSES) $(C0_ECO_CLOCK_STEP) $(FLOW_ECO_CLOCK_FLOOR) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_SETUP_PASSES) $(FLOW_ECO_SLEW_HOLD_ROOM) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_HOLD_SETUP_ROOM) $(FLOW_ECO_HOLD_PASSES))
 
 $(C0)/eco/ote.odb: $(C0)/eco/inputs.key
@@ -92,7 +92,7 @@ $(C0)/eco/ote.odb: $(C0)/eco/inputs.key
 	  $(FLOW_OPENROAD) -log $(C0)/eco/eco.log flow/eco.tcl
 
 # FINISHING
-$(C0)/final/inputs.key: $(C0)/eco/ote.odb FORCE
+$(C0)/final/inputs.key: $(C0)/eco/ote.odb $(C0_SDC_FUNC) FORCE
 	$(call flow_key,$< $(BACKEND_SCRIPTS) $(C0_SDC_FUNC) flow/finish.tcl $(FLOW_LAYOUT_TECH),$(FLOW_FILL_CELLS) $(FLOW_GDS) $(FLOW_GDS_ALLOW_EMPTY) $(FLOW_RCX_RULES))
 
 $(C0)/final/ote.odb: $(C0)/final/inputs.key
