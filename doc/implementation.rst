@@ -43,8 +43,22 @@ The setup margins are upper bounds of what each step loses. The worst
 routed paths of route-8 started at SRAM read data and ran far in the cycle of
 the access (``u_fwd_lo`` read data into the namespace compare, the
 ``u_stage`` write data), and the RTL now registers those boundaries beside
-the macros. The losses are measured again on the next routed run and the
-margins follow them.
+the macros.
+
+Route-10, the first routed run of the post-freeze RTL on the revised
+floorplan, measured the losses again at SS:
+
+====================================  ==========  ==========  ==========
+Step                                  Before      After       Loss
+====================================  ==========  ==========  ==========
+Tree stage to the first global route  -9.8 ps     -76.9 ps    67.1 ps
+Global routes after repair to the     -4.1 ps     -26.1 ps    22.0 ps
+routed wires
+====================================  ==========  ==========  ==========
+
+Both stay inside the margins, and the flavour-swap ECO took the routed
+-26.1 ps to +8.0 ps. The margins are kept, since one run is a single sample
+and the tree stage's loss came within 8 ps of its margin.
 
 The placement's setup repair works through 10% of the endpoints under the
 margin after the worst, and the tree stage's through the worst endpoint only.

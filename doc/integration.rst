@@ -20,6 +20,28 @@ between the two domains are inside the block. In scan shift both clocks run at
 100 MHz. Both clocks must keep running while their resets are asserted,
 because control state resets synchronously.
 
+Clock arrival at the ports
+--------------------------
+
+The port budgets count from the clock at the block's port registers, so the
+chip must balance its own launch and capture registers to the insertion
+delay below. The figures are those of route-10's finished database
+(OpenROAD, extracted parasitics, propagated clocks), from the clock pin of
+the block to the register clock pins.
+
+==========  ======  ==============  ========  ==============================
+Clock       Corner  Insertion       Mean      Port registers from the mean
+==========  ======  ==============  ========  ==============================
+core_clk    SS      451 to 512 ps   471.8 ps  41.4 ps (3,418 registers)
+core_clk    FF      279 to 329 ps   296.0 ps  32.8 ps
+fab_clk     SS      198 to 223 ps   209.3 ps  10.3 ps (80 registers)
+fab_clk     FF      120 to 134 ps   127.2 ps  7.2 ps
+==========  ======  ==============  ========  ==============================
+
+The specification allows 5% of the period between any port register and the
+mean (55.6 ps for ``core_clk``, 125 ps for ``fab_clk``). The Liberty views
+carry the arcs from each clock pin to the ports with this insertion included.
+
 Resets
 ------
 
@@ -105,6 +127,20 @@ every clock gate. In shift mode both clocks run at 100 MHz and
 ``scan_in[n]`` shifts to ``scan_out[n]``. Chains 0 to 15 are on ``core_clk`` and
 chain 16 is on ``fab_clk``, so no chain crosses a domain and no lockup latch is
 needed. The reset synchronizer flops are not on the chains.
+
+=========  ==========  ===========================  ==========================
+Chains     Clock       Length (route-10)            Polarity
+=========  ==========  ===========================  ==========================
+0 to 5     core_clk    1,134 flops                  inverting (SDFHx1 has QN
+6 to 15    core_clk    1,133 flops                  only), so ``scan_out[n]``
+16         fab_clk     88 flops                     is the complement of the
+                                                    bit shifted in
+=========  ==========  ===========================  ==========================
+
+The flow times the paths from ``scan_en`` over ten core periods, so the tester
+must hold both clocks for ten shift periods (100 ns) after ``scan_en`` changes
+before the first shift or capture edge. The order of the flops in each chain
+is in ``build/ote/scan/chains.json``, written by the scan stitching step.
 
 Firmware bring-up
 -----------------
@@ -192,3 +228,38 @@ One credit is one message. A forwarded command takes two beats, so at the full
 link rate of one command every two cycles the 64 credits cover a round trip
 of 128 cycles, from a beat leaving one engine to its credit arriving back. A
 longer round trip lowers the forward rate in proportion.
+
+Hand-off views
+--------------
+
+``make handoff`` writes B0's views into ``build/ote/handoff`` and
+``make c0-handoff`` writes C0's into ``build/ote_c0/handoff``:
+
+====================================  ==============================================
+File                                  Content
+====================================  ==============================================
+``ote.gds``                           the finished layout, with fill
+``ote.lef``                           abstract with pins and the blockages of the
+                                      used layers
+``ote_ss.lib``, ``ote_ff.lib``        timing views, each written in a session that
+                                      loads that corner alone, from an SDC without
+                                      a driving cell on the clock ports
+``ote.v``                             the final netlist without physical cells
+``ote.spef``                          extracted parasitics; the kit has one
+                                      extraction corner, so the same file serves
+                                      SS and FF
+``ote_func.sdc``, ``ote_shift.sdc``   the constraints of both modes (C0's carry its
+                                      10 ps of hold uncertainty and 80 ps of
+                                      transition)
+====================================  ==============================================
+
+Rebuilding
+----------
+
+Both revisions rebuild from a clean checkout with ``make signoff``. B0 is
+built from the RTL into ``build/ote``. C0 starts from a copy of B0's finished
+database in ``build/ote_c0``, so B0's database and GDS stay as they are, and
+it changes cell flavours only (``runs/c0-10.rst``). Each stage reruns when the
+content of its inputs changes. Route-10 took 3 h 49 min from an empty build to
+B0's GDS at 12 threads (``runs/route-10.rst``).
+
