@@ -79,7 +79,11 @@ post-route repair stage counts these endpoints on each routed run and
 reports the count, so that B0's hold margin can be set from it. On route-8's
 routed database it counted 30 (``runs/repair-8.rst``), far inside that
 budget even if each took several cells, so B0's hold margin stays at 10 ps
-until a routed run of this flow gives a larger count.
+until a routed run of this flow gives a larger count. On route-10's finished
+database the worst hold slack was +5.3 ps at SS and FF after the ECO, so no
+endpoint lay within 5 ps of the limit. C0's ECO, at 10 ps of uncertainty,
+started from +0.3 ps and brought 126 endpoints to its own 5 ps margin with
+127 flavour swaps (``runs/c0-10.rst``).
 
 Clock tree
 ----------
