@@ -62,7 +62,7 @@ signoff-own-c0:
 # The change budget of C0 is a share of B0's instances, as B0's finishing counted them.
 C0_B0_INSTANCES = $(shell sed -n 's/^instances: \([0-9]*\) cells and macros.*/\1/p' $(FB)/final/final.log 2>/dev/null | tail -1)
 
-signoff-command-c0:
+signoff-command-c0: $(C0_SDC_FUNC) $(C0_SDC_SHIFT)
 	@test -n "$(C0_B0_INSTANCES)" || { echo "no instance count in $(FB)/final/final.log"; exit 1; }
 	signoff run signoff/ote_c0.toml --record -D b0_instances=$(C0_B0_INSTANCES) --out $(SIGNOFF_OUT)/ote_c0
 

@@ -12,7 +12,7 @@ C0_SDC_SHIFT := $(C0)/constraints/ote_c0_shift.sdc
 c0-constraints: $(C0_SDC_FUNC) $(C0_SDC_SHIFT)
 c0-repair: $(C0)/repair/ote.odb
 c0-eco: $(C0)/eco/ote.odb
-c0-final: $(C0)/final/ote.gds
+c0-final: $(C0)/final/ote.gds $(C0_SDC_SHIFT)
 
 # CONSTRAINTS
 # Each mode's SDC is B0's with three lines changed: the hold uncertainty of both clocks and the

@@ -144,7 +144,9 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make place` | through detailed placement, into `build/ote/` |
 | `make final` | scan, clock tree, global routing with repair, detailed routing, the post-route repair when `FLOW_REPAIR` = 1 (off by default), the post-route ECO (flavour swaps only), fill and GDS |
 | `make handoff` | the views for chip integration in `build/ote/handoff/`: GDS, abstract LEF, one Liberty view for each corner (SS, FF), netlist, SPEF and the SDC of both modes |
-| `make signoff` | everything from synthesis to GDS and the hand-off views, the own checks, then `signoff run` with every check, whose figures go to `runs/signoff.csv` |
+| `make signoff` | B0 from synthesis to GDS, then side by side: `signoff run` on `signoff/ote.toml`, B0's hand-off views and own checks, and C0 (its ECO on a copy of B0's finished database, its hand-off views, own checks and `signoff run` on `signoff/ote_c0.toml`); both runs' figures go to `runs/signoff.csv` |
+| `make c0-final`, `make c0-handoff` | C0 into `build/ote_c0/`: its SDCs written from B0's with only the hold uncertainty and the transition limit changed, the ECO on a copy of B0's finished database, fill, GDS, and the same views as B0's |
+| `make check-hold-area` | hold buffers against the standard-cell area of B0's and C0's finished databases (bar 10%); `check-hold-area-bad` rejects a committed bad layout |
 | `make check-layout`, `check-clocks`, `check-scan`, `check-xprop`, `check-power-sources`, `check-reset-gate`, `check-lanes` | the own checks; each has a `-bad` target on a committed bad input (`check-power-sources` has `power-sources-bad`); `check-wires-bad` shows the post-route repair's wire check failing |
 | `make route-estimate` | a global route without repair on a placed or tree database, for comparing floorplans (`runs/floorplan-9.rst`) |
 | `make model` | the two Murphi models (about 3 minutes) |
@@ -160,7 +162,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `model/` | the Python reference model and its vector generator |
 | `tests/` | `tests/cases/`: vectors from the model and bad inputs for the flow's own checks; `eco_accept_cases.tcl`: the ECO acceptance cases |
 | `murphi/` | the link and update-loop models |
-| `constraints/` | one SDC for each mode |
+| `constraints/` | one SDC for each mode (B0; C0's are written from them by `flow/c0.mk`) |
 | `flow/` | the OpenROAD and Yosys stages and their make fragments |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | the specification and notes |
