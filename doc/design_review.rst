@@ -491,3 +491,18 @@ The bench and the flow have these known weaknesses:
   take hold buffers that cost setup at SS. A trial that hung late leaves on
   earlier nets nearby, by placement estimates, widened the skew from 118.6 to
   134.1 ps on route-2's tree and was not kept.
+- The base tree meets 75 ps of clock slew on placement estimates but not on
+  the routed wires: route-10 read 57.6 ps after the tree stage and 80.9 ps
+  routed, at the leaf buffers under ``u_migrate``'s ``g_read_row[3]`` row
+  clock gate, over DR-15's 75 ps and over C0's 80 ps transition limit. C0
+  cannot change the tree, so this pin stays in C0's slew miss.
+- The post-route size-and-buffer stage has not reached a routed database.
+  In incremental mode the detailed router keeps only the access points
+  inside a clip, so a pin that crosses a clip edge by a few nanometres can
+  be left with none, and the session stops on DRT-1231 at a net that the
+  repair never touched (``runs/repair-9.rst``). Each stop costs 20 to 55 min.
+  Until it works, C0 is flavour swaps only and its wire-bound transition
+  misses (817 pins over 80 ps at SS on route-10) stand.
+- On this machine a setup repair move on global routes reroutes the changed
+  nets over the whole grid, so the repair on route-10's global routes took
+  37 min and printed no progress between its first and its 1,510th move.

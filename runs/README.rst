@@ -52,6 +52,10 @@ repair-9     cf3c531     post-route       -121.0    -6,414       -3.45      n/a 
                          (40 nets) on
                          route-8,
                          stopped
+route-10     417614d     GDS, sign-off    +8.0      0            +5.3       0         0      15,079 (54.3%)
+c0-10        671705d     C0 ECO on        +8.0      0            +5.0       0         0      15,079 (54.3%)
+             (C0         route-10, GDS,                          (10 ps
+             stages)     sign-off                                uncert.)
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -100,3 +104,9 @@ For repair-9, WNS, TNS and hold are again those of route-8's routed database
 read by the stage before a probe that repaired the nets of the 40 slowest
 pins; its route sessions stopped on DRT-1231 at untouched pins and no
 repaired database was written (``repair-9.rst``).
+
+For route-10 and c0-10, WNS and hold are OpenROAD's on the finished database
+after the flavour-swap ECO, with extracted parasitics; route-10's routed
+database before the ECO read -26.1 ps and +5.5 ps (``route-10.rst``). C0
+changes flavours only, so it has the same wires and no new DRC marker.
+

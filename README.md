@@ -8,125 +8,114 @@ forwards it to the peer controller over a 256-bit credit link. It moves ranges
 between the two controllers with a drain, fence, ship and acknowledge sequence,
 and it carries the 576-bit host-DMA data bus from west to east through two
 register stages. It is one flat block, `ote`, in ASAP7 at 900 MHz, with 17 SRAM
-macros.
+macros. B0 is the base revision; C0 is a late ECO on B0's routed database
+with 10 ps of hold uncertainty and an 80 ps transition limit.
 
-![Placed ote, run place-9](runs/images/place-9.png)
+![Finished ote, run route-10](runs/images/route-10.png)
 
-The picture is the placement of run `place-9`: the post-freeze RTL on the
-revised floorplan at the frozen outline (195.5 x 293.3 um core), with the
-peer buffers along the north edge (the TX channel twice as wide as the RX
-channel), the directory banks in two columns, and the south macro row with
-the lower directory banks, the staging SRAM `u_stage` facing east and the
-tag banks. No macro stands in the update channel between the columns.
+The picture is B0's finished block from run `route-10` at the frozen outline
+(195.5 x 293.3 um core), with the peer buffers along the north edge (the TX
+channel twice as wide as the RX channel), the directory banks in two columns,
+and the south macro row with the lower directory banks, the staging SRAM
+`u_stage` facing east and the tag banks. No macro stands in the update
+channel between the columns.
 
 ## Targets and results
 
-This commit changes the RTL (registers at the SRAM boundaries), the
-floorplan and the flow after routed run route-8, and nothing has been routed
-with them yet. The table therefore has two kinds of figures. The placement
-and tree figures come from run `place-9` (`runs/trials-9.rst`): the RTL of
-this commit but for the last sequencer change, placed on this floorplan with
-this flow, OpenROAD at SS on placement estimates. The routed and sign-off
-figures still come from run `eco-8` (`runs/eco-8.rst`), the routed database
-of route-8 (commit `670cd54`) after the post-route ECO of commit `8d8eaf2`,
-with the old RTL and the old floorplan. The bench figures come from
-`signoff run signoff/ote.toml --only bench` at this commit.
+B0's figures come from run `route-10` (`runs/route-10.rst`): `make signoff`
+from an empty build in a clean clone of commit `417614d` at 12 threads.
+C0's come from run `c0-10` (`runs/c0-10.rst`): the C0 stages of commit
+`671705d` on route-10's finished database. The RTL, constraints and B0's
+stage scripts are the same at this commit, but for a comment and a switch
+in the global-route stage whose default keeps its behaviour. The other
+changes since `417614d` are C0's stages, the make targets, the post-route
+repair stage (off), the landing checks and the records. The bench figures
+are from the bench check of c0-10's sign-off run (the same RTL). OpenROAD figures are on extracted parasitics with
+propagated clocks.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | B0 (route-10) | C0 (c0-10) |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | placed and routed at 1.111 ns | eco-8 |
-| Worst setup slack after placement (SS) | within 5% of the period (-56 ps) | +20.6 ps with ideal clocks after repair to a 75 ps margin (route-8: -24.2 ps) | place-9 |
-| Skew and port registers after the tree stage (SS, FF) | port registers within 5% of the period (55.6 ps) of the mean | core_clk skew 48.4 ps, port registers 30.0 ps from the mean at SS and 25.7 ps at FF after the stage's repairs (route-8: 229.5 ps, 73.2 ps); setup -15.5 ps, hold +7.9 ps | place-9 |
-| Worst setup slack, routed (SS) | 0 | -75.7 ps at SS in sign-off (`u_fwd_lo` read data to `u_nsmap` any_match, now registered); TT, FF and output setup meet | eco-8 |
-| Worst hold slack, routed | 0 | meets at SS, TT and FF in both modes in sign-off | eco-8 |
-| Commands per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
-| Completions per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
-| Decision latency | at most 8 cycles | 7 (dispatch 6, first forward beat 7); peer-in latency 8 | bench `+test=workload` |
-| Staging ship rate | one command every 4 cycles | 4 cycles | bench `+test=migrate` |
-| Utilization | 53% | 51% of the core after placement (29,183 um2 of cells and macros); 53.3% routed in route-8 | place-9, route-8 |
-| Outline | 1.5 tall to 1 wide, die 59,440 to 59,460 um2 | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um (59,448.5 um2) | place-9 |
-| Placed instances | about 50,000 (the plan now says about 89,000) | 63,468 cells after synthesis; 89,360 cells and macros routed in route-8 | place-9, route-8 |
-| SLVT share | at most 35% of instances | 3.6% after placement; 5.9% routed in eco-8 | place-9, eco-8 |
-| Max transition | 120 ps (B0), 80 ps (C0) | fails routed: 214 pins over 120 ps at SS in sign-off (worst 281 ps); the flow now repairs to 80 ps, and placement leaves 6 pins over 80 ps | eco-8, place-9 |
-| Clock slew at SS (base tree) | at most 75 ps (DR-15) | 56.8 ps after the tree stage, none over 75; routed 121.3 ps on the `u_peer_tx` link clock in eco-8 | place-9, eco-8 |
-| Port registers from the mean clock arrival, routed | 55.6 ps at SS and FF | fails: 40.5 ps at SS, 75.7 ps at FF (`make check-clocks`) | eco-8 |
-| Global route overflow, DRC | 0, 0 | 0, 0 (sign-off DRC and LVS pass) | eco-8 |
-| Static IR drop | 3% per rail | passes in sign-off | eco-8 |
-| Hold buffers | under 10% of cell area (C0) | not measured yet | |
-| Sign-off | SIGNOFF PASS for B0 and C0 | not signed off. Route-8: SIGNOFF FAIL, 24 checks pass; slack, clocks and electrical fail, each under a row in `signoff/pending`. Nothing of this commit has been through sign-off beyond the landing checks | route-8 |
+| Core clock | 900 MHz (1.111 ns) | routed at 1.111 ns | the same |
+| Worst setup slack | 0 at SS, TT and FF | +8.0 ps at SS after the flavour-swap ECO (-26.1 ps routed before it; OpenROAD) | +8.0 ps at SS (OpenROAD); sign-off's slack check passes at every corner in both modes |
+| Worst hold slack | 0 at SS, TT and FF, 5 ps (B0) or 10 ps (C0) of uncertainty | +5.3 ps at SS and FF (OpenROAD) | +5.0 ps at 10 ps of uncertainty (OpenROAD); sign-off's slack check passes |
+| Max transition | 120 ps (B0), 80 ps (C0) | no pin over 120 ps after the ECO (worst 111.1 ps at SS, `u_payload_q` data_q[27], in the sign-off run's timing report) | fails: 817 pins over 80 ps at SS, 106 at TT, 92 at FF (worst 106.6 ps, `u_payload_q` data_q[27]), both modes |
+| Port registers from the mean clock arrival | within 55.6 ps at SS and FF | 41.4 ps at SS, 32.8 ps at FF (OpenROAD); `make check-clocks` passes on this item; sign-off's verdict not in (below) | the same tree; sign-off's clocks check not judged at landing (below) |
+| Clock slew of the base tree at SS | at most 75 ps (DR-15) | fails: 80.9 ps at a leaf buffer of `u_migrate`'s `g_read_row[3]` row clock, 4 of 26,628 clock pins over 75 ps (`make check-clocks`) | the same tree, frozen |
+| Commands, completions per 1,000 cycles | 1,000, 1,000 | 1,000, 1,000 (bench) | the same RTL |
+| Decision latency | at most 8 cycles | 7; peer-in latency 8; staging ship every 4 cycles (bench) | the same RTL |
+| Utilization | 53% | 54.3% of the core (15,079 um2 of cells, 16,056 um2 of macros) | 54.3% |
+| Outline | 1.5 tall to 1 wide, die 59,440 to 59,460 um2 | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um (59,448.5 um2) | the same (frozen) |
+| Placed instances | about 89,000 in the plan | 92,740 cells and macros (63,235 cells after synthesis) | 92,740, none added |
+| SLVT share | at most 35% of instances | 4.4% | 5.6% |
+| Static IR drop | 3% per rail | sign-off's verdict not in (below) | not judged yet: its full run stopped there for want of the shift-mode SDC, and the run again was not finished at landing (below); C0's grid is B0's |
+| Hold buffers | under 10% of the standard-cell area (C0) | 3.01% (453.3 of 15,079 um2; `make check-hold-area`) | 3.01% |
+| ECO size | at most 5% of B0's instances added or resized (C0) | | 1,596 flavour swaps (1.7%); sign-off's goals and frozen checks pass |
+| Equivalence, DRC, LVS | pass | sign-off's verdict not in (below) | pass (equiv, rtl, drc, lvs, gatesim in C0's full run) |
+| Sign-off | SIGNOFF PASS | not in: the sign-off run was still in its timing audit when this commit landed (below) | SIGNOFF FAIL: electrical (slew at 80 ps) fails; power, ir, clocks, sdc, constrained and exceptions not judged at landing; every other check passes across two runs (below) |
 
 ## Status
 
-The figures above name their runs. The RTL of this commit passes the bench
-(all ten runs), coverage (99.6% of lines, 98.5% of branches) and the
-mutants (29 of 30, 20 of 20 in control logic), and `make check-lanes`
-passes all ten runs. The RTL and the outline are frozen
-(`doc/specification.rst`, RTL freeze); the changes since the freeze are
-listed there with the route-8 and eco-8 path figures behind each.
+The figures above name their runs. At this commit the RTL passes the bench
+(all ten runs), coverage (99.6% of lines, 98.5% of branches) and the mutants
+(29 of 30, 20 of 20 in control logic), and `make check-lanes` passes. The RTL
+and the outline are frozen (`doc/specification.rst`, RTL freeze); the
+changes since the freeze are listed there with the route-8 and eco-8 path
+figures behind each.
 
 Closed:
 - the specification, interface, integration notes and review table in `doc/`,
   with the review of the revised plan (DR-27 to DR-31) and of the changed
   specification (R-1 to R-10);
-- the two Murphi models (`make model`, outside CI): both pass after the
-  register changes (link model 2,903,903 states, update-loop model 804,349);
-- the full-size RTL with all 17 macros, and the self-checking bench with the
-  Python reference model;
-- the SRAM boundaries that route-8 missed: the forward buffer's read data is
-  registered beside the macro before the C1 select (recall), `u_stage` has a
-  port register beside the macro and a read-ahead buffer before the ship
-  select (one command every 4 cycles), parks in flight are counted (DR-27),
-  and the payload-queue head select runs on a one-hot pointer. The peer-in
-  read data stays unregistered (DR-28: +15.4 ps on route-8's routed wires);
-- the malformed beat is counted in `LINK_MALFORMED` and its credit returned;
-  one sequencer operation in the command lane at a time (M-13), held by
-  `make check-lanes` with M-4's forward slots; the core reset's gating of the
-  ports (`make check-reset-gate`); random-bank traffic's 973 to 979 per
-  1,000 cycles traced to the bank refusal rule (`doc/verification.rst`);
-- the floorplan with `u_stage` in the south row and the TX channel twice the
-  RX channel (`runs/floorplan-9.rst`): at global route after the tree, setup
-  -92.5 ps against route-8's -291.1, M6 at 17.88% of its tracks against
-  21.76%, and the nets that crossed the old `u_stage` site at a median 1.18
-  times their half-perimeter against 2.33, with no overflow;
-- the tree on the new floorplan (`runs/trials-9.rst`): each correction was
-  measured by leaving it out; the centring of tree buffers, the split of
-  wide branch nets, the leaf centring and the port feeds no longer paid and
-  are gone, and the feeds from a buffer on the load's own side are kept.
-  Repairs after the tree keep off the tree's cells and nets;
-- the flow's margins (`doc/implementation.rst`): data nets repaired to
-  80 ps, setup margins of 75 ps at placement and the tree and 50 ps on the
-  global routes, derived from route-8's losses; one global route, with the
-  repaired nets rerouted incrementally;
-- the landing checks run the function checks beside the flow at 12 threads.
+- the two Murphi models (`make model`, outside CI);
+- the full-size RTL with all 17 macros, the registered SRAM boundaries, and
+  the self-checking bench with the Python reference model;
+- the floorplan with `u_stage` in the south row (`runs/floorplan-9.rst`) and
+  the tree on it (`runs/trials-9.rst`);
+- B0 from an empty build (`runs/route-10.rst`): no overflow at global route,
+  no DRC or antenna violation after detailed routing, setup -26.1 ps routed
+  and +8.0 ps after the flavour-swap ECO, hold +5.3 ps, port registers within
+  41.4 ps of the mean at SS and 32.8 ps at FF, no pin over 120 ps; the flow's
+  margins held against the measured losses (`doc/implementation.rst`);
+- C0's stages, constraints and sign-off configuration (`flow/c0.mk`,
+  `signoff/ote_c0.toml` with its `[frozen]` table and the 5% goal), the hold
+  buffer area check with its bad input, and `make signoff` building both
+  revisions; on route-10's database C0's flavour-swap ECO (`runs/c0-10.rst`)
+  passes slack at 10 ps of hold uncertainty, frozen, goals (1.7% changed),
+  equivalence, rtl, DRC, LVS and gatesim;
+- the hand-off views of both revisions (`make handoff`, `make c0-handoff`),
+  each Liberty view written in a session that loads its corner alone, and
+  the integration note's clock, scan and rebuild sections from route-10;
+- the landing checks in 19 min (CI on `68bce3a`, beside route-10's tree
+  stage) and 36 min (on `6259472`, beside two sign-off runs): the flow part
+  stops at the power grid.
 
 Open:
-- Nothing of this commit has been routed. The next run is `make signoff`
-  from an empty build, which must fit 5 hours with the sign-off run.
-- Post-route sizing and buffering (`flow/route_repair.tcl`, `make repair`)
-  is written with its wire check (`flow/check_wires.py`, failing on the
-  committed bad DEF pair), but its trial on route-8's database did not reach
-  a routed result: detailed routing of the changed nets met DRT-1231 on an
-  untouched pin and ran past 20 GB (`runs/repair-8.rst`). It is off by
-  default (`FLOW_REPAIR` = 0), and the flavour-swap ECO runs on the routed
-  database as before.
-- The tree stage's setup repair with the tree frozen stalled in the pass
-  over the critical cells' flavours; that pass is now left out
-  (`runs/trials-9.rst`). The clock-gate enable paths are the worst paths
-  after the tree (-191.6 ps on place-9's tree): the gates sit at the top of
-  their subtrees and capture ahead of the registers.
-- The route gate is still 250 ps of setup and 100 ps of hold.
-- The single global-route session is untried to its end. On floorplan-9's
-  tree (placement repaired to 120 ps) its `repair_design` to 80 ps took
-  about 60 min, because each repeater reran the incremental router over the
-  whole grid, and its setup repair then stalled (before `-skip_crit_vt_swap`
-  was added) and was stopped (`runs/trials-9.rst`). Place-9's tree, whose
-  placement already meets 80 ps, has not been routed.
-- The landing checks took 46 min on a loaded machine (CI on `f0f11c5`),
-  against the aim of about 20.
-- The block is far over the planned 50,000 instances at every `TAGS` in the
-  accepted range; the plan now states about 89,000.
-- Hold buffers against the C0 budget, the hold endpoints within 5 ps of the
-  limit, the C0 revision and its sign-off configuration are not done.
+- B0 has no sign-off verdict yet. Route-10's `signoff run signoff/ote.toml
+  --record` started at 08:24 and was still in its timing audit at SS when
+  this commit landed, after 2 hours, so its figures are not in
+  `runs/signoff.csv`. The own checks on B0 ran to the end: only
+  `check-clocks` fails, on the clock slew below.
+- The base tree's clock slew is 80.9 ps at SS on the routed wires, over the
+  75 ps of DR-15 and over C0's 80 ps transition limit, at the leaf buffers
+  under `u_migrate`'s `g_read_row[3]` row clock gate. The tree stage read
+  57.6 ps there on placement estimates. C0 may not change the tree, so this
+  fails `make check-clocks` on both revisions and counts in C0's slew miss.
+- C0's transition limit: 817 pins over 80 ps at SS after its flavour swaps
+  (5,602 before). They are wire-bound and need sizing and buffers, which the
+  post-route size-and-buffer stage should give, but that stage has not yet
+  reached a routed database: its detailed route sessions stop on DRT-1231 at
+  untouched pins that cross a clip edge, 20 to 55 min a stop
+  (`runs/repair-9.rst`). It stays off (`FLOW_REPAIR`, `C0_REPAIR`).
+- C0's sign-off is split over two runs: the full run of `c0-10` read no
+  shift-mode SDC (the file was written only with the hand-off views), so
+  eleven checks stopped, and they were run again with `--only` once the file
+  was there. `make signoff` now writes it first. No single full C0 run has
+  been made.
+- `make signoff` took longer than 5 hours: route-10 reached B0's GDS in
+  3 h 49 min, and B0's sign-off run then ran over 2 hours without
+  finishing, beside C0's stages and sign-off run. The global-route session is the longest stage
+  (84 min), in which each repair move reroutes over the whole grid.
+- The release (`v1.0`, `signoff run --release`) is not made.
 - The open weaknesses listed at the end of `doc/design_review.rst`.
 
 ## Use
