@@ -57,7 +57,9 @@ propagated clocks.
 
 The figures above name their runs. At this commit the RTL passes the bench
 (all ten runs), coverage (99.6% of lines, 98.5% of branches) and the mutants
-(29 of 30, 20 of 20 in control logic), and `make check-lanes` passes. The RTL
+(28 of 30, 20 of 20 in control logic, in c0-10's sign-off run; the two
+survivors are listed at the end of `doc/design_review.rst`), and
+`make check-lanes` passes. The RTL
 and the outline are frozen (`doc/specification.rst`, RTL freeze); the
 changes since the freeze are listed there with the route-8 and eco-8 path
 figures behind each.
