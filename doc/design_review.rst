@@ -506,10 +506,10 @@ The bench and the flow have these known weaknesses:
 - On this machine a setup repair move on global routes reroutes the changed
   nets over the whole grid, so the repair on route-10's global routes took
   37 min and printed no progress between its first and its 1,510th move.
-- The mutant draw of c0-10's sign-off run (28 of 30 caught) left a survivor
-  besides ``port_ce``: in bank 6's write buffer (``ote_dir_wbuf``), the free
-  entry that a load takes, stuck at 0 for one entry of the lowest-free
-  select, so that a load to a new row would be written nowhere. It has not
-  been analysed which entry the draw hit. If it is the fourth, no run holds
-  three entries of one bank's buffer and then loads a new row there, and no
-  test was added for it yet.
+- The mutant draw of this RTL holds a change in bank 6's write buffer
+  (``ote_dir_wbuf``, line 86: the value assigned to ``load_free`` after
+  ``if (!valid[i])`` stuck at 0). Route-10's sign-off run proved it
+  equivalent (29 of 30 caught), and c0-10's and CI's runs of the same draw,
+  on a loaded machine, left it as an unproved survivor (28 of 30). The
+  assignment it changes already gives 0, so it is most likely the proof's
+  time, not a gap in the bench; that has not been checked further.

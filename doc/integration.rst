@@ -115,9 +115,9 @@ rail. The specification's static drop limit of 3% (21 mV) per rail is the
 block's own share, counted from the strap points under each bump's pad
 footprint. The drop from the supply to those points (package, bumps and any
 chip-level grid) adds to it, so the chip's budget must leave the block's
-share free. The macro powers are assumed at 26.5 mW in all. The block's total
-power and its measured drop come from the sign-off run on the workload
-activity, which has not yet been run.
+share free. The macro powers are assumed at 26.5 mW in all. On the
+activity of the workload run, route-10's sign-off read 94.9 mW at TT for the
+whole block and a static drop of 1.04% on VDD and 0.99% on VSS.
 
 Scan
 ----

@@ -52,7 +52,7 @@ repair-9     cf3c531     post-route       -121.0    -6,414       -3.45      n/a 
                          (40 nets) on
                          route-8,
                          stopped
-route-10     417614d     GDS, sign-off    +8.0      0            +5.3       0         0      15,079 (54.3%)
+route-10     417614d     GDS, sign-off    +7.95     0            +5.32      0         0      15,079 (54.3%)
 c0-10        671705d     C0 ECO on        +8.0      0            +5.0       0         0      15,079 (54.3%)
              (C0         route-10, GDS,                          (10 ps
              stages)     sign-off                                uncert.)
@@ -105,8 +105,9 @@ read by the stage before a probe that repaired the nets of the 40 slowest
 pins; its route sessions stopped on DRT-1231 at untouched pins and no
 repaired database was written (``repair-9.rst``).
 
-For route-10 and c0-10, WNS and hold are OpenROAD's on the finished database
-after the flavour-swap ECO, with extracted parasitics; route-10's routed
-database before the ECO read -26.1 ps and +5.5 ps (``route-10.rst``). C0
+For route-10, WNS and hold are sign-off's; OpenROAD read +8.0 and +5.3 ps
+on the finished database, and -26.1 and +5.5 ps on the routed database
+before the flavour-swap ECO (``route-10.rst``). For c0-10 they are
+OpenROAD's on C0's finished database, with C0's 10 ps of hold uncertainty. C0
 changes flavours only, so it has the same wires and no new DRC marker.
 

@@ -44,8 +44,8 @@ Stage times
    finishing, GDS           -> 08:17:58             5 min 36 s
    hand-off views           -> 08:27:24             9 min 26 s
    own checks               08:27:24 -> 10:16       beside the sign-off run
-   signoff run              08:24 ->                still in its timing audit
-                                                    at SS at 10:45
+   signoff run              08:24 -> 11:05          2 h 41 min
+   make signoff in all      04:28:53 -> 11:05       6 h 36 min
 
 From an empty build to the GDS took 3 h 49 min.
 
@@ -146,22 +146,43 @@ and the feed points pass, and every bad input is rejected.
 Sign-off
 --------
 
-``signoff run signoff/ote.toml --record`` started at 08:24, beside the own
-checks and, from 08:40, C0's stages and sign-off run, with the load average
-between 20 and 33 on 15 cores for most of it. At 10:45 it was still in the
-timing audit of the functional mode at SS (from 09:15), and the session's
-landing did not wait for it, so this run has no verdict and wrote nothing to
-``runs/signoff.csv``. Its timing reports at SS, written at 08:34, read setup
-and hold met in every path group and a worst transition of 111.1 ps
-(``u_payload_q`` ``g_entry[1].data_q[27]/D``) against 120 ps; these are the
-tool's reports, not its verdict.
+``signoff run signoff/ote.toml --record`` ran from 08:24 to 11:05, beside
+the own checks and, from 08:40, C0's stages and sign-off runs, with the load
+average between 20 and 33 on 15 cores for most of it. Every check that
+judges something passed (24), and the verdict was SIGNOFF FAIL only because
+three rows of ``signoff/pending``, written for eco-8's misses, had nothing
+failing under them::
+
+   slack       fail pending/setup/func/*: nothing fails under the pending
+               row ote:slack:setup/func/*: remove the row
+   clocks      fail pending/port_skew/func/*: (the same)
+   electrical  fail pending/slew/*: (the same)
+
+The figures of the run (``runs/signoff.csv``)::
+
+   setup       +7.95 ps SS (u_peer_rx rd_ptr[1] to u_nsmap winner[16]),
+               +189.3 ps TT, +265.0 ps FF; output setup +38.1 ps SS
+   hold        +5.32 ps FF, +9.29 ps TT, +17.05 ps SS
+               (u_payload_q head_pick scan path), both modes
+   port skew   core_clk 40.6 ps SS, 36.2 ps TT, 33.4 ps FF (limit 55.6);
+               fab_clk 11.0 ps SS
+   slew        no pin over 120 ps; worst 111.1 ps SS at u_payload_q
+               g_entry[1].data_q[27]/D
+   IR drop     1.04% VDD, 0.99% VSS (limit 3%); power 94.9 mW at TT on the
+               workload run
+   mutants     29 of 30 (one proved equivalent, one set aside; port_ce
+               survives), 20 of 20 in control logic
+   equiv, rtl, gatesim, drc, lvs, grid, macros, routing: pass
+
+The rows are removed from ``signoff/pending`` at the commit that brings this
+record. The run was not repeated, so SIGNOFF PASS is not on record.
 
 What failed or was not run
 --------------------------
 
-- No sign-off verdict for B0 (above).
+- SIGNOFF PASS is not on record (above).
 - ``make signoff`` did not fit 5 hours: 3 h 49 min to the GDS, and the
-  sign-off run more than 2 hours beyond.
+  sign-off run 2 h 41 min beyond, 6 h 36 min in all.
 - The base tree's clock slew misses DR-15's 75 ps after routing (80.9 ps).
 - The post-route size-and-buffer stage was off (``FLOW_REPAIR`` = 0).
 

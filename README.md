@@ -36,10 +36,10 @@ propagated clocks.
 | Target | Specification | B0 (route-10) | C0 (c0-10) |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) | routed at 1.111 ns | the same |
-| Worst setup slack | 0 at SS, TT and FF | +8.0 ps at SS after the flavour-swap ECO (-26.1 ps routed before it; OpenROAD) | +8.0 ps at SS (OpenROAD); sign-off's slack check passes at every corner in both modes |
-| Worst hold slack | 0 at SS, TT and FF, 5 ps (B0) or 10 ps (C0) of uncertainty | +5.3 ps at SS and FF (OpenROAD) | +5.0 ps at 10 ps of uncertainty (OpenROAD); sign-off's slack check passes |
-| Max transition | 120 ps (B0), 80 ps (C0) | no pin over 120 ps after the ECO (worst 111.1 ps at SS, `u_payload_q` data_q[27], in the sign-off run's timing report) | fails: 817 pins over 80 ps at SS, 106 at TT, 92 at FF (worst 106.6 ps, `u_payload_q` data_q[27]), both modes |
-| Port registers from the mean clock arrival | within 55.6 ps at SS and FF | 41.4 ps at SS, 32.8 ps at FF (OpenROAD); `make check-clocks` passes on this item; sign-off's verdict not in (below) | the same tree; sign-off's clocks check not judged at landing (below) |
+| Worst setup slack | 0 at SS, TT and FF | +7.95 ps at SS, +189.3 ps at TT, +265.0 ps at FF, both modes (sign-off); -26.1 ps routed before the flavour-swap ECO | +8.0 ps at SS (OpenROAD); sign-off's slack check passes at every corner in both modes |
+| Worst hold slack | 0 at SS, TT and FF, 5 ps (B0) or 10 ps (C0) of uncertainty | +5.32 ps (FF), +9.29 ps (TT), +17.05 ps (SS), both modes (sign-off) | +5.0 ps at 10 ps of uncertainty (OpenROAD); sign-off's slack check passes |
+| Max transition | 120 ps (B0), 80 ps (C0) | no pin over 120 ps at any corner (worst 111.1 ps at SS, `u_payload_q` data_q[27]; sign-off) | fails: 817 pins over 80 ps at SS, 106 at TT, 92 at FF (worst 106.6 ps, `u_payload_q` data_q[27]), both modes |
+| Port registers from the mean clock arrival | within 55.6 ps at SS and FF | 40.6 ps at SS, 36.2 ps at TT, 33.4 ps at FF from the mean (sign-off's port_skew passes); `make check-clocks` passes on this item | the same tree; sign-off's clocks check not judged at landing (below) |
 | Clock slew of the base tree at SS | at most 75 ps (DR-15) | fails: 80.9 ps at a leaf buffer of `u_migrate`'s `g_read_row[3]` row clock, 4 of 26,628 clock pins over 75 ps (`make check-clocks`) | the same tree, frozen |
 | Commands, completions per 1,000 cycles | 1,000, 1,000 | 1,000, 1,000 (bench) | the same RTL |
 | Decision latency | at most 8 cycles | 7; peer-in latency 8; staging ship every 4 cycles (bench) | the same RTL |
@@ -47,18 +47,19 @@ propagated clocks.
 | Outline | 1.5 tall to 1 wide, die 59,440 to 59,460 um2 | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um (59,448.5 um2) | the same (frozen) |
 | Placed instances | about 89,000 in the plan | 92,740 cells and macros (63,235 cells after synthesis) | 92,740, none added |
 | SLVT share | at most 35% of instances | 4.4% | 5.6% |
-| Static IR drop | 3% per rail | sign-off's verdict not in (below) | not judged yet: its full run stopped there for want of the shift-mode SDC, and the run again was not finished at landing (below); C0's grid is B0's |
+| Static IR drop | 3% per rail | 1.04% on VDD, 0.99% on VSS (sign-off); 94.9 mW at TT on the workload run | not judged yet: its full run stopped there for want of the shift-mode SDC, and the run again was not finished at landing (below); C0's grid is B0's |
 | Hold buffers | under 10% of the standard-cell area (C0) | 3.01% (453.3 of 15,079 um2; `make check-hold-area`) | 3.01% |
 | ECO size | at most 5% of B0's instances added or resized (C0) | | 1,596 flavour swaps (1.7%); sign-off's goals and frozen checks pass |
-| Equivalence, DRC, LVS | pass | sign-off's verdict not in (below) | pass (equiv, rtl, drc, lvs, gatesim in C0's full run) |
-| Sign-off | SIGNOFF PASS | not in: the sign-off run was still in its timing audit when this commit landed (below) | SIGNOFF FAIL: electrical (slew at 80 ps) fails; power, ir, clocks, sdc, constrained and exceptions not judged at landing; every other check passes across two runs (below) |
+| Equivalence, DRC, LVS | pass | pass (equiv, rtl, drc, lvs, gatesim; sign-off) | pass (equiv, rtl, drc, lvs, gatesim in C0's full run) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on three pending rows alone: every check passed, and the rows, left from eco-8, had nothing failing under them; they are removed at this commit (below) | SIGNOFF FAIL: electrical (slew at 80 ps) fails; power, ir, clocks, sdc, constrained and exceptions not judged at landing; every other check passes across two runs (below) |
 
 ## Status
 
 The figures above name their runs. At this commit the RTL passes the bench
 (all ten runs), coverage (99.6% of lines, 98.5% of branches) and the mutants
-(28 of 30, 20 of 20 in control logic, in c0-10's sign-off run; the two
-survivors are listed at the end of `doc/design_review.rst`), and
+(29 of 30 with one proved equivalent, 20 of 20 in control logic, in
+route-10's sign-off run; the draw's survivors are discussed at the end of
+`doc/design_review.rst`), and
 `make check-lanes` passes. The RTL
 and the outline are frozen (`doc/specification.rst`, RTL freeze); the
 changes since the freeze are listed there with the route-8 and eco-8 path
@@ -92,11 +93,14 @@ Closed:
   stops at the power grid.
 
 Open:
-- B0 has no sign-off verdict yet. Route-10's `signoff run signoff/ote.toml
-  --record` started at 08:24 and was still in its timing audit at SS when
-  this commit landed, after 2 hours, so its figures are not in
-  `runs/signoff.csv`. The own checks on B0 ran to the end: only
-  `check-clocks` fails, on the clock slew below.
+- B0 is not yet signed off. Route-10's `signoff run signoff/ote.toml
+  --record` (08:24 to 11:05) passed all 24 checks that judge something, and
+  ended SIGNOFF FAIL only because three rows of `signoff/pending`, written
+  for eco-8's misses, had nothing failing under them (slack, clocks and
+  electrical each say "remove the row"). The rows are removed at this commit,
+  but the run has not been repeated, so no SIGNOFF PASS is on record. Its
+  figures are in `runs/signoff.csv`. The own checks on B0 ran to the end:
+  only `check-clocks` fails, on the clock slew below.
 - The base tree's clock slew is 80.9 ps at SS on the routed wires, over the
   75 ps of DR-15 and over C0's 80 ps transition limit, at the leaf buffers
   under `u_migrate`'s `g_read_row[3]` row clock gate. The tree stage read
@@ -114,8 +118,8 @@ Open:
   was there. `make signoff` now writes it first. No single full C0 run has
   been made.
 - `make signoff` took longer than 5 hours: route-10 reached B0's GDS in
-  3 h 49 min, and B0's sign-off run then ran over 2 hours without
-  finishing, beside C0's stages and sign-off run. The global-route session is the longest stage
+  3 h 49 min, and B0's sign-off run then took 2 h 41 min beside C0's
+  stages and sign-off runs (6 h 36 min in all). The global-route session is the longest stage
   (84 min), in which each repair move reroutes over the whole grid.
 - The release (`v1.0`, `signoff run --release`) is not made.
 - The open weaknesses listed at the end of `doc/design_review.rst`.
