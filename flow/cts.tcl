@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 
 # CORRECTIONS
 # Each correction to the builder's tree below can be left out by its name in FLOW_CTS_OMIT,
-# so that a trial measures what it still gains: detours, corners, far_side, long_edges and
-# mixed (and FLOW_CTS_BALANCE_PASSES = 0 for the balancing).
+# so that a trial measures what it still gains: detours, corners, far_side, long_edges,
+# mixed and wide_nets (and FLOW_CTS_BALANCE_PASSES = 0 for the balancing).
 proc cts_keep {name} {
   return [expr {$name ni $::env(FLOW_CTS_OMIT)}]
 }
@@ -580,6 +580,81 @@ if {[cts_keep mixed]} {
     [$buffer findITerm Y] connect $sink_net
   }
   puts "registers of mixed tree nets moved under $gathered buffers"
+}
+
+# WIDE NETS
+# The builder leaves the top of each gated subtree as one net from a BUFx24 to 16 BUFx24 branch
+# buffers over up to 33 by 25 um, since its H-tree levels there are too short to buffer. Such
+# a net read 57.6 ps at SS on placement estimates, 83.7 ps on global routes and 80.9 ps routed
+# (route-10, u_migrate's row clock 3, against DR-15's 75 ps). Where a net drives more than
+# FLOW_CTS_WIDE_LOADS buffers and nothing else, its loads are split in halves along the longer
+# side of their spread until each group is small enough. Each group but the first gets a copy
+# of the driver at its centre, fed from the driver's input, and the driver moves to the first
+# group's centre. No stage is added, so the subtree keeps its latency.
+proc split_groups {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {load_centre $iterm}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $iterms point $points {list [lindex $point $axis] $iterm}]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc group_centre {iterms} {
+  set points [lmap iterm $iterms {load_centre $iterm}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  if {[point_blocked $x $y $::blocked]} {
+    return [lindex $points 0]
+  }
+  return [list $x $y]
+}
+
+if {[cts_keep wide_nets]} {
+  set wide 0
+  set copies 0
+  foreach net [sta::find_all_clk_nets] {
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $::env(FLOW_CTS_WIDE_LOADS)
+        || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set leaves [lmap iterm $loads {expr {![string match BUF* [[[$iterm getInst] getMaster] getName]]}}]
+    if {[tcl::mathop::+ {*}$leaves]} continue
+    incr wide
+    set input [[$driver findITerm A] getNet]
+    set groups [split_groups $loads $::env(FLOW_CTS_WIDE_LOADS)]
+    $driver setLocation {*}[group_centre [lindex $groups 0]]
+    foreach group [lrange $groups 1 end] {
+      incr copies
+      set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_wide_$copies]
+      $copy setLocation {*}[group_centre $group]
+      $copy setPlacementStatus PLACED
+      set group_net [odb::dbNet_create $block clknet_wide_$copies]
+      $group_net setSigType CLOCK
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $group_net
+    }
+  }
+  puts "wide tree nets split: $wide, driver copies $copies"
 }
 
 # LATENCY BALANCING
