@@ -588,9 +588,11 @@ if {[cts_keep mixed]} {
 # a net read 57.6 ps at SS on placement estimates, 83.7 ps on global routes and 80.9 ps routed
 # (route-10, u_migrate's row clock 3, against DR-15's 75 ps). Where a net drives more than
 # FLOW_CTS_WIDE_LOADS buffers and nothing else, its loads are split in halves along the longer
-# side of their spread until each group is small enough. Each group but the first gets a copy
-# of the driver at its centre, fed from the driver's input, and the driver moves to the first
-# group's centre. No stage is added, so the subtree keeps its latency.
+# side of their spread until each group is small enough, and each group but the first gets a
+# copy of the driver, fed from the driver's input. The copies stand beside the driver: set at
+# their groups' centres in a trial, they left the feeding gate (an ICGx4) a net of two BUFx24
+# up to 39 um apart, at 64.5 ps on placement estimates. No stage is added, so the subtree
+# keeps its latency.
 proc split_groups {iterms limit} {
   if {[llength $iterms] <= $limit} {
     return [list $iterms]
@@ -605,16 +607,6 @@ proc split_groups {iterms limit} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
     [split_groups [lrange $sorted $half end] $limit]]
-}
-
-proc group_centre {iterms} {
-  set points [lmap iterm $iterms {load_centre $iterm}]
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  if {[point_blocked $x $y $::blocked]} {
-    return [lindex $points 0]
-  }
-  return [list $x $y]
 }
 
 if {[cts_keep wide_nets]} {
@@ -638,11 +630,10 @@ if {[cts_keep wide_nets]} {
     incr wide
     set input [[$driver findITerm A] getNet]
     set groups [split_groups $loads $::env(FLOW_CTS_WIDE_LOADS)]
-    $driver setLocation {*}[group_centre [lindex $groups 0]]
     foreach group [lrange $groups 1 end] {
       incr copies
       set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_wide_$copies]
-      $copy setLocation {*}[group_centre $group]
+      $copy setLocation {*}[$driver getLocation]
       $copy setPlacementStatus PLACED
       set group_net [odb::dbNet_create $block clknet_wide_$copies]
       $group_net setSigType CLOCK
