@@ -2,6 +2,8 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 SIGNOFF_OUT ?= build/signoff
+# Cores of each sign-off run. B0's and C0's runs go side by side in make signoff.
+SIGNOFF_JOBS ?= 7
 
 .PHONY: all check check-function signoff signoff-views signoff-c0 signoff-own signoff-command signoff-own-c0 \
   signoff-command-c0 clean
@@ -22,7 +24,7 @@ check:
 	  check-reset-gate check-reset-gate-bad check-lanes check-lanes-bad check-wires-bad check-hold-area-bad
 
 check-function:
-	signoff run signoff/ote.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/check
+	signoff run signoff/ote.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/check
 
 # FULL SIGN-OFF
 # The project's own checks run beside the command, and their misses stand in
@@ -52,7 +54,7 @@ signoff-own:
 	  echo "own checks failed:$${failed:- none}"
 
 signoff-command:
-	signoff run signoff/ote.toml --record --out $(SIGNOFF_OUT)/ote
+	signoff run signoff/ote.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ote
 
 signoff-own-c0:
 	@failed=""; for target in $(C0_OWN_CHECKS); do \
@@ -64,7 +66,7 @@ C0_B0_INSTANCES = $(shell sed -n 's/^instances: \([0-9]*\) cells and macros.*/\1
 
 signoff-command-c0: $(C0_SDC_FUNC) $(C0_SDC_SHIFT)
 	@test -n "$(C0_B0_INSTANCES)" || { echo "no instance count in $(FB)/final/final.log"; exit 1; }
-	signoff run signoff/ote_c0.toml --record -D b0_instances=$(C0_B0_INSTANCES) --out $(SIGNOFF_OUT)/ote_c0
+	signoff run signoff/ote_c0.toml --record -j $(SIGNOFF_JOBS) -D b0_instances=$(C0_B0_INSTANCES) --out $(SIGNOFF_OUT)/ote_c0
 
 clean:
 	rm -rf build/*
