@@ -10,8 +10,10 @@ export FLOW_CLOCK_LAYER ?= M5
 export FLOW_CLOCK_SLEW ?= 75
 export FLOW_CTS_MAX_SLEW ?= 60
 export FLOW_CTS_MAX_FANOUT ?= 10
-# Loads of one tree net beyond which its driver is copied (flow/cts.tcl, WIDE NETS).
-export FLOW_CTS_WIDE_LOADS ?= 8
+# Loads of one tree net beyond which its driver is copied (flow/cts.tcl, WIDE NETS). The gated
+# subtree of u_pass (10 loads) stays whole: split, it came 19 ps later, since its gate then
+# drove two BUFx24, and it holds the latest registers of the tree.
+export FLOW_CTS_WIDE_LOADS ?= 12
 export FLOW_CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_$(FLOW_MAIN_VT)
 export FLOW_CTS_BUFFERS ?= BUFx8_ASAP7_75t_$(FLOW_MAIN_VT) BUFx12_ASAP7_75t_$(FLOW_MAIN_VT) BUFx16f_ASAP7_75t_$(FLOW_MAIN_VT)
 export FLOW_CTS_CLUSTER_SIZE ?= 20
