@@ -82,10 +82,19 @@ proc repair_step {name command} {
   close $file
 }
 
+# With FLOW_ROUTE_REPAIR_ESTIMATE = steiner, a net that the repairs change is estimated on its
+# Steiner tree until the incremental router routes it at the end, while every other net keeps
+# its global-route parasitics. The post-route repair stage works that way (flow/route_repair.tcl)
+# and placed 4,387 buffers in 3.5 min there, against 25 min for 1,677 here on route-10.
 if {$::env(FLOW_ROUTE_REPAIR)} {
   flow_repair_targets
   backend_freeze_tree 1
   global_route -start_incremental
+  if {$::env(FLOW_ROUTE_REPAIR_ESTIMATE) eq "steiner"} {
+    est::set_parasitics_src placement
+  } elseif {$::env(FLOW_ROUTE_REPAIR_ESTIMATE) ne "routes"} {
+    error "FLOW_ROUTE_REPAIR_ESTIMATE is routes or steiner, not $::env(FLOW_ROUTE_REPAIR_ESTIMATE)"
+  }
   repair_step slew repair_design
   # Buffer removal is left out of the setup repair: with it, the first pass wrapped an edge
   # usage of the incremental router (GRT-0228/0229) in every session of route-4. On the
