@@ -127,6 +127,8 @@ export FLOW_LIBS_TT := $(call flow_libs,TT)
 # fails rather than keep a result that is worse (FLOW_ECO_TOLERANCE, ps).
 export FLOW_ECO ?= 1
 export FLOW_ECO_TOLERANCE ?= 5
+# Tree cells may change flavour (0 keeps the tree as it is).
+export FLOW_ECO_TREE ?= 1
 # Port registers are brought within this many ps of the mean arrival over all registers (the
 # limit is 5% of the period, 55.6 ps), in at most so many passes; a flavour step of a tree
 # cell is counted as this many ps at SS.
@@ -265,7 +267,7 @@ check-wires-bad:
 FLOW_ECO_FROM := $(if $(filter 1,$(FLOW_REPAIR)),$(FB)/repair,$(FB)/route)
 
 $(FB)/eco/inputs.key: $(FLOW_ECO_FROM)/ote.odb FORCE
-	$(call flow_key,$< $(FLOW_ECO_FROM)/ote.spef $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/eco.tcl flow/eco_accept.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_ECO_TOLERANCE) $(FLOW_ECO_PORT_SPREAD) $(FLOW_ECO_CLOCK_PASSES) $(FLOW_ECO_CLOCK_STEP) $(FLOW_ECO_CLOCK_FLOOR) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_SETUP_PASSES) $(FLOW_ECO_SLEW_HOLD_ROOM) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_HOLD_SETUP_ROOM) $(FLOW_ECO_HOLD_PASSES))
+	$(call flow_key,$< $(FLOW_ECO_FROM)/ote.spef $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/eco.tcl flow/eco_accept.tcl,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_ECO_TOLERANCE) $(FLOW_ECO_PORT_SPREAD) $(FLOW_ECO_TREE) $(FLOW_ECO_CLOCK_PASSES) $(FLOW_ECO_CLOCK_STEP) $(FLOW_ECO_CLOCK_FLOOR) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_SETUP_PASSES) $(FLOW_ECO_SLEW_HOLD_ROOM) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_HOLD_SETUP_ROOM) $(FLOW_ECO_HOLD_PASSES))
 
 $(FB)/eco/ote.odb: $(FB)/eco/inputs.key
 	FLOW_IN=$(FLOW_ECO_FROM)/ote.odb FLOW_ROUTE_SPEF=$(FLOW_ECO_FROM)/ote.spef FLOW_OUT=$@ \

@@ -309,7 +309,10 @@ foreach name [dict keys $tree_children] {
   }
 }
 puts "eco clock: [dict size $tree_children] tree cells with children, roots: $roots"
-for {set pass 1} {$pass <= $::env(FLOW_ECO_CLOCK_PASSES)} {incr pass} {
+# With FLOW_ECO_TREE = 0 (a frozen tree) neither the clock passes nor the SRAM branches below
+# change a tree cell.
+set tree_passes [expr {$::env(FLOW_ECO_TREE) ? $::env(FLOW_ECO_CLOCK_PASSES) : 0}]
+for {set pass 1} {$pass <= $tree_passes} {incr pass} {
   eco_core_arrivals
   set out 0
   foreach scene {ss ff} {
@@ -418,7 +421,7 @@ for {set pass 1} {$pass <= $::env(FLOW_ECO_SETUP_PASSES)} {incr pass} {
     set need [expr {$::env(FLOW_ECO_CLOCK_STEP) * [llength $branch] + $margin}]
     puts [format "eco setup: %s clock branch of %d cells, write side %.1f ps, needs %.1f" \
       $macro [llength $branch] $room $need]
-    if {$room > $need} {
+    if {$::env(FLOW_ECO_TREE) && $room > $need} {
       foreach cell $branch {
         eco_swap $cell 1 clock-sram
       }
