@@ -107,7 +107,9 @@ repaired database was written (``repair-9.rst``).
 
 For route-10, WNS and hold are sign-off's; OpenROAD read +8.0 and +5.3 ps
 on the finished database, and -26.1 and +5.5 ps on the routed database
-before the flavour-swap ECO (``route-10.rst``). For c0-10 they are
+before the flavour-swap ECO (``route-10.rst``). Its sign-off run ended
+SIGNOFF FAIL on stale pending rows alone; a second run of the sign-off command
+on the same database at ``85d6eec`` gave SIGNOFF PASS. For c0-10 they are
 OpenROAD's on C0's finished database, with C0's 10 ps of hold uncertainty. C0
 changes flavours only, so it has the same wires and no new DRC marker.
 

@@ -174,13 +174,35 @@ The figures of the run (``runs/signoff.csv``)::
                survives), 20 of 20 in control logic
    equiv, rtl, gatesim, drc, lvs, grid, macros, routing: pass
 
-The rows are removed from ``signoff/pending`` at the commit that brings this
-record. The run was not repeated, so SIGNOFF PASS is not on record.
+The rows were removed from ``signoff/pending`` at commit ``85d6eec``.
+
+Sign-off again at 85d6eec
+-------------------------
+
+The same finished database was signed off again with the configuration of
+``85d6eec`` (``signoff run signoff/ote.toml --record -j 6``, 11:56 to 14:22
+on 25 December, beside a trial flow and C0's repair stage). The layout, RTL,
+constraints and ``signoff/ote.toml`` are those of the first run, so every
+figure came out the same, and ``runs/signoff.csv`` did not change::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       (port skew 40.6 ps SS, 36.2 ps TT, 33.4 ps FF)
+   PASS  electrical   13 of 13 items passed
+   PASS  mutants      29 of 30 caught, 1 proved equivalent; 20 of 20 in control
+   PASS  rtl          6 of 6 items passed, 4131 s
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS ote: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+This is the first SIGNOFF PASS of B0. It is a second run of the sign-off
+command on route-10's database, not one ``make signoff``: the flow ran at
+``417614d``, and the sign-off that passed at ``85d6eec``.
 
 What failed or was not run
 --------------------------
 
-- SIGNOFF PASS is not on record (above).
+- The first sign-off run ended SIGNOFF FAIL on the stale rows; SIGNOFF PASS
+  came from the second run, at another commit (above).
 - ``make signoff`` did not fit 5 hours: 3 h 49 min to the GDS, and the
   sign-off run 2 h 41 min beyond, 6 h 36 min in all.
 - The base tree's clock slew misses DR-15's 75 ps after routing (80.9 ps).

@@ -51,7 +51,7 @@ propagated clocks.
 | Hold buffers | under 10% of the standard-cell area (C0) | 3.01% (453.3 of 15,079 um2; `make check-hold-area`) | 3.01% |
 | ECO size | at most 5% of B0's instances added or resized (C0) | | 1,596 flavour swaps (1.7%); sign-off's goals and frozen checks pass |
 | Equivalence, DRC, LVS | pass | pass (equiv, rtl, drc, lvs, gatesim; sign-off) | pass (equiv, rtl, drc, lvs, gatesim in C0's full run) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on three pending rows alone: every check passed, and the rows, left from eco-8, had nothing failing under them; they are removed at this commit (below) | SIGNOFF FAIL: electrical (slew at 80 ps) fails; power, ir, clocks, sdc, constrained and exceptions not judged at landing; every other check passes across two runs (below) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from a second run of the sign-off command on route-10's database at `85d6eec` (27 checks passed); the first run ended SIGNOFF FAIL only on three stale pending rows (below) | SIGNOFF FAIL: electrical (slew at 80 ps) fails; power, ir, clocks, sdc, constrained and exceptions not judged at landing; every other check passes across two runs (below) |
 
 ## Status
 
@@ -93,14 +93,13 @@ Closed:
   stops at the power grid.
 
 Open:
-- B0 is not yet signed off. Route-10's `signoff run signoff/ote.toml
-  --record` (08:24 to 11:05) passed all 24 checks that judge something, and
-  ended SIGNOFF FAIL only because three rows of `signoff/pending`, written
-  for eco-8's misses, had nothing failing under them (slack, clocks and
-  electrical each say "remove the row"). The rows are removed at this commit,
-  but the run has not been repeated, so no SIGNOFF PASS is on record. Its
-  figures are in `runs/signoff.csv`. The own checks on B0 ran to the end:
-  only `check-clocks` fails, on the clock slew below.
+- B0's SIGNOFF PASS is not yet from one `make signoff`. Route-10's own
+  sign-off run ended SIGNOFF FAIL only because three rows of
+  `signoff/pending`, written for eco-8's misses, had nothing failing under
+  them. With the rows removed, a second `signoff run signoff/ote.toml
+  --record` on the same database at `85d6eec` gave SIGNOFF PASS with the same
+  figures (`runs/route-10.rst`). The own checks on B0 ran to the end: only
+  `check-clocks` fails, on the clock slew below.
 - The base tree's clock slew is 80.9 ps at SS on the routed wires, over the
   75 ps of DR-15 and over C0's 80 ps transition limit, at the leaf buffers
   under `u_migrate`'s `g_read_row[3]` row clock gate. The tree stage read
