@@ -62,9 +62,9 @@ export FLOW_ROUTE_REPAIR_TNS ?= 10
 # The setup repair on global routes can be left out (flow/route_global.tcl, REPAIR ON GLOBAL
 # ROUTES).
 export FLOW_ROUTE_SETUP_REPAIR ?= 1
-# Parasitics of the nets that the repairs on global routes change: routes or steiner
+# Parasitics of the nets that the slew repair on global routes changes: routes or steiner
 # (flow/route_global.tcl, REPAIR ON GLOBAL ROUTES).
-export FLOW_ROUTE_REPAIR_ESTIMATE ?= routes
+export FLOW_ROUTE_REPAIR_ESTIMATE ?= steiner
 # Setup margin of the repair on the global routes: the loss from the global routes to the
 # extracted wires in route-8 (-72.9 to -121.0 ps; doc/implementation.rst, Margins).
 export FLOW_ROUTE_SETUP_MARGIN ?= 50

@@ -82,10 +82,12 @@ proc repair_step {name command} {
   close $file
 }
 
-# With FLOW_ROUTE_REPAIR_ESTIMATE = steiner, a net that the repairs change is estimated on its
-# Steiner tree until the incremental router routes it at the end, while every other net keeps
-# its global-route parasitics. The post-route repair stage works that way (flow/route_repair.tcl)
-# and placed 4,387 buffers in 3.5 min there, against 25 min for 1,677 here on route-10.
+# With FLOW_ROUTE_REPAIR_ESTIMATE = steiner, a net that the slew repair changes is estimated
+# on its Steiner tree, while every other net keeps its global-route parasitics, and the
+# incremental router routes it once the setup repair asks for its parasitics. On one tree
+# database (runs/route-11.rst) the slew repair took 38 s that way and 21.5 min with each net
+# routed as it changed. Estimated on Steiner trees through the setup repair as well, the
+# routes then read 12.3 ps worse than with the setup repair on routed nets.
 if {$::env(FLOW_ROUTE_REPAIR)} {
   flow_repair_targets
   backend_freeze_tree 1
@@ -96,6 +98,7 @@ if {$::env(FLOW_ROUTE_REPAIR)} {
     error "FLOW_ROUTE_REPAIR_ESTIMATE is routes or steiner, not $::env(FLOW_ROUTE_REPAIR_ESTIMATE)"
   }
   repair_step slew repair_design
+  est::set_parasitics_src global_routing
   # Buffer removal is left out of the setup repair: with it, the first pass wrapped an edge
   # usage of the incremental router (GRT-0228/0229) in every session of route-4. On the
   # same database after repair_design, the repair without it ran to the end in 442 s
