@@ -91,8 +91,9 @@ Clock tree
 The tree stage builds the tree with the tool's builder and then corrects it
 (``flow/cts.tcl``): clock edges across a macro go round it, loads across a
 macro are fed from a buffer on their own side, long edges get repeaters,
-registers on nets that also feed the tree get a buffer of their own, and the
-subtrees are balanced from the port down. Each correction was measured by
+registers on nets that also feed the tree get a buffer of their own, a net
+that drives more than 12 tree buffers is split under copies of its driver,
+and the subtrees are balanced from the port down. Each correction was measured by
 leaving it out on the revised floorplan (``runs/trials-9.rst``), and those
 that no longer paid were removed. Every correction can be left out by name in a trial
 (``FLOW_CTS_OMIT``), and ``FLOW_CTS_TREE_ONLY`` ends a trial after the tree,
@@ -113,3 +114,15 @@ wrap (``GRT-0228``, ``GRT-0229``): the session then writes its database and
 the next session routes it again and goes on with the remaining steps.
 Route-8 routed twice and touched up its repair on the second route. That
 cost 38 min, and the touch-up's reroute took back 46.9 ps of its own gain.
+
+The slew repair on the global routes estimates the nets that it changes on
+their Steiner trees, and the incremental router routes them only when the
+setup repair that follows asks for their parasitics. On route-11's tree
+database the slew repair took 38 s that way against 21.5 min with every
+changed net routed at once, for about the same number of buffers (1,558 and
+1,672). The setup repair keeps the routed parasitics: run on Steiner
+estimates as well, it reached +7.0 ps on its own figures, and the routes
+then read -7.2 ps. With the slew repair on Steiner estimates and the setup
+repair on routed parasitics, the routes read +5.1 ps of setup and +8.4 ps
+of hold, as with every net routed as it changed (+5.1 and +7.6 ps;
+``runs/route-11.rst``).
