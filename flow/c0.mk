@@ -63,6 +63,9 @@ $(C0)/start/ote.odb: $(FB)/final/ote.odb
 # so their transition target keeps 5 ps below the 80 ps limit, as the tree's 75 ps does.
 C0_HOLD_MARGIN ?= 5
 C0_DATA_SLEW ?= 75
+# Every signal net is routed again, since the incremental route of the changed nets stopped on
+# pins without access points at untouched nets (runs/repair-9.rst).
+C0_REPAIR_ROUTE ?= all
 
 # B0's repair recipe is reused with C0's build folder, input and settings.
 # The stage stays off by default as in B0 (FLOW_REPAIR): its route sessions stop on pins
@@ -73,7 +76,7 @@ C0_ECO_FROM := $(if $(filter 1,$(C0_REPAIR)),$(C0)/repair,$(C0)/start)
 $(C0)/repair/ote.odb: $(C0)/start/ote.odb $(C0_SDC_FUNC) FORCE
 	$(MAKE) --no-print-directory FLOW_BUILD=$(C0) FLOW_REPAIR_IN=$(C0)/start/ote.odb \
 	  FLOW_REPAIR_SPEF=$(C0)/start/ote.spef FLOW_SDC=$(C0_SDC_FUNC) FLOW_HOLD_MARGIN=$(C0_HOLD_MARGIN) \
-	  FLOW_DATA_SLEW=$(C0_DATA_SLEW) $@
+	  FLOW_DATA_SLEW=$(C0_DATA_SLEW) FLOW_REPAIR_ROUTE=$(C0_REPAIR_ROUTE) $@
 
 # ECO
 # The tree is frozen, and sign-off counts a flavour swap of a tree cell as a change of the

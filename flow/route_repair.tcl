@@ -12,6 +12,9 @@ set step $::env(FLOW_REPAIR_STEP)
 if {$step ni {repair route report}} {
   error "FLOW_REPAIR_STEP must be repair, route or report, not '$step'"
 }
+if {$::env(FLOW_REPAIR_ROUTE) ni {incremental all}} {
+  error "FLOW_REPAIR_ROUTE must be incremental or all, not '$::env(FLOW_REPAIR_ROUTE)'"
+}
 
 # Each line gives the session's resident and peak memory, read from the kernel.
 proc repair_memory {} {
@@ -43,9 +46,9 @@ proc repair_routing_layers {} {
 }
 
 # Nets as "name reason" lines, with a comment line first.
-proc repair_write_nets {path nets} {
+proc repair_write_nets {path nets {header "Nets whose wires the repair stage took out and routed again"}} {
   set file [open $path w]
-  puts $file "# Nets whose wires the repair stage took out and routed again (flow/route_repair.tcl)."
+  puts $file "# $header (flow/route_repair.tcl)."
   dict for {name reason} $nets {
     puts $file "$name $reason"
   }
@@ -174,8 +177,10 @@ if {$step eq "repair"} {
   # scan flops are dont_use, so the resizer has no size to give them. The marks are cleared
   # before write_db, since the ECO stage's clock step swaps tree flavours.
   set frozen_nets {}
+  set clock_nets {}
   set clock_cells {}
   foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] clock
     if {![$net isDoNotTouch]} {
       $net setDoNotTouch true
       lappend frozen_nets $net
@@ -186,6 +191,7 @@ if {$step eq "repair"} {
     }
   }
   repair_log "[llength $frozen_nets] clock nets frozen, [dict size $clock_cells] cells on them"
+  repair_write_nets $stage/clock_nets.txt $clock_nets "Clock nets, whose wires the route step keeps"
 
   # ROUTING LAYERS
   repair_routing_layers
@@ -420,6 +426,38 @@ if {$step eq "route"} {
   }
   repair_log "route attempt $attempt, [dict size $access] nets taken out for access"
 
+  # EVERY SIGNAL NET
+  # With FLOW_REPAIR_ROUTE = all, every signal net loses its wires and keeps its guides, and the
+  # router lays out the whole design again. The incremental route stopped on DRT-1231 at pins
+  # of untouched nets that a clip edge crosses, a new pin each session (runs/repair-9.rst).
+  # The clock nets keep their wires, so the frozen tree keeps B0's slew and skew.
+  set cleared {}
+  if {$::env(FLOW_REPAIR_ROUTE) eq "all"} {
+    set clock_nets [repair_read_nets $stage/clock_nets.txt]
+    if {![dict size $clock_nets]} {
+      error "no clock nets listed in $stage/clock_nets.txt"
+    }
+    set unguided {}
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {[$net isSpecial] || [dict exists $clock_nets $name]} continue
+      set wire [$net getWire]
+      set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      if {$wire eq "NULL" && $pins < 2} continue
+      if {$pins >= 2 && ![llength [$net getGuides]]} {
+        lappend unguided $name
+      }
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set cleared $name all
+    }
+    if {[llength $unguided]} {
+      error "[llength $unguided] signal nets have no guides, such as [lrange $unguided 0 4]"
+    }
+    repair_log "wires of [dict size $cleared] signal nets taken out, [dict size $clock_nets] clock nets kept"
+  }
+
   # The router's passes around violations may rip up and route again nets that kept their
   # wires, so every wire is recorded here, entry by entry, to find the nets that it changed.
   proc repair_wire_entries {wire} {
@@ -438,57 +476,70 @@ if {$step eq "route"} {
   repair_log "wires of [dict size $entries_before] nets recorded"
 
   # GUIDES
-  # Only the nets to route keep their guides while the router runs. With every guide of the
-  # design, track assignment laid out all 92,000 nets again beside their wires (74 s against
-  # 12 s in the probe). The other nets get their guides back, in the same order, before
-  # write_db, since the incremental global route of a later repair needs their usage.
+  # In the incremental mode only the nets to route keep their guides while the router runs.
+  # With every guide of the design, track assignment laid out all 92,000 nets again beside
+  # their wires (74 s against 12 s in the probe). The other nets get their guides back, in the
+  # same order, before write_db, since the incremental global route of a later repair needs
+  # their usage. With FLOW_REPAIR_ROUTE = all every net keeps its guides.
   set kept_guides {}
-  foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
-    set saved {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
-        [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  if {$::env(FLOW_REPAIR_ROUTE) eq "incremental"} {
+    foreach net [$block getNets] {
+      if {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
+      set saved {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+          [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      }
+      lappend kept_guides $net $saved
+      $net clearGuides
     }
-    lappend kept_guides $net $saved
-    $net clearGuides
+    repair_log "guides set aside for [expr {[llength $kept_guides] / 2}] routed nets"
   }
-  repair_log "guides set aside for [expr {[llength $kept_guides] / 2}] routed nets"
 
-  # INCREMENTAL DETAILED ROUTE
-  # The router routes only the nets without wires, but its first pass visits every clip of
-  # the die whatever the number of nets, and its memory grows with the clips done: with the
-  # stock clips of 7 gcells the probe on route-8's database passed 17 GB a fifth of the way
-  # through the pass and was still rising, while clips of 3 gcells held it at 15.4 GB
-  # (runs/repair-9.rst). The passes are therefore run one by one, the first with clips of
-  # FLOW_REPAIR_CLIP gcells and the later ones as the router's own schedule has them.
+  # DETAILED ROUTE
   # A pin without an access point (DRT-1231) stops the router only at the end of a batch,
   # and the error that the session sees names no pin, so the pins are read from the log.
   # Their nets are listed for the next attempt, and the session ends with status 2 for make
   # to start it.
   set log $stage/detail_$attempt.log
-  set route_args [list -output_drc $stage/drc.rpt -output_maze $stage/maze.log -save_guide_updates \
-    -no_pin_access -single_step_dr -verbose 1]
-  # size, offset, maze iterations, DRC, marker and fixed-shape costs, marker decay, rip-up
-  # (3 incremental, 0 around violations) and guide following, as the router's schedule has them
-  set passes [list \
-    [list 7 -2 3 8 8 8 0.95 3 1] [list 7 -5 3 8 8 8 0.95 3 1] \
-    [list 7 0 8 8 32 16 0.95 0 0] [list 7 -1 8 8 32 16 0.95 0 0] [list 7 -2 8 8 32 16 0.95 0 0] \
-    [list 7 -3 8 8 32 16 0.95 0 0] [list 7 -4 8 8 32 16 0.95 0 0] [list 7 -5 8 8 32 16 0.95 0 0] \
-    [list 7 -6 8 8 32 16 0.95 0 0] [list 7 0 8 16 32 24 0.95 0 0] [list 7 -1 8 16 32 24 0.95 0 0] \
-    [list 7 -2 8 16 32 24 0.95 0 0] [list 7 -3 8 16 32 24 0.95 0 0] [list 7 -4 8 16 32 24 0.95 0 0] \
-    [list 7 -5 8 16 32 32 0.95 0 0] [list 7 -6 8 16 32 32 0.95 0 0]]
-  proc repair_detailed_route {} {
-    detailed_route {*}$::route_args
-    drt::step_dr $::env(FLOW_REPAIR_CLIP) 0 3 8 0 8 0.95 3 1
-    repair_log "first pass done, [drt::detailed_route_num_drvs] violations"
-    foreach pass $::passes {
-      if {[drt::detailed_route_num_drvs] == 0} break
-      drt::step_dr {*}$pass
-      repair_log "pass done, [drt::detailed_route_num_drvs] violations"
+  if {$::env(FLOW_REPAIR_ROUTE) eq "all"} {
+    # The router runs its own schedule in one call. Pin access is not searched again, since
+    # taking out wires moves no cell and no pin, so the access points that the repair session
+    # found on this placement still hold.
+    proc repair_detailed_route {} {
+      detailed_route -output_drc $::stage/drc.rpt -output_maze $::stage/maze.log -save_guide_updates \
+        -no_pin_access -verbose 1
     }
-    drt::step_end
+  } else {
+    # The router routes only the nets without wires, but its first pass visits every clip of
+    # the die whatever the number of nets, and its memory grows with the clips done: with the
+    # stock clips of 7 gcells the probe on route-8's database passed 17 GB a fifth of the way
+    # through the pass and was still rising, while clips of 3 gcells held it at 15.4 GB
+    # (runs/repair-9.rst). The passes are therefore run one by one, the first with clips of
+    # FLOW_REPAIR_CLIP gcells and the later ones as the router's own schedule has them.
+    set route_args [list -output_drc $stage/drc.rpt -output_maze $stage/maze.log -save_guide_updates \
+      -no_pin_access -single_step_dr -verbose 1]
+    # size, offset, maze iterations, DRC, marker and fixed-shape costs, marker decay, rip-up
+    # (3 incremental, 0 around violations) and guide following, as the router's schedule has them
+    set passes [list \
+      [list 7 -2 3 8 8 8 0.95 3 1] [list 7 -5 3 8 8 8 0.95 3 1] \
+      [list 7 0 8 8 32 16 0.95 0 0] [list 7 -1 8 8 32 16 0.95 0 0] [list 7 -2 8 8 32 16 0.95 0 0] \
+      [list 7 -3 8 8 32 16 0.95 0 0] [list 7 -4 8 8 32 16 0.95 0 0] [list 7 -5 8 8 32 16 0.95 0 0] \
+      [list 7 -6 8 8 32 16 0.95 0 0] [list 7 0 8 16 32 24 0.95 0 0] [list 7 -1 8 16 32 24 0.95 0 0] \
+      [list 7 -2 8 16 32 24 0.95 0 0] [list 7 -3 8 16 32 24 0.95 0 0] [list 7 -4 8 16 32 24 0.95 0 0] \
+      [list 7 -5 8 16 32 32 0.95 0 0] [list 7 -6 8 16 32 32 0.95 0 0]]
+    proc repair_detailed_route {} {
+      detailed_route {*}$::route_args
+      drt::step_dr $::env(FLOW_REPAIR_CLIP) 0 3 8 0 8 0.95 3 1
+      repair_log "first pass done, [drt::detailed_route_num_drvs] violations"
+      foreach pass $::passes {
+        if {[drt::detailed_route_num_drvs] == 0} break
+        drt::step_dr {*}$pass
+        repair_log "pass done, [drt::detailed_route_num_drvs] violations"
+      }
+      drt::step_end
+    }
   }
   if {[catch {tee -file $log repair_detailed_route} message]} {
     set handle [open $log]
@@ -547,7 +598,7 @@ if {$step eq "route"} {
   repair_log "guides restored"
 
   # REROUTED NETS
-  set rerouted [dict merge [repair_read_nets $stage/repaired.txt] $access $router]
+  set rerouted [dict merge [repair_read_nets $stage/repaired.txt] $cleared $access $router]
   repair_write_nets $stage/rerouted.txt $rerouted
   set reasons {}
   dict for {name reason} $rerouted {
