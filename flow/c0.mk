@@ -51,10 +51,15 @@ $(C0_SDC_FUNC) $(C0_SDC_SHIFT): $(C0)/constraints/ote_c0_%.sdc: constraints/ote_
 
 # START
 # B0's finished database and its parasitics, copied.
+# The repair stage's inner make runs with C0's folder as B0's, so there these rules would
+# copy C0's own final database and call the inner make again. It takes backend.mk's repair
+# recipe and the copy as it is.
+ifneq ($(FB),$(C0))
 $(C0)/start/ote.odb: $(FB)/final/ote.odb
 	@mkdir -p $(dir $@)
 	cp $(FB)/final/ote.spef $(C0)/start/ote.spef
 	cp $< $@
+endif
 
 # POST-ROUTE REPAIR
 # The functional SDC, read with scan_en free, times the shift paths as well, so hold is
@@ -73,10 +78,12 @@ C0_REPAIR_ROUTE ?= all
 C0_REPAIR ?= 0
 C0_ECO_FROM := $(if $(filter 1,$(C0_REPAIR)),$(C0)/repair,$(C0)/start)
 
+ifneq ($(FB),$(C0))
 $(C0)/repair/ote.odb: $(C0)/start/ote.odb $(C0_SDC_FUNC) FORCE
 	$(MAKE) --no-print-directory FLOW_BUILD=$(C0) FLOW_REPAIR_IN=$(C0)/start/ote.odb \
 	  FLOW_REPAIR_SPEF=$(C0)/start/ote.spef FLOW_SDC=$(C0_SDC_FUNC) FLOW_HOLD_MARGIN=$(C0_HOLD_MARGIN) \
 	  FLOW_DATA_SLEW=$(C0_DATA_SLEW) FLOW_REPAIR_ROUTE=$(C0_REPAIR_ROUTE) $@
+endif
 
 # ECO
 # The tree is frozen, and sign-off counts a flavour swap of a tree cell as a change of the
