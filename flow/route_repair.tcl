@@ -329,6 +329,10 @@ if {$step eq "repair"} {
   # Only the cells that the repair added or resized may move. Every other cell is held FIRM
   # while detailed placement runs, since a moved cell would make all its nets dirty and lose
   # their wires.
+  # A finished database, such as B0's that C0 starts from, has every row filled, and the new
+  # cells found no site (DPL-0036 on 4,582 of 4,939). Its fill is taken out here, and the
+  # finishing stage fills the rows again.
+  remove_fillers
   set held {}
   foreach inst [$block getInsts] {
     if {![dict exists $changed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
