@@ -64,10 +64,16 @@ endif
 # POST-ROUTE REPAIR
 # The functional SDC, read with scan_en free, times the shift paths as well, so hold is
 # repaired in both modes. The hold margin is 5 ps above C0's 10 ps of uncertainty, the same
-# 15 ps as B0's 10 ps margin above 5 ps. The changed nets are estimated from Steiner trees,
-# so their transition target keeps 5 ps below the 80 ps limit, as the tree's 75 ps does.
+# 15 ps as B0's 10 ps margin above 5 ps.
 C0_HOLD_MARGIN ?= 5
-C0_DATA_SLEW ?= 75
+# The transition target is the limit itself. At 75 ps the repair changed 4,939 cells (5.3% of
+# B0's, over the budget before any flavour swap), and at 80 ps 2,344. Pins that the route
+# leaves over 80 ps go to the ECO's flavour swaps.
+C0_DATA_SLEW ?= 80
+# The repair may spend B0's setup slack (+8.0 ps at SS in route-10) but not more, so the result
+# is kept while neither worst slack is more than 8 ps below the start's. The ECO's hold pass
+# and sign-off judge hold afterwards.
+C0_REPAIR_TOLERANCE ?= 8
 # Every signal net is routed again, since the incremental route of the changed nets stopped on
 # pins without access points at untouched nets (runs/repair-9.rst).
 C0_REPAIR_ROUTE ?= all
@@ -82,7 +88,8 @@ ifneq ($(FB),$(C0))
 $(C0)/repair/ote.odb: $(C0)/start/ote.odb $(C0_SDC_FUNC) FORCE
 	$(MAKE) --no-print-directory FLOW_BUILD=$(C0) FLOW_REPAIR_IN=$(C0)/start/ote.odb \
 	  FLOW_REPAIR_SPEF=$(C0)/start/ote.spef FLOW_SDC=$(C0_SDC_FUNC) FLOW_HOLD_MARGIN=$(C0_HOLD_MARGIN) \
-	  FLOW_DATA_SLEW=$(C0_DATA_SLEW) FLOW_REPAIR_ROUTE=$(C0_REPAIR_ROUTE) $@
+	  FLOW_DATA_SLEW=$(C0_DATA_SLEW) FLOW_REPAIR_ROUTE=$(C0_REPAIR_ROUTE) \
+	  FLOW_REPAIR_TOLERANCE=$(C0_REPAIR_TOLERANCE) $@
 endif
 
 # ECO
