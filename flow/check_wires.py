@@ -102,7 +102,10 @@ def wire_figures(net):
                 digest.update(f"t{decoder.getTechVia().getName()}{last}".encode())
             elif opcode == odb.dbWireDecoder.RECT:
                 patches += 1
-                digest.update(f"r{layer}{last}{tuple(decoder.getRect())}".encode())
+        # The Python decoder cannot return a patch's rectangle (getRect wants four references),
+        # so the wire's raw entries go into the digest as well.
+        for index in range(wire.length()):
+            digest.update(f"{wire.getOpcode(index)},{wire.getData(index)};".encode())
     special = 0
     for swire in net.getSWires():
         for box in swire.getWires():
