@@ -79,8 +79,9 @@ C0_REPAIR_TOLERANCE ?= 8
 C0_REPAIR_ROUTE ?= all
 
 # B0's repair recipe is reused with C0's build folder, input and settings.
-# The stage stays off by default as in B0 (FLOW_REPAIR): its route sessions stop on pins
-# without access points (runs/repair-9.rst), so C0's ECO then reads B0's finished database.
+# The stage stays off by default, so C0's ECO reads B0's finished database. With every net
+# routed again it wrote a clean routed database, but its setup came out at -5.6 ps and the
+# stage's acceptance rejected it (runs/c0-11.rst).
 C0_REPAIR ?= 0
 C0_ECO_FROM := $(if $(filter 1,$(C0_REPAIR)),$(C0)/repair,$(C0)/start)
 

@@ -56,6 +56,11 @@ route-10     417614d     GDS, sign-off    +7.95     0            +5.32      0   
 c0-10        671705d     C0 ECO on        +8.0      0            +5.0       0         0      15,079 (54.3%)
              (C0         route-10, GDS,                          (10 ps
              stages)     sign-off                                uncert.)
+c0-11        36bbd7d     C0 repair with   +5.3      0            +5.1       0         0      15,291 (54.7%)
+             (C0         every signal                            (10 ps
+             stages)     net rerouted,                           uncert.)
+                         rejected; ECO
+                         and GDS by hand
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -110,4 +115,9 @@ on the finished database, and -26.1 and +5.5 ps on the routed database
 before the flavour-swap ECO (``route-10.rst``). For c0-10 they are
 OpenROAD's on C0's finished database, with C0's 10 ps of hold uncertainty. C0
 changes flavours only, so it has the same wires and no new DRC marker.
+
+For c0-11, WNS and hold are OpenROAD's on C0's finished database after the
+ECO, and overflow is that of the repair's incremental global route. The
+stage's own acceptance rejected its routed database (setup -5.6 ps), which
+was taken on to the ECO and finishing by hand (``c0-11.rst``).
 
