@@ -491,21 +491,29 @@ The bench and the flow have these known weaknesses:
   take hold buffers that cost setup at SS. A trial that hung late leaves on
   earlier nets nearby, by placement estimates, widened the skew from 118.6 to
   134.1 ps on route-2's tree and was not kept.
-- The base tree meets 75 ps of clock slew on placement estimates but not on
-  the routed wires: route-10 read 57.6 ps after the tree stage and 80.9 ps
-  routed, at the leaf buffers under ``u_migrate``'s ``g_read_row[3]`` row
-  clock gate, over DR-15's 75 ps and over C0's 80 ps transition limit. C0
-  cannot change the tree, so this pin stays in C0's slew miss.
-- The post-route size-and-buffer stage has not reached a routed database.
-  In incremental mode the detailed router keeps only the access points
+- Route-10's base tree meets 75 ps of clock slew on placement estimates but
+  not on the routed wires: 57.6 ps after the tree stage and 80.9 ps routed,
+  at the branch buffers under ``u_migrate``'s ``g_read_row[3]`` row clock
+  gate, over DR-15's 75 ps. The tree stage now splits such 16-load nets
+  under copies of their driver, and the trial route-11 read 45.5 ps after
+  the tree and 57.7 ps routed, with no clock pin over 75 ps. No ``make
+  signoff`` has yet built B0 with the split, so the B0 that is signed off
+  (route-10) and C0 on it still carry the 80.9 ps pin.
+- The post-route size-and-buffer stage in incremental mode has not reached
+  a routed database. The detailed router keeps only the access points
   inside a clip, so a pin that crosses a clip edge by a few nanometres can
   be left with none, and the session stops on DRT-1231 at a net that the
-  repair never touched (``runs/repair-9.rst``). Each stop costs 20 to 55 min.
-  Until it works, C0 is flavour swaps only and its wire-bound transition
-  misses (817 pins over 80 ps at SS on route-10) stand.
-- On this machine a setup repair move on global routes reroutes the changed
-  nets over the whole grid, so the repair on route-10's global routes took
-  37 min and printed no progress between its first and its 1,510th move.
+  repair never touched (``runs/repair-9.rst``). C0 therefore routes every
+  signal net again on its guides (``FLOW_REPAIR_ROUTE`` = ``all``), which
+  took 86 min at 6 threads in c0-11 and left 48 pins over 80 ps at SS after
+  the ECO. The repair estimates its buffered nets on Steiner trees, and the
+  routed wires put 752 pins back over 80 ps. The router also rerouted 108
+  clock nets in its passes around markers, so C0's tree wires are not all
+  B0's, though its cells, places and sinks are.
+- The setup repair on the global routes takes 26 to 37 min and prints no
+  progress between its first and its 1,200th or so move. Most of its time
+  goes to the timer's updates, with part in rerouting the changed nets
+  (stack samples in route-11).
 - The mutant draw of this RTL holds a change in bank 6's write buffer
   (``ote_dir_wbuf``, line 86: the value assigned to ``load_free`` after
   ``if (!valid[i])`` stuck at 0). Route-10's sign-off run proved it

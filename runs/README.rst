@@ -61,6 +61,10 @@ c0-11        36bbd7d     C0 repair with   +5.3      0            +5.1       0   
              stages)     net rerouted,                           uncert.)
                          rejected; ECO
                          and GDS by hand
+route-11     1750655     GDS (trial from  +7.8      0            +5.1       0         0      15,064 (54.3%)
+             (tree),     route-10's
+             213621e     placement)
+             (route)
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -123,3 +127,8 @@ ECO, and overflow is that of the repair's incremental global route. The
 stage's own acceptance rejected its routed database (setup -5.6 ps), which
 was taken on to the ECO and finishing by hand (``c0-11.rst``).
 
+For route-11, WNS and hold are OpenROAD's on the finished database after the
+flavour-swap ECO (-19.3 and +4.1 ps routed, before it). It began at the tree
+stage on copies of route-10's earlier stages, and its global-route stage,
+one of three compared on the same tree database, estimated every repair on
+Steiner trees (``route-11.rst``).

@@ -24,23 +24,27 @@ channel between the columns.
 
 B0's figures come from run `route-10` (`runs/route-10.rst`): `make signoff`
 from an empty build in a clean clone of commit `417614d` at 12 threads.
-C0's come from run `c0-10` (`runs/c0-10.rst`): the C0 stages of commit
-`671705d` on route-10's finished database. The RTL, constraints and B0's
-stage scripts are the same at this commit, but for a comment and a switch
-in the global-route stage whose default keeps its behaviour. The other
-changes since `417614d` are C0's stages, the make targets, the post-route
-repair stage (off), the landing checks and the records. The bench figures
-are from the bench check of c0-10's sign-off run (the same RTL). OpenROAD figures are on extracted parasitics with
-propagated clocks.
+Its sign-off verdict comes from a second run of the sign-off command on the
+same database at `85d6eec`. C0's come from run `c0-10` (`runs/c0-10.rst`):
+the C0 stages of commit `671705d` on route-10's finished database, with
+C0's flavour swaps alone; run `c0-11` (`runs/c0-11.rst`) added the
+size-and-buffer stage and is given where it changed a figure. The RTL and
+constraints are the same at this commit. The flow has changed since
+`417614d` in the tree stage (wide nets split), the global-route stage (slew
+repair on Steiner estimates), C0's stages and the make targets, and these
+changes were tried in run `route-11` (`runs/route-11.rst`) but have not yet
+been through a `make signoff`. The bench figures are from the bench check of
+c0-10's sign-off run (the same RTL). OpenROAD figures are on extracted
+parasitics with propagated clocks.
 
 | Target | Specification | B0 (route-10) | C0 (c0-10) |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) | routed at 1.111 ns | the same |
 | Worst setup slack | 0 at SS, TT and FF | +7.95 ps at SS, +189.3 ps at TT, +265.0 ps at FF, both modes (sign-off); -26.1 ps routed before the flavour-swap ECO | +8.0 ps at SS (OpenROAD); sign-off's slack check passes at every corner in both modes |
 | Worst hold slack | 0 at SS, TT and FF, 5 ps (B0) or 10 ps (C0) of uncertainty | +5.32 ps (FF), +9.29 ps (TT), +17.05 ps (SS), both modes (sign-off) | +5.0 ps at 10 ps of uncertainty (OpenROAD); sign-off's slack check passes |
-| Max transition | 120 ps (B0), 80 ps (C0) | no pin over 120 ps at any corner (worst 111.1 ps at SS, `u_payload_q` data_q[27]; sign-off) | fails: 817 pins over 80 ps at SS, 106 at TT, 92 at FF (worst 106.6 ps, `u_payload_q` data_q[27]), both modes |
+| Max transition | 120 ps (B0), 80 ps (C0) | no pin over 120 ps at any corner (worst 111.1 ps at SS, `u_payload_q` data_q[27]; sign-off) | fails: 817 pins over 80 ps at SS, 106 at TT, 92 at FF (worst 106.6 ps, `u_payload_q` data_q[27]), both modes; c0-11: 48 at SS, none at TT or FF (worst 91.4 ps; sign-off's electrical check) |
 | Port registers from the mean clock arrival | within 55.6 ps at SS and FF | 40.6 ps at SS, 36.2 ps at TT, 33.4 ps at FF from the mean (sign-off's port_skew passes); `make check-clocks` passes on this item | the same tree; sign-off's clocks check not judged at landing (below) |
-| Clock slew of the base tree at SS | at most 75 ps (DR-15) | fails: 80.9 ps at a leaf buffer of `u_migrate`'s `g_read_row[3]` row clock, 4 of 26,628 clock pins over 75 ps (`make check-clocks`) | the same tree, frozen |
+| Clock slew of the base tree at SS | at most 75 ps (DR-15) | fails: 80.9 ps at a branch buffer of `u_migrate`'s `g_read_row[3]` row clock, 4 of 26,628 clock pins over 75 ps (`make check-clocks`); the trial route-11 with the tree's wide nets split read 57.7 ps, none over 75 | the same tree, frozen (80.4 ps in c0-11) |
 | Commands, completions per 1,000 cycles | 1,000, 1,000 | 1,000, 1,000 (bench) | the same RTL |
 | Decision latency | at most 8 cycles | 7; peer-in latency 8; staging ship every 4 cycles (bench) | the same RTL |
 | Utilization | 53% | 54.3% of the core (15,079 um2 of cells, 16,056 um2 of macros) | 54.3% |
@@ -49,7 +53,7 @@ propagated clocks.
 | SLVT share | at most 35% of instances | 4.4% | 5.6% |
 | Static IR drop | 3% per rail | 1.04% on VDD, 0.99% on VSS (sign-off); 94.9 mW at TT on the workload run | not judged yet: its full run stopped there for want of the shift-mode SDC, and the run again was not finished at landing (below); C0's grid is B0's |
 | Hold buffers | under 10% of the standard-cell area (C0) | 3.01% (453.3 of 15,079 um2; `make check-hold-area`) | 3.01% |
-| ECO size | at most 5% of B0's instances added or resized (C0) | | 1,596 flavour swaps (1.7%); sign-off's goals and frozen checks pass |
+| ECO size | at most 5% of B0's instances added or resized (C0) | | 1,596 flavour swaps (1.7%); sign-off's goals and frozen checks pass; c0-11: 2,214 cells added and 396 resized (2.81%), frozen passes |
 | Equivalence, DRC, LVS | pass | pass (equiv, rtl, drc, lvs, gatesim; sign-off) | pass (equiv, rtl, drc, lvs, gatesim in C0's full run) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS from a second run of the sign-off command on route-10's database at `85d6eec` (27 checks passed); the first run ended SIGNOFF FAIL only on three stale pending rows (below) | SIGNOFF FAIL: electrical (slew at 80 ps) fails; power, ir, clocks, sdc, constrained and exceptions not judged at landing; every other check passes across two runs (below) |
 
@@ -79,12 +83,21 @@ Closed:
   and +8.0 ps after the flavour-swap ECO, hold +5.3 ps, port registers within
   41.4 ps of the mean at SS and 32.8 ps at FF, no pin over 120 ps; the flow's
   margins held against the measured losses (`doc/implementation.rst`);
+  SIGNOFF PASS on its database (second sign-off run, at `85d6eec`);
+- the base tree's clock slew at routed wires (DR-15) in the trial route-11:
+  57.7 ps at SS and no clock pin over 75 ps, with the same setup and hold
+  after the ECO (+7.8 and +5.1 ps); the global-route stage's slew repair in
+  under a minute instead of 21.5 min, at the same slack after the reroute;
 - C0's stages, constraints and sign-off configuration (`flow/c0.mk`,
   `signoff/ote_c0.toml` with its `[frozen]` table and the 5% goal), the hold
   buffer area check with its bad input, and `make signoff` building both
   revisions; on route-10's database C0's flavour-swap ECO (`runs/c0-10.rst`)
   passes slack at 10 ps of hold uncertainty, frozen, goals (1.7% changed),
   equivalence, rtl, DRC, LVS and gatesim;
+- C0's size-and-buffer stage with every signal net routed again
+  (`runs/c0-11.rst`): a clean routed database in one route session, and
+  after the ECO setup +5.3 ps, hold +5.1 ps at 10 ps of uncertainty, 2.81%
+  of B0's instances changed, frozen, slack, routing and parasitics passing;
 - the hand-off views of both revisions (`make handoff`, `make c0-handoff`),
   each Liberty view written in a session that loads its corner alone, and
   the integration note's clock, scan and rebuild sections from route-10;
@@ -100,26 +113,29 @@ Open:
   --record` on the same database at `85d6eec` gave SIGNOFF PASS with the same
   figures (`runs/route-10.rst`). The own checks on B0 ran to the end: only
   `check-clocks` fails, on the clock slew below.
-- The base tree's clock slew is 80.9 ps at SS on the routed wires, over the
-  75 ps of DR-15 and over C0's 80 ps transition limit, at the leaf buffers
-  under `u_migrate`'s `g_read_row[3]` row clock gate. The tree stage read
-  57.6 ps there on placement estimates. C0 may not change the tree, so this
-  fails `make check-clocks` on both revisions and counts in C0's slew miss.
-- C0's transition limit: 817 pins over 80 ps at SS after its flavour swaps
-  (5,602 before). They are wire-bound and need sizing and buffers, which the
-  post-route size-and-buffer stage should give, but that stage has not yet
-  reached a routed database: its detailed route sessions stop on DRT-1231 at
-  untouched pins that cross a clip edge, 20 to 55 min a stop
-  (`runs/repair-9.rst`). It stays off (`FLOW_REPAIR`, `C0_REPAIR`).
-- C0's sign-off is split over two runs: the full run of `c0-10` read no
-  shift-mode SDC (the file was written only with the hand-off views), so
-  eleven checks stopped, and they were run again with `--only` once the file
-  was there. `make signoff` now writes it first. No single full C0 run has
-  been made.
+- The signed-off B0 (route-10) has a clock slew of 80.9 ps at SS on the
+  routed wires, over DR-15's 75 ps, at the branch buffers under
+  `u_migrate`'s `g_read_row[3]` row clock gate. The tree stage now splits
+  those nets, and route-11 read 57.7 ps with them split, but route-11 is a
+  trial from route-10's placement with no sign-off run, so the pending row
+  stands until a `make signoff` builds B0 with the split. C0 may not change
+  the tree, so C0 on route-10 keeps the pin (80.4 ps in c0-11).
+- C0's transition limit: 48 pins over 80 ps at SS (none at TT or FF) in
+  c0-11, where the size-and-buffer stage routed every signal net again and
+  the ECO swapped flavours. The stage's own acceptance rejected its routed
+  database (setup -5.6 ps), and the ECO and finishing ran on it by hand; the
+  stage's tolerance is now 15 ps and C0 uses the stage by default
+  (`C0_REPAIR` = 1), with no run yet at those settings. c0-10, with swaps
+  alone, left 817.
+- No single full C0 sign-off run has been made: c0-10's was split over two
+  runs (its first read no shift-mode SDC), and c0-11 ran six checks only.
 - `make signoff` took longer than 5 hours: route-10 reached B0's GDS in
   3 h 49 min, and B0's sign-off run then took 2 h 41 min beside C0's
-  stages and sign-off runs (6 h 36 min in all). The global-route session is the longest stage
-  (84 min), in which each repair move reroutes over the whole grid.
+  stages and sign-off runs (6 h 36 min in all). The global-route stage's
+  slew repair now takes under a minute (21.5 min before), but its setup
+  repair still takes 26 to 37 min, and C0's full route adds about 86 min at
+  6 threads before C0's sign-off run. Both revisions in one `make signoff`
+  are not expected to fit 5 hours yet.
 - The release (`v1.0`, `signoff run --release`) is not made.
 - The open weaknesses listed at the end of `doc/design_review.rst`.
 
@@ -136,10 +152,10 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make check` | `signoff run` on lock, design, bench, coverage and mutants beside `make ci-flow`, then the unknown-state check, the core reset gating check, the lane checks, the bad inputs of the own checks and the ECO acceptance cases (`make check-eco-accept`) |
 | `make ci-flow` | synthesis, floorplan and power grid, the early sign-off on that database, and the floorplan check with its bad-input case |
 | `make place` | through detailed placement, into `build/ote/` |
-| `make final` | scan, clock tree, global routing with repair, detailed routing, the post-route repair when `FLOW_REPAIR` = 1 (off by default), the post-route ECO (flavour swaps only), fill and GDS |
+| `make final` | scan, clock tree, global routing with repair, detailed routing, the post-route size-and-buffer stage when `FLOW_REPAIR` = 1 (off for B0), the post-route ECO (flavour swaps only), fill and GDS |
 | `make handoff` | the views for chip integration in `build/ote/handoff/`: GDS, abstract LEF, one Liberty view for each corner (SS, FF), netlist, SPEF and the SDC of both modes |
 | `make signoff` | B0 from synthesis to GDS, then side by side: `signoff run` on `signoff/ote.toml`, B0's hand-off views and own checks, and C0 (its ECO on a copy of B0's finished database, its hand-off views, own checks and `signoff run` on `signoff/ote_c0.toml`); both runs' figures go to `runs/signoff.csv` |
-| `make c0-final`, `make c0-handoff` | C0 into `build/ote_c0/`: its SDCs written from B0's with only the hold uncertainty and the transition limit changed, the ECO on a copy of B0's finished database, fill, GDS, and the same views as B0's |
+| `make c0-final`, `make c0-handoff` | C0 into `build/ote_c0/`: its SDCs written from B0's with only the hold uncertainty and the transition limit changed, the size-and-buffer stage on a copy of B0's finished database with every signal net routed again, the flavour-swap ECO, fill, GDS, and the same views as B0's |
 | `make check-hold-area` | hold buffers against the standard-cell area of B0's and C0's finished databases (bar 10%); `check-hold-area-bad` rejects a committed bad layout |
 | `make check-layout`, `check-clocks`, `check-scan`, `check-xprop`, `check-power-sources`, `check-reset-gate`, `check-lanes` | the own checks; each has a `-bad` target on a committed bad input (`check-power-sources` has `power-sources-bad`); `check-wires-bad` shows the post-route repair's wire check failing |
 | `make route-estimate` | a global route without repair on a placed or tree database, for comparing floorplans (`runs/floorplan-9.rst`) |
