@@ -134,8 +134,21 @@ Sign-off
 --------
 
 ``signoff run signoff/ote.toml --only slack,clocks,electrical,parasitics -j 9``
-was started on the finished database at 16:32 and had not finished when this
-record was written.
+ran on the finished database from 16:32. Slack and parasitics passed, and
+electrical failed on four pins over 120 ps at SS that the ECO's slew passes
+could not reach (it counted six), on long nets of placement buffers::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst _081990_/A2 0.1305 ns (at most 0.12),
+         place37130/A 0.1275 ns (at most 0.12)
+         fail slew/shift/SS: (the same)
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+
+Route-10 left two pins over 120 ps before its ECO and none after. Whether
+these four come from the setup repair on Steiner estimates, which is no
+longer the default, was not checked. The clocks check had not finished at
+17:11, when this record was written.
 
 What failed or was not run
 --------------------------
@@ -143,6 +156,8 @@ What failed or was not run
 - Route-11 is a trial. It began at the tree stage on route-10's placement,
   and its global-route stage had all repairs on Steiner estimates, which is
   no longer the default. It is not a ``make signoff``.
-- Of the sign-off command only the four timing checks above were started.
+- Of the sign-off command only the four timing checks above were started,
+  and the clocks check had no result when the record was written.
+- Four pins over 120 ps at SS remain on the finished database (above).
 - Stage times were taken beside other work, and the three global-route
   runs had different thread counts.

@@ -86,8 +86,10 @@ Closed:
   SIGNOFF PASS on its database (second sign-off run, at `85d6eec`);
 - the base tree's clock slew at routed wires (DR-15) in the trial route-11:
   57.7 ps at SS and no clock pin over 75 ps, with the same setup and hold
-  after the ECO (+7.8 and +5.1 ps); the global-route stage's slew repair in
-  under a minute instead of 21.5 min, at the same slack after the reroute;
+  after the ECO (+7.8 and +5.1 ps; sign-off's slack check passes), though
+  sign-off's electrical check found four pins over 120 ps at SS there; the
+  global-route stage's slew repair in under a minute instead of 21.5 min, at
+  the same slack after the reroute;
 - C0's stages, constraints and sign-off configuration (`flow/c0.mk`,
   `signoff/ote_c0.toml` with its `[frozen]` table and the 5% goal), the hold
   buffer area check with its bad input, and `make signoff` building both
