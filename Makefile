@@ -44,8 +44,10 @@ signoff: final
 signoff-views: handoff
 	$(MAKE) --no-print-directory signoff-own
 
+# C0's stages run at a lower scheduling priority, so that B0's sign-off run beside them gets the
+# cores first; the thread counts are pinned either way, so the results do not change.
 signoff-c0:
-	$(MAKE) c0-final c0-handoff
+	nice -n 10 $(MAKE) c0-final c0-handoff
 	$(MAKE) -k -j2 --output-sync=target signoff-own-c0 signoff-command-c0
 
 signoff-own:

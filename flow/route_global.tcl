@@ -125,6 +125,16 @@ if {$::env(FLOW_ROUTE_REPAIR)} {
     }
   }}]
   set_dont_use $::env(FLOW_DONT_USE)
+  # The slew repair on Steiner estimates leaves nets whose routes read far more: on route-11's
+  # global routes 93 pins read over 80 ps after this stage, up to 111.5 ps, and after detailed
+  # routing and the ECO four pins of such nets stood over the 120 ps limit at SS, where a
+  # flavour swap cannot reach. A second slew repair on the global routes, after the hold
+  # buffers have added their loads, reaches only the nets that are still over, so few nets
+  # are rerouted.
+  repair_step slew-routes [list apply {{} {
+    est::set_parasitics_src global_routing
+    repair_design
+  }}]
   repair_step legalize [list apply {{} {
     detailed_placement -max_displacement $::env(FLOW_HOLD_DISPLACEMENT)
     check_placement -verbose
