@@ -126,3 +126,11 @@ then read -7.2 ps. With the slew repair on Steiner estimates and the setup
 repair on routed parasitics, the routes read +5.1 ps of setup and +8.4 ps
 of hold, as with every net routed as it changed (+5.1 and +7.6 ps;
 ``runs/route-11.rst``).
+
+The Steiner estimate misjudges some long nets, though. On those routes 93
+pins read over 80 ps after the stage (worst 111.5 ps), and in route-11's
+finished database four pins of such nets stood over the 120 ps limit at SS,
+which the flavour-swap ECO cannot reach. The stage therefore repairs slew a
+second time on the global routes after the hold repair, so that the hold
+buffers' loads are counted too. That pass reaches only the nets still over
+the target, so few nets are rerouted.
