@@ -65,6 +65,9 @@ export FLOW_ROUTE_SETUP_REPAIR ?= 1
 # Parasitics of the nets that the slew repair on global routes changes: routes or steiner
 # (flow/route_global.tcl, REPAIR ON GLOBAL ROUTES).
 export FLOW_ROUTE_REPAIR_ESTIMATE ?= steiner
+# Passes of the slew repair on the rerouted nets at the end of the session (flow/route_global.tcl,
+# SLEW ON THE REROUTED NETS); each one runs only where a pin is still over the target.
+export FLOW_ROUTE_SLEW_PASSES ?= 2
 # Setup margin of the repair on the global routes: the loss from the global routes to the
 # extracted wires in route-8 (-72.9 to -121.0 ps; doc/implementation.rst, Margins).
 export FLOW_ROUTE_SETUP_MARGIN ?= 50
@@ -191,7 +194,7 @@ $(FB)/cts/ote.odb: $(FB)/cts/inputs.key
 # after writing resume.odb, and the next session routes that database from scratch and goes
 # on from there (at most three more).
 $(FB)/route/global.key: $(FB)/cts/ote.odb FORCE
-	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_global.tcl flow/congestion_map.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_ITERATIONS) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_ROUTE_SETUP_LIMIT) $(FLOW_ROUTE_HOLD_LIMIT) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_DATA_SLEW) $(FLOW_CLOCK_SLEW) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_ROUTE_REPAIR) $(FLOW_ROUTE_REPAIR_TNS) $(FLOW_ROUTE_SETUP_REPAIR) $(FLOW_ROUTE_REPAIR_ESTIMATE))
+	$(call flow_key,$< $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_global.tcl flow/congestion_map.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_ITERATIONS) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_ROUTE_SETUP_LIMIT) $(FLOW_ROUTE_HOLD_LIMIT) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_DATA_SLEW) $(FLOW_CLOCK_SLEW) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_HOLD_DISPLACEMENT) $(FLOW_DONT_USE) $(FLOW_ROUTE_REPAIR) $(FLOW_ROUTE_REPAIR_TNS) $(FLOW_ROUTE_SETUP_REPAIR) $(FLOW_ROUTE_REPAIR_ESTIMATE) $(FLOW_ROUTE_SLEW_PASSES))
 
 $(FB)/route/global.odb: $(FB)/route/global.key
 	rm -f $(FB)/route/resume.odb $(FB)/route/global_*.log

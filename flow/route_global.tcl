@@ -61,6 +61,7 @@ if {$resumed} {
 } else {
   set file [open $steps_file w]
   close $file
+  file delete {*}[glob -nocomplain $stage/global_route_slew_*.rpt]
 }
 proc repair_step {name command} {
   upvar done done steps_file steps_file
@@ -125,16 +126,6 @@ if {$::env(FLOW_ROUTE_REPAIR)} {
     }
   }}]
   set_dont_use $::env(FLOW_DONT_USE)
-  # The slew repair on Steiner estimates leaves nets whose routes read far more: on route-11's
-  # global routes 93 pins read over 80 ps after this stage, up to 111.5 ps, and after detailed
-  # routing and the ECO four pins of such nets stood over the 120 ps limit at SS, where a
-  # flavour swap cannot reach. A second slew repair on the global routes, after the hold
-  # buffers have added their loads, reaches only the nets that are still over, so few nets
-  # are rerouted.
-  repair_step slew-routes [list apply {{} {
-    est::set_parasitics_src global_routing
-    repair_design
-  }}]
   repair_step legalize [list apply {{} {
     detailed_placement -max_displacement $::env(FLOW_HOLD_DISPLACEMENT)
     check_placement -verbose
@@ -144,6 +135,36 @@ if {$::env(FLOW_ROUTE_REPAIR)} {
   repair_step reroute [list tee -file $stage/global_route_repair.rpt [list global_route -end_incremental \
     -congestion_report_file $stage/congestion_repair.rpt -allow_congestion -verbose]]
   set overflow_report $stage/global_route_repair.rpt
+
+  # SLEW ON THE REROUTED NETS
+  # The reroute at the end of the session detours some nets that the repairs left under the
+  # target. On route-12's global routes 91 pins read over 80 ps after it (worst 115.3 ps, an
+  # AND2x2 driving u_engine.fwd_data[35]), where a slew repair on the same nets just before
+  # the reroute had found 4 violations; the same netlist routed afresh read 56 ps at that
+  # pin. After detailed routing eight of them stood over the 120 ps limit at SS, up to
+  # 132.5 ps, out of reach of the ECO's flavour swaps. So each pass here estimates every net
+  # on its rerouted wires, and where a pin is still over the target it repairs slew in a new
+  # incremental session, legalizes and reroutes the changed nets.
+  for {set pass 1} {$pass <= $::env(FLOW_ROUTE_SLEW_PASSES)} {incr pass} {
+    repair_step slew-rerouted-$pass [list apply {{stage pass} {
+      estimate_parasitics -global_routing
+      set over [sta::max_slew_violation_count]
+      puts [format "slew pass %d: %d pins over the targets, worst slack %.1f ps" $pass $over \
+        [expr {[sta::max_slew_check_slack] * 1e12}]]
+      if {$over == 0} {
+        return
+      }
+      global_route -start_incremental
+      repair_design
+      detailed_placement -max_displacement $::env(FLOW_HOLD_DISPLACEMENT)
+      check_placement -verbose
+      tee -file $stage/global_route_slew_$pass.rpt [list global_route -end_incremental \
+        -congestion_report_file $stage/congestion_slew_$pass.rpt -allow_congestion -verbose]
+    }} $stage $pass]
+    if {[file exists $stage/global_route_slew_$pass.rpt]} {
+      set overflow_report $stage/global_route_slew_$pass.rpt
+    }
+  }
   backend_freeze_tree 0
 }
 write_db $stage/routed.odb
