@@ -3,9 +3,6 @@ source flow/backend.tcl
 source flow/eco_accept.tcl
 flow_read_design {SS FF}
 set ::clock_tree_built 1
-flow_read_sdc
-backend_scan_enable_paths
-set_propagated_clock [all_clocks]
 set stage [flow_stage_dir]
 set block [ord::get_db_block]
 
@@ -28,6 +25,14 @@ if {![file isfile $::env(FLOW_ROUTE_SPEF)]} {
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(FLOW_ROUTE_SPEF)
 }
+# The SDC is read once the routed parasitics are in. Its port budgets count from the register
+# nearest the mean clock arrival, chosen when the SDC is read, and sign-off chooses it on the
+# extracted wires. Read before the parasitics, on route-12's routed database the choice fell on
+# another register, and the path from ing_valid to the clock gate of ingress slot 1 read
+# +13.8 ps where sign-off read -1.0 ps; read after them, -0.2 ps.
+flow_read_sdc
+backend_scan_enable_paths
+set_propagated_clock [all_clocks]
 
 proc eco_reports {stage label} {
   puts "$label"

@@ -2,9 +2,6 @@ source flow/common.tcl
 source flow/backend.tcl
 flow_read_design {SS FF}
 set ::clock_tree_built 1
-flow_read_sdc
-backend_scan_enable_paths
-set_propagated_clock [all_clocks]
 set stage [flow_stage_dir]
 set block [ord::get_db_block]
 
@@ -42,6 +39,10 @@ write_spef $stage/ote.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $stage/ote.spef
 }
+# The SDC follows the parasitics (flow/eco.tcl, PARASITICS OF THE ROUTED WIRES).
+flow_read_sdc
+backend_scan_enable_paths
+set_propagated_clock [all_clocks]
 
 # REPORTS
 puts "FINAL"

@@ -31,9 +31,13 @@ proc repair_log {message} {
     [expr {[clock seconds] - $::started}] [repair_memory] $message]
 }
 
-proc repair_read_timing {} {
+proc repair_read_design {} {
   flow_read_design {SS TT FF}
   set ::clock_tree_built 1
+}
+
+# The SDC follows the parasitics (flow/eco.tcl, PARASITICS OF THE ROUTED WIRES).
+proc repair_read_constraints {} {
   flow_read_sdc
   backend_scan_enable_paths
   set_propagated_clock [all_clocks]
@@ -146,7 +150,7 @@ proc repair_figures {label} {
 
 # REPAIR STEP
 if {$step eq "repair"} {
-  repair_read_timing
+  repair_read_design
   set block [ord::get_db_block]
 
   # PARASITICS
@@ -159,6 +163,7 @@ if {$step eq "repair"} {
   foreach corner {ss tt ff} {
     read_spef -corner $corner $::env(FLOW_ROUTE_SPEF)
   }
+  repair_read_constraints
   # The flow's own transition target is the C0 revision's 80 ps, not the SDC's 120 ps.
   set_max_transition $::env(FLOW_DATA_SLEW) [current_design]
   repair_log "parasitics read, transition target $::env(FLOW_DATA_SLEW) ps"
@@ -622,7 +627,7 @@ if {$step eq "route"} {
 }
 
 # REPORT STEP
-repair_read_timing
+repair_read_design
 foreach script {before changes route} {
   source $stage/$script.tcl
 }
@@ -635,6 +640,7 @@ write_spef $stage/ote.spef
 foreach corner {ss tt ff} {
   read_spef -corner $corner $stage/ote.spef
 }
+repair_read_constraints
 set after [repair_figures after]
 
 # REPORT
