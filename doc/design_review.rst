@@ -521,3 +521,19 @@ The bench and the flow have these known weaknesses:
   on a loaded machine, left it as an unproved survivor (28 of 30). The
   assignment it changes already gives 0, so it is most likely the proof's
   time, not a gap in the bench; that has not been checked further.
+- The flavour-swap ECO printed ``eco after slew: setup -1183.0 ps`` in
+  route-12 (and in a trial of the stage on route-12's routed database),
+  between slew swaps that reached three pins and a hold step that changed
+  no cell, after which it read +7.4 ps again. The ECO's acceptance and the
+  finishing stage read +7.4 ps, and sign-off's figure is its own, so no
+  result rests on that value, but its cause (most likely the timer's state
+  right after the swaps) has not been found.
+- The global-route stage's slew passes print their slack 10^12 times too
+  large (``sta::max_slew_check_slack`` already gives ps, and the print
+  scales it again). The pass's decision counts pins and does not use the
+  value. The print was left as route-13 ran it, so that every stage of
+  route-13 has the inputs of the commit that records it.
+- The placement, tree and global-route stages read the SDC before their
+  parasitics, so their port budgets count from a register chosen on
+  unrouted clock latencies (``doc/implementation.rst``, Constraints after
+  routing). The ECO judges the port paths again on the routed wires.

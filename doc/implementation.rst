@@ -127,10 +127,37 @@ repair on routed parasitics, the routes read +5.1 ps of setup and +8.4 ps
 of hold, as with every net routed as it changed (+5.1 and +7.6 ps;
 ``runs/route-11.rst``).
 
-The Steiner estimate misjudges some long nets, though. On those routes 93
-pins read over 80 ps after the stage (worst 111.5 ps), and in route-11's
+Some nets still read far more on their final routes. On route-11's routes
+93 pins read over 80 ps after the stage (worst 111.5 ps), and in its
 finished database four pins of such nets stood over the 120 ps limit at SS,
-which the flavour-swap ECO cannot reach. The stage therefore repairs slew a
-second time on the global routes after the hold repair, so that the hold
-buffers' loads are counted too. That pass reaches only the nets still over
-the target, so few nets are rerouted.
+which the flavour-swap ECO cannot reach. Route-12 added a second slew repair
+on the global routes after the hold repair, before legalization and the
+reroute. It found 4 violations, yet after the reroute 91 pins read over
+80 ps (worst 115.3 ps), and after detailed routing eight stood over 120 ps
+at SS (worst 132.5 ps). A probe showed the cause: the reroute after
+legalization detours some nets. The worst of them, an AND2x2 driving
+``u_engine.fwd_data[35]`` to three loads, read 115.3 ps on the rerouted
+wires and 56.0 ps when the same netlist was routed afresh
+(``runs/route-12.rst``). The stage therefore ends with up to two slew
+passes after the reroute (``FLOW_ROUTE_SLEW_PASSES``). Each one estimates
+every net on its rerouted wires and, where a pin is still over the target,
+repairs slew in a new incremental session, legalizes and reroutes the
+changed nets. On a fresh route of route-12's netlist the first pass took
+618 pins over 80 ps down to 2 in 3.4 minutes at 3 threads.
+
+Constraints after routing
+-------------------------
+
+The SDC's port budgets count from the register nearest the mean clock
+arrival, which the SDC picks when it is read (``at_mean_arrival`` in the
+sign-off command's SDC helper). Sign-off reads the SDC after the extracted
+wires, one corner to a session. The ECO, finishing and the post-route repair
+therefore read the routed parasitics first and the SDC after them. With the
+SDC read first, on route-12's routed database the choice fell on another
+register, and the path from ``ing_valid`` to the clock gate of ingress slot 1
+read +13.8 ps, where sign-off read -1.0 ps. Read after the parasitics, it read
+-0.2 ps, and the ECO then took it to +26.4 ps (a trial of the ECO stage on
+that database, 3 threads). The placement, tree and global-route
+stages still read the SDC before their parasitics: the global router needs
+the clocks to find the clock nets, and their port paths are judged again
+by the ECO.

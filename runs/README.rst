@@ -65,6 +65,9 @@ route-11     1750655     GDS (trial from  +7.8      0            +5.1       0   
              (tree),     route-10's
              213621e     placement)
              (route)
+route-12     f7029dc     GDS, sign-off    +7.4      0            +4.8       0         0      15,065 (54.3%)
+                         (slew and one
+                         port path fail)
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -132,3 +135,6 @@ flavour-swap ECO (-19.3 and +4.1 ps routed, before it). It began at the tree
 stage on copies of route-10's earlier stages, and its global-route stage,
 one of three compared on the same tree database, estimated every repair on
 Steiner trees (``route-11.rst``).
+
+For route-12, WNS and hold are OpenROAD's after the ECO; sign-off read
+-1.01 ps of setup on one port path (``route-12.rst``).
