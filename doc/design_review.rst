@@ -498,7 +498,10 @@ The bench and the flow have these known weaknesses:
   under copies of their driver, and the trial route-11 read 45.5 ps after
   the tree and 57.7 ps routed, with no clock pin over 75 ps. No ``make
   signoff`` has yet built B0 with the split, so the B0 that is signed off
-  (route-10) and C0 on it still carry the 80.9 ps pin.
+  (route-10) and C0 on it still carry the 80.9 ps pin. (Since then
+  route-13, a ``make signoff`` with the split, read 57.4 ps routed and is
+  the B0 that is signed off; C0 on route-10 keeps the 80.4 ps pin, and no
+  C0 has yet been finished on route-13.)
 - The post-route size-and-buffer stage in incremental mode has not reached
   a routed database. The detailed router keeps only the access points
   inside a clip, so a pin that crosses a clip edge by a few nanometres can

@@ -68,6 +68,9 @@ route-11     1750655     GDS (trial from  +7.8      0            +5.1       0   
 route-12     f7029dc     GDS, sign-off    +7.4      0            +4.8       0         0      15,065 (54.3%)
                          (slew and one
                          port path fail)
+route-13     1811486,    GDS, sign-off    +6.8      0            +6.2       0         0      15,070 (54.3%)
+             550801c     (SIGNOFF PASS)
+             (ECO on)
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -138,3 +141,8 @@ Steiner trees (``route-11.rst``).
 
 For route-12, WNS and hold are OpenROAD's after the ECO; sign-off read
 -1.01 ps of setup on one port path (``route-12.rst``).
+
+For route-13, WNS and hold are sign-off's (+6.79 and +6.25 ps). The run
+began at ``1811486`` and went on from the ECO at ``550801c``, whose only
+changes are in the ECO, finishing and post-route repair scripts
+(``route-13.rst``).

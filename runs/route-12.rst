@@ -147,7 +147,8 @@ routing); a trial of the ECO stage so ordered, on this routed database,
 took the path to +26.4 ps and the worst setup to +7.4 ps with 245 swaps.
 
 The run's figures went to the clone's ``runs/signoff.csv`` and are given
-here only; the file in the repository holds route-13's.
+here only; the file in the repository holds route-13's
+(``runs/route-13.rst``).
 
 Verdict
 -------

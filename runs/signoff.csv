@@ -6,19 +6,19 @@ ote,bench_peer_in_latency_cycles,8
 ote,bench_stage_ship_cycles,4
 ote,bench_window_end_ns,12509
 ote,bench_window_start_ns,7955
-ote,cell_area_um2,15079
+ote,cell_area_um2,15070
 ote,core_area_um2,57318.6
 ote,die_area_um2,59448.5
 ote,excepted_endpoints,472
 ote,exceptions,18
-ote,hold_slack_ns,0.005322
+ote,hold_slack_ns,0.006249
 ote,max_delays_ns,13.611
 ote,period_ns,1.111
-ote,power_mw,94.8925
-ote,setup_slack_ns,0.007953
+ote,power_mw,94.8969
+ote,setup_slack_ns,0.006786
 ote,synth_cells,63235
 ote,timed_endpoints,80298
-ote,wire_length_um,1.25817e+06
+ote,wire_length_um,1.25761e+06
 ote_c0,bench_cmd_per_kcycle,1000
 ote_c0,bench_cpl_per_kcycle,1000
 ote_c0,bench_decision_latency_cycles,7

@@ -11,9 +11,9 @@ register stages. It is one flat block, `ote`, in ASAP7 at 900 MHz, with 17 SRAM
 macros. B0 is the base revision; C0 is a late ECO on B0's routed database
 with 10 ps of hold uncertainty and an 80 ps transition limit.
 
-![Finished ote, run route-10](runs/images/route-10.png)
+![Finished ote, run route-13](runs/images/route-13.png)
 
-The picture is B0's finished block from run `route-10` at the frozen outline
+The picture is B0's finished block from run `route-13` at the frozen outline
 (195.5 x 293.3 um core), with the peer buffers along the north edge (the TX
 channel twice as wide as the RX channel), the directory banks in two columns,
 and the south macro row with the lower directory banks, the staging SRAM
@@ -22,47 +22,46 @@ channel between the columns.
 
 ## Targets and results
 
-B0's figures come from run `route-10` (`runs/route-10.rst`): `make signoff`
-from an empty build in a clean clone of commit `417614d` at 12 threads.
-Its sign-off verdict comes from a second run of the sign-off command on the
-same database at `85d6eec`. C0's come from run `c0-10` (`runs/c0-10.rst`):
-the C0 stages of commit `671705d` on route-10's finished database, with
-C0's flavour swaps alone; run `c0-11` (`runs/c0-11.rst`) added the
-size-and-buffer stage and is given where it changed a figure. The RTL and
-constraints are the same at this commit. The flow has changed since
-`417614d` in the tree stage (wide nets split), the global-route stage (slew
-repair on Steiner estimates), C0's stages and the make targets, and these
-changes were tried in run `route-11` (`runs/route-11.rst`) but have not yet
-been through a `make signoff`. The bench figures are from the bench check of
-c0-10's sign-off run (the same RTL). OpenROAD figures are on extracted
-parasitics with propagated clocks.
+B0's figures come from run `route-13` (`runs/route-13.rst`): `make signoff`
+from an empty build in a clean clone of main at 12 threads, started at
+commit `1811486` and moved, before its ECO stage, to `550801c`, whose only
+changes are in the ECO, finishing and post-route repair scripts. Its
+sign-off run gave SIGNOFF PASS and its own checks passed. The flow and RTL
+at this commit are those of `550801c`. C0's figures come from run `c0-10`
+(`runs/c0-10.rst`): the C0 stages of commit `671705d` on route-10's finished
+database (the earlier B0), with C0's flavour swaps alone; run `c0-11`
+(`runs/c0-11.rst`) added the size-and-buffer stage and is given where it
+changed a figure. No C0 has yet been finished on route-13's database: the
+C0 part of route-13's `make signoff` had not reached its ECO when the work
+landed. OpenROAD figures are on extracted parasitics with propagated
+clocks.
 
-| Target | Specification | B0 (route-10) | C0 (c0-10) |
+| Target | Specification | B0 (route-13) | C0 (c0-10, on route-10) |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) | routed at 1.111 ns | the same |
-| Worst setup slack | 0 at SS, TT and FF | +7.95 ps at SS, +189.3 ps at TT, +265.0 ps at FF, both modes (sign-off); -26.1 ps routed before the flavour-swap ECO | +8.0 ps at SS (OpenROAD); sign-off's slack check passes at every corner in both modes |
-| Worst hold slack | 0 at SS, TT and FF, 5 ps (B0) or 10 ps (C0) of uncertainty | +5.32 ps (FF), +9.29 ps (TT), +17.05 ps (SS), both modes (sign-off) | +5.0 ps at 10 ps of uncertainty (OpenROAD); sign-off's slack check passes |
-| Max transition | 120 ps (B0), 80 ps (C0) | no pin over 120 ps at any corner (worst 111.1 ps at SS, `u_payload_q` data_q[27]; sign-off) | fails: 817 pins over 80 ps at SS, 106 at TT, 92 at FF (worst 106.6 ps, `u_payload_q` data_q[27]), both modes; c0-11: 48 at SS, none at TT or FF (worst 91.4 ps; sign-off's electrical check) |
-| Port registers from the mean clock arrival | within 55.6 ps at SS and FF | 40.6 ps at SS, 36.2 ps at TT, 33.4 ps at FF from the mean (sign-off's port_skew passes); `make check-clocks` passes on this item | the same tree; sign-off's clocks check not judged at landing (below) |
-| Clock slew of the base tree at SS | at most 75 ps (DR-15) | fails: 80.9 ps at a branch buffer of `u_migrate`'s `g_read_row[3]` row clock, 4 of 26,628 clock pins over 75 ps (`make check-clocks`); the trial route-11 with the tree's wide nets split read 57.7 ps, none over 75 | the same tree, frozen (80.4 ps in c0-11) |
-| Commands, completions per 1,000 cycles | 1,000, 1,000 | 1,000, 1,000 (bench) | the same RTL |
+| Worst setup slack | 0 at SS, TT and FF | +6.79 ps at SS, +174.4 ps at TT, +251.6 ps at FF (func; sign-off); -20.9 ps routed before the flavour-swap ECO | +8.0 ps at SS (OpenROAD); sign-off's slack check passes at every corner in both modes |
+| Worst hold slack | 0 at SS, TT and FF, 5 ps (B0) or 10 ps (C0) of uncertainty | +6.25 ps (FF), +11.75 ps (TT), +19.53 ps (SS), both modes (sign-off) | +5.0 ps at 10 ps of uncertainty (OpenROAD); sign-off's slack check passes |
+| Max transition | 120 ps (B0), 80 ps (C0) | no pin over 120 ps at any corner (sign-off's electrical check; worst 107.3 ps at SS, `u_peer_tx` recall_data[406], in its timing report) | fails: 817 pins over 80 ps at SS, 106 at TT, 92 at FF (worst 106.6 ps, `u_payload_q` data_q[27]), both modes; c0-11: 48 at SS, none at TT or FF (worst 91.4 ps; sign-off's electrical check) |
+| Port registers from the mean clock arrival | within 55.6 ps at SS and FF | 33.2 ps (sign-off's port_skew figure, which passes at SS, TT and FF); `make check-clocks`: 33.2 ps at SS, 27.1 ps at FF | the same tree; sign-off's clocks check not judged at landing (below) |
+| Clock slew of the base tree at SS | at most 75 ps (DR-15) | 57.4 ps at SS, no clock pin over 75 ps (`make check-clocks`) | route-10's tree, frozen: 80.4 ps in c0-11 (route-10 read 80.9 ps) |
+| Commands, completions per 1,000 cycles | 1,000, 1,000 | 1,000, 1,000 (bench, route-13's sign-off run) | the same RTL |
 | Decision latency | at most 8 cycles | 7; peer-in latency 8; staging ship every 4 cycles (bench) | the same RTL |
-| Utilization | 53% | 54.3% of the core (15,079 um2 of cells, 16,056 um2 of macros) | 54.3% |
+| Utilization | 53% | 54.3% of the core (15,070 um2 of cells, 16,056 um2 of macros) | 54.3% |
 | Outline | 1.5 tall to 1 wide, die 59,440 to 59,460 um2 | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um (59,448.5 um2) | the same (frozen) |
-| Placed instances | about 89,000 in the plan | 92,740 cells and macros (63,235 cells after synthesis) | 92,740, none added |
-| SLVT share | at most 35% of instances | 4.4% | 5.6% |
+| Placed instances | about 89,000 in the plan | 92,720 cells and macros (63,235 cells after synthesis) | 92,740, none added |
+| SLVT share | at most 35% of instances | 4.5% (4,180 of 92,720) | 5.6% |
 | Static IR drop | 3% per rail | 1.04% on VDD, 0.99% on VSS (sign-off); 94.9 mW at TT on the workload run | not judged yet: its full run stopped there for want of the shift-mode SDC, and the run again was not finished at landing (below); C0's grid is B0's |
-| Hold buffers | under 10% of the standard-cell area (C0) | 3.01% (453.3 of 15,079 um2; `make check-hold-area`) | 3.01% |
+| Hold buffers | under 10% of the standard-cell area (C0) | not measured on route-13 (the check runs with C0's own checks); route-10: 3.01% (453.3 of 15,079 um2) | 3.01% |
 | ECO size | at most 5% of B0's instances added or resized (C0) | | 1,596 flavour swaps (1.7%); sign-off's goals and frozen checks pass; c0-11: 2,214 cells added and 396 resized (2.81%), frozen passes |
 | Equivalence, DRC, LVS | pass | pass (equiv, rtl, drc, lvs, gatesim; sign-off) | pass (equiv, rtl, drc, lvs, gatesim in C0's full run) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from a second run of the sign-off command on route-10's database at `85d6eec` (27 checks passed); the first run ended SIGNOFF FAIL only on three stale pending rows (below) | SIGNOFF FAIL: electrical (slew at 80 ps) fails; power, ir, clocks, sdc, constrained and exceptions not judged at landing; every other check passes across two runs (below) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) from the sign-off run of route-13's `make signoff`; the own checks pass | SIGNOFF FAIL: electrical (slew at 80 ps) fails; power, ir, clocks, sdc, constrained and exceptions not judged at landing; every other check passes across two runs (below) |
 
 ## Status
 
 The figures above name their runs. At this commit the RTL passes the bench
 (all ten runs), coverage (99.6% of lines, 98.5% of branches) and the mutants
-(29 of 30 with one proved equivalent, 20 of 20 in control logic, in
-route-10's sign-off run; the draw's survivors are discussed at the end of
+(29 of 30, 20 of 20 in control logic, in route-13's sign-off run; the
+draw's survivors are discussed at the end of
 `doc/design_review.rst`), and
 `make check-lanes` passes. The RTL
 and the outline are frozen (`doc/specification.rst`, RTL freeze); the
@@ -78,18 +77,19 @@ Closed:
   the self-checking bench with the Python reference model;
 - the floorplan with `u_stage` in the south row (`runs/floorplan-9.rst`) and
   the tree on it (`runs/trials-9.rst`);
-- B0 from an empty build (`runs/route-10.rst`): no overflow at global route,
-  no DRC or antenna violation after detailed routing, setup -26.1 ps routed
-  and +8.0 ps after the flavour-swap ECO, hold +5.3 ps, port registers within
-  41.4 ps of the mean at SS and 32.8 ps at FF, no pin over 120 ps; the flow's
-  margins held against the measured losses (`doc/implementation.rst`);
-  SIGNOFF PASS on its database (second sign-off run, at `85d6eec`);
-- the base tree's clock slew at routed wires (DR-15) in the trial route-11:
-  57.7 ps at SS and no clock pin over 75 ps, with the same setup and hold
-  after the ECO (+7.8 and +5.1 ps; sign-off's slack check passes), though
-  sign-off's electrical check found four pins over 120 ps at SS there; the
-  global-route stage's slew repair in under a minute instead of 21.5 min, at
-  the same slack after the reroute;
+- B0 signed off from one `make signoff` from an empty build
+  (`runs/route-13.rst`): SIGNOFF PASS, 27 checks passed, and every own check
+  passes (utilization, aspect, SLVT share, clock arrivals and slew, unknown states after reset, scan shift, power sources, core reset
+  gating, lanes); setup +6.79 ps and hold +6.25 ps, no pin over 120 ps,
+  port registers within 33.2 ps of the mean, clock slew 57.4 ps at SS
+  (DR-15 met); B0's part of the run took 3 h 17 min; the flow's margins held
+  against the measured losses (`doc/implementation.rst`);
+- the global-route stage's slew passes on the rerouted wires (route-12's
+  reroute had left 91 pins over 80 ps and eight over 120 ps after routing;
+  route-13's passes left 2 pins over 80 ps, worst 83.9 ps), and the ECO,
+  finishing and post-route repair reading the SDC after the routed
+  parasitics (route-12's 1.0 ps setup miss on a port path,
+  `runs/route-12.rst`);
 - C0's stages, constraints and sign-off configuration (`flow/c0.mk`,
   `signoff/ote_c0.toml` with its `[frozen]` table and the 5% goal), the hold
   buffer area check with its bad input, and `make signoff` building both
@@ -104,24 +104,11 @@ Closed:
   each Liberty view written in a session that loads its corner alone, and
   the integration note's clock, scan and rebuild sections from route-10;
 - the landing checks in 19 min (CI on `68bce3a`, beside route-10's tree
-  stage) and 36 min (on `6259472`, beside two sign-off runs): the flow part
-  stops at the power grid.
+  stage), 36 min (on `6259472`, beside two sign-off runs) and 21 min (on
+  `625c5b1`, beside route-13's detailed routing): the flow part stops at the
+  power grid.
 
 Open:
-- B0's SIGNOFF PASS is not yet from one `make signoff`. Route-10's own
-  sign-off run ended SIGNOFF FAIL only because three rows of
-  `signoff/pending`, written for eco-8's misses, had nothing failing under
-  them. With the rows removed, a second `signoff run signoff/ote.toml
-  --record` on the same database at `85d6eec` gave SIGNOFF PASS with the same
-  figures (`runs/route-10.rst`). The own checks on B0 ran to the end: only
-  `check-clocks` fails, on the clock slew below.
-- The signed-off B0 (route-10) has a clock slew of 80.9 ps at SS on the
-  routed wires, over DR-15's 75 ps, at the branch buffers under
-  `u_migrate`'s `g_read_row[3]` row clock gate. The tree stage now splits
-  those nets, and route-11 read 57.7 ps with them split, but route-11 is a
-  trial from route-10's placement with no sign-off run, so the pending row
-  stands until a `make signoff` builds B0 with the split. C0 may not change
-  the tree, so C0 on route-10 keeps the pin (80.4 ps in c0-11).
 - C0's transition limit: 48 pins over 80 ps at SS (none at TT or FF) in
   c0-11, where the size-and-buffer stage routed every signal net again and
   the ECO swapped flavours. The stage's own acceptance rejected its routed
@@ -131,13 +118,15 @@ Open:
   alone, left 817.
 - No single full C0 sign-off run has been made: c0-10's was split over two
   runs (its first read no shift-mode SDC), and c0-11 ran six checks only.
-- `make signoff` took longer than 5 hours: route-10 reached B0's GDS in
-  3 h 49 min, and B0's sign-off run then took 2 h 41 min beside C0's
-  stages and sign-off runs (6 h 36 min in all). The global-route stage's
-  slew repair now takes under a minute (21.5 min before), but its setup
-  repair still takes 26 to 37 min, and C0's full route adds about 86 min at
-  6 threads before C0's sign-off run. Both revisions in one `make signoff`
-  are not expected to fit 5 hours yet.
+- C0 on route-13's database: the C0 part of route-13's `make signoff` was
+  still in its size-and-buffer stage's route when the work landed, so C0's
+  figures above are from route-10's database, and the whole `make signoff`
+  of both revisions has no measured time. On this machine B0's part took
+  3 h 17 min (GDS in 1 h 59 min, sign-off run 78 min, at 12 threads); C0's
+  part follows B0's GDS and runs beside B0's sign-off run.
+- The integration note's figures (`doc/integration.rst`) are still
+  route-10's; route-13's hand-off views were built by its `make signoff`
+  but the note has not been brought to them.
 - The release (`v1.0`, `signoff run --release`) is not made.
 - The open weaknesses listed at the end of `doc/design_review.rst`.
 
