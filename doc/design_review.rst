@@ -530,12 +530,14 @@ The bench and the flow have these known weaknesses:
   no cell, after which it read +7.4 ps again. The ECO's acceptance and the
   finishing stage read +7.4 ps, and sign-off's figure is its own, so no
   result rests on that value, but its cause (most likely the timer's state
-  right after the swaps) has not been found.
-- The global-route stage's slew passes print their slack 10^12 times too
-  large (``sta::max_slew_check_slack`` already gives ps, and the print
-  scales it again). The pass's decision counts pins and does not use the
-  value. The print was left as route-13 ran it, so that every stage of
-  route-13 has the inputs of the commit that records it.
+  right after the swaps) has not been found. The C0 ECO on route-13's
+  database printed the same kind of value (``eco after slew: setup
+  -1572.3 ps``) and then accepted +11.3 ps.
+- The global-route stage's slew passes printed their slack 10^12 times too
+  large in route-12 and route-13 (``sta::max_slew_check_slack`` already gives
+  ps, and the print scaled it again). The pass's decision counts pins and
+  never used the value. The print gives ps from the commit after route-13's
+  record on; runs before it carry the scaled figure.
 - The placement, tree and global-route stages read the SDC before their
   parasitics, so their port budgets count from a register chosen on
   unrouted clock latencies (``doc/implementation.rst``, Constraints after

@@ -150,7 +150,7 @@ if {$::env(FLOW_ROUTE_REPAIR)} {
       estimate_parasitics -global_routing
       set over [sta::max_slew_violation_count]
       puts [format "slew pass %d: %d pins over the targets, worst slack %.1f ps" $pass $over \
-        [expr {[sta::max_slew_check_slack] * 1e12}]]
+        [sta::max_slew_check_slack]]
       if {$over == 0} {
         return
       }
