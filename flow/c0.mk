@@ -78,6 +78,12 @@ C0_REPAIR_TOLERANCE ?= 15
 # Every signal net is routed again, since the incremental route of the changed nets stopped on
 # pins without access points at untouched nets (runs/repair-9.rst).
 C0_REPAIR_ROUTE ?= all
+# Unchanged signal nets with a pin over this transition at SS keep their wires through that
+# route. In c0-12 (route-13's database, target 80 ps) 848 pins were over 80 ps after the route:
+# 713 on nets that the repair had not changed and that read 72 to 80 ps before it (645 of them
+# 75 to 80 ps), 42 on unchanged nets that read 65 to 72 ps or over 80 ps, and 93 on changed
+# nets. On route-13's database 2,711 unchanged nets have a pin over 72 ps at SS.
+C0_KEEP_SLEW ?= 72
 
 # B0's repair recipe is reused with C0's build folder, input and settings. With C0_REPAIR = 0
 # the ECO reads B0's finished database and only swaps flavours (run c0-10).
@@ -88,7 +94,7 @@ ifneq ($(FB),$(C0))
 $(C0)/repair/ote.odb: $(C0)/start/ote.odb $(C0_SDC_FUNC) FORCE
 	$(MAKE) --no-print-directory FLOW_BUILD=$(C0) FLOW_REPAIR_IN=$(C0)/start/ote.odb \
 	  FLOW_REPAIR_SPEF=$(C0)/start/ote.spef FLOW_SDC=$(C0_SDC_FUNC) FLOW_HOLD_MARGIN=$(C0_HOLD_MARGIN) \
-	  FLOW_DATA_SLEW=$(C0_DATA_SLEW) FLOW_REPAIR_ROUTE=$(C0_REPAIR_ROUTE) \
+	  FLOW_DATA_SLEW=$(C0_DATA_SLEW) FLOW_REPAIR_ROUTE=$(C0_REPAIR_ROUTE) FLOW_REPAIR_KEEP_SLEW=$(C0_KEEP_SLEW) \
 	  FLOW_REPAIR_TOLERANCE=$(C0_REPAIR_TOLERANCE) $@
 endif
 

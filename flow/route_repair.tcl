@@ -396,6 +396,42 @@ if {$step eq "repair"} {
   }
   repair_log "[dict size $rerouted] nets to route after the incremental global route"
 
+  # NETS THAT KEEP THEIR WIRES
+  # In the all mode every signal net is routed again, and a net's transition moves by a few ps
+  # with its new wires. With FLOW_REPAIR_KEEP_SLEW above zero, a signal net that the repair did
+  # not change keeps its wires, as the clock nets do, when a pin of it is over that transition
+  # at SS here, where the unchanged nets carry their extracted parasitics.
+  set kept {}
+  if {$::env(FLOW_REPAIR_ROUTE) eq "all" && $::env(FLOW_REPAIR_KEEP_SLEW) > 0} {
+    set_max_transition $::env(FLOW_REPAIR_KEEP_SLEW) [current_design]
+    report_check_types -max_slew -violators -scenes ss > $stage/keep_slew.rpt
+    set_max_transition $::env(FLOW_DATA_SLEW) [current_design]
+    set handle [open $stage/keep_slew.rpt]
+    set lines [split [read $handle] \n]
+    close $handle
+    set pins 0
+    foreach line $lines {
+      if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+      incr pins
+      set pin [get_pins -quiet $pin_name]
+      if {$pin ne ""} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      } else {
+        set bterm [$block findBTerm $pin_name]
+        if {$bterm eq "NULL"} {
+          error "no pin or port $pin_name in the keep report"
+        }
+        set net [$bterm getNet]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      set name [$net getName]
+      if {[dict exists $rerouted $name] || [dict exists $clock_nets $name]} continue
+      dict set kept $name slew
+    }
+    repair_log "[dict size $kept] unchanged nets keep their wires, from $pins pins over $::env(FLOW_REPAIR_KEEP_SLEW) ps at ss"
+  }
+  repair_write_nets $stage/kept_nets.txt $kept "Unchanged signal nets that keep their wires in the all mode"
+
   foreach net $frozen_nets {
     $net setDoNotTouch false
   }
@@ -441,15 +477,20 @@ if {$step eq "route"} {
   # of untouched nets that a clip edge crosses, a new pin each session (runs/repair-9.rst).
   # The clock nets keep their wires, so the frozen tree keeps B0's slew and skew.
   set cleared {}
+  set kept_nets {}
   if {$::env(FLOW_REPAIR_ROUTE) eq "all"} {
     set clock_nets [repair_read_nets $stage/clock_nets.txt]
     if {![dict size $clock_nets]} {
       error "no clock nets listed in $stage/clock_nets.txt"
     }
+    if {![file exists $stage/kept_nets.txt]} {
+      error "no list of kept nets in $stage/kept_nets.txt"
+    }
+    set kept_nets [repair_read_nets $stage/kept_nets.txt]
     set unguided {}
     foreach net [$block getNets] {
       set name [$net getName]
-      if {[$net isSpecial] || [dict exists $clock_nets $name]} continue
+      if {[$net isSpecial] || [dict exists $clock_nets $name] || [dict exists $kept_nets $name]} continue
       set wire [$net getWire]
       set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
       if {$wire eq "NULL" && $pins < 2} continue
@@ -464,7 +505,7 @@ if {$step eq "route"} {
     if {[llength $unguided]} {
       error "[llength $unguided] signal nets have no guides, such as [lrange $unguided 0 4]"
     }
-    repair_log "wires of [dict size $cleared] signal nets taken out, [dict size $clock_nets] clock nets kept"
+    repair_log "wires of [dict size $cleared] signal nets taken out, [dict size $clock_nets] clock nets and [dict size $kept_nets] signal nets kept"
   }
 
   # The router's passes around violations may rip up and route again nets that kept their
@@ -619,6 +660,7 @@ if {$step eq "route"} {
   puts $file [list set reasons $reasons]
   puts $file [list set rerouted_count [dict size $rerouted]]
   puts $file [list set attempts [expr {$attempt + 1}]]
+  puts $file [list set kept_count [dict size $kept_nets]]
   close $file
 
   # Unchecked until flow/check_wires.py has compared its wires with the routing stage's.
@@ -650,6 +692,7 @@ dict for {reason counts} $changes {
   puts $report [format "  %-8s %6d %6d %6d" $reason {*}$counts]
 }
 puts $report "nets rerouted: $rerouted_count ($reasons), route attempts $attempts"
+puts $report "unchanged signal nets that kept their wires for slew: $kept_count"
 puts $report "violations after detailed route: $drc"
 puts $report [format "%-6s %-7s %10s %12s %6s %10s %12s %6s %8s %8s" corner when setup "setup TNS" \
   ends hold "hold TNS" ends ">120 ps" ">80 ps"]
