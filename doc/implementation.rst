@@ -161,3 +161,33 @@ that database, 3 threads). The placement, tree and global-route
 stages still read the SDC before their parasitics: the global router needs
 the clocks to find the clock nets, and their port paths are judged again
 by the ECO.
+
+The C0 revision
+---------------
+
+C0 starts from a copy of B0's finished database and its parasitics
+(``flow/c0.mk``). Its size-and-buffer stage (``flow/route_repair.tcl``)
+repairs slew to C0's 80 ps, then setup, then hold at C0's 10 ps of
+uncertainty with a 5 ps margin, on the extracted parasitics of the nets
+that it does not change and on Steiner estimates of those that it does.
+The incremental route of the changed nets alone stopped on pins without
+access points at untouched nets (``runs/repair-9.rst``), so the stage takes
+out the wires of every signal net and routes the whole design again on its
+guides, while the clock nets keep their wires and the frozen tree keeps
+B0's slew and skew. The flavour-swap ECO follows, then fill and GDS.
+
+On route-13's database (``runs/c0-12.rst``) the stage added 2,072 cells and
+resized 136, and 846 pins were over 80 ps at SS after its route, against
+5,303 before it. Most of them were not on nets that the repair had changed:
+713 were on unchanged nets that had read 72 to 80 ps before the route, and
+their new wires took them over the limit. The ECO's swaps took the count to
+45, and sign-off read 39 pins over 80 ps at SS (worst 87.1 ps), none at TT
+or FF. The pins left are those that swaps cannot reach: single-drive scan
+flops (``SDFHx1``) whose QN also feeds the next flop's scan input, where a
+faster flavour would take the shift path's hold room, and SLVT gates whose
+load needs a larger size.
+
+From the next run on, an unchanged signal net with a pin over 72 ps at SS
+keeps its wires through that route, as the clock nets do
+(``FLOW_REPAIR_KEEP_SLEW``, 2,711 nets on route-13's database), so that the
+route moves only nets with room under the limit.

@@ -258,8 +258,10 @@ Rebuilding
 
 Both revisions rebuild from a clean checkout with ``make signoff``. B0 is
 built from the RTL into ``build/ote``. C0 starts from a copy of B0's finished
-database in ``build/ote_c0``, so B0's database and GDS stay as they are, and
-it changes cell flavours only (``runs/c0-10.rst``). Each stage reruns when the
-content of its inputs changes. Route-10 took 3 h 49 min from an empty build to
-B0's GDS at 12 threads (``runs/route-10.rst``).
-
+database in ``build/ote_c0``, so B0's database and GDS stay as they are; it
+resizes and buffers for slew and hold, routes the signal nets again with the
+clock tree's wires kept, and swaps flavours (``runs/c0-12.rst``). Each stage
+reruns when the content of its inputs changes. Route-13 took 1 h 59 min
+from an empty build to B0's GDS at 12 threads (``runs/route-13.rst``), and
+C0's stages took 1 h 44 min more before its sign-off run
+(``runs/c0-12.rst``).

@@ -71,6 +71,9 @@ route-12     f7029dc     GDS, sign-off    +7.4      0            +4.8       0   
 route-13     1811486,    GDS, sign-off    +6.8      0            +6.2       0         0      15,070 (54.3%)
              550801c     (SIGNOFF PASS)
              (ECO on)
+c0-12        550801c     C0 on route-13,  +11.3     0            +5.06      0         0      15,268 (54.6%)
+             (C0         sign-off (slew                          (10 ps
+             stages)     at SS open)                             uncert.)
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -146,3 +149,9 @@ For route-13, WNS and hold are sign-off's (+6.79 and +6.25 ps). The run
 began at ``1811486`` and went on from the ECO at ``550801c``, whose only
 changes are in the ECO, finishing and post-route repair scripts
 (``route-13.rst``).
+
+For c0-12, WNS and hold are sign-off's on C0's finished database, at C0's
+10 ps of hold uncertainty, and overflow is that of the repair's incremental
+global route. Its repair and ECO ran in route-13's ``make signoff``, and a
+second make at the same commit finished it after the session stopped
+(``c0-12.rst``).

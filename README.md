@@ -26,47 +26,45 @@ B0's figures come from run `route-13` (`runs/route-13.rst`): `make signoff`
 from an empty build in a clean clone of main at 12 threads, started at
 commit `1811486` and moved, before its ECO stage, to `550801c`, whose only
 changes are in the ECO, finishing and post-route repair scripts. Its
-sign-off run gave SIGNOFF PASS and its own checks passed. The flow and RTL
-at this commit are those of `550801c`. C0's figures come from run `c0-10`
-(`runs/c0-10.rst`): the C0 stages of commit `671705d` on route-10's finished
-database (the earlier B0), with C0's flavour swaps alone; run `c0-11`
-(`runs/c0-11.rst`) added the size-and-buffer stage and is given where it
-changed a figure. No C0 has yet been finished on route-13's database: the
-C0 part of route-13's `make signoff` had not reached its ECO when the work
-landed. OpenROAD figures are on extracted parasitics with propagated
-clocks.
+sign-off run gave SIGNOFF PASS and its own checks passed. C0's figures come
+from run `c0-12` (`runs/c0-12.rst`): C0's part of the same `make signoff`
+at `550801c` on route-13's finished database, finished by a second make at
+that commit after the session had stopped. OpenROAD figures are on
+extracted parasitics with propagated clocks. The flow at this commit
+differs from `550801c` in C0's size-and-buffer stage (unchanged nets near
+the limit keep their wires, not yet run to the end), the global-route
+stage's print and the documents.
 
-| Target | Specification | B0 (route-13) | C0 (c0-10, on route-10) |
+| Target | Specification | B0 (route-13) | C0 (c0-12, on route-13) |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) | routed at 1.111 ns | the same |
-| Worst setup slack | 0 at SS, TT and FF | +6.79 ps at SS, +174.4 ps at TT, +251.6 ps at FF (func; sign-off); -20.9 ps routed before the flavour-swap ECO | +8.0 ps at SS (OpenROAD); sign-off's slack check passes at every corner in both modes |
-| Worst hold slack | 0 at SS, TT and FF, 5 ps (B0) or 10 ps (C0) of uncertainty | +6.25 ps (FF), +11.75 ps (TT), +19.53 ps (SS), both modes (sign-off) | +5.0 ps at 10 ps of uncertainty (OpenROAD); sign-off's slack check passes |
-| Max transition | 120 ps (B0), 80 ps (C0) | no pin over 120 ps at any corner (sign-off's electrical check; worst 107.3 ps at SS, `u_peer_tx` recall_data[406], in its timing report) | fails: 817 pins over 80 ps at SS, 106 at TT, 92 at FF (worst 106.6 ps, `u_payload_q` data_q[27]), both modes; c0-11: 48 at SS, none at TT or FF (worst 91.4 ps; sign-off's electrical check) |
-| Port registers from the mean clock arrival | within 55.6 ps at SS and FF | 33.2 ps (sign-off's port_skew figure, which passes at SS, TT and FF); `make check-clocks`: 33.2 ps at SS, 27.1 ps at FF | the same tree; sign-off's clocks check not judged at landing (below) |
-| Clock slew of the base tree at SS | at most 75 ps (DR-15) | 57.4 ps at SS, no clock pin over 75 ps (`make check-clocks`) | route-10's tree, frozen: 80.4 ps in c0-11 (route-10 read 80.9 ps) |
-| Commands, completions per 1,000 cycles | 1,000, 1,000 | 1,000, 1,000 (bench, route-13's sign-off run) | the same RTL |
-| Decision latency | at most 8 cycles | 7; peer-in latency 8; staging ship every 4 cycles (bench) | the same RTL |
-| Utilization | 53% | 54.3% of the core (15,070 um2 of cells, 16,056 um2 of macros) | 54.3% |
+| Worst setup slack | 0 at SS, TT and FF | +6.79 ps at SS, +174.4 ps at TT, +251.6 ps at FF (func; sign-off); -20.9 ps routed before the flavour-swap ECO | +11.3 ps at SS, +174.5 ps at TT, +251.5 ps at FF (func; sign-off) |
+| Worst hold slack | 0 at SS, TT and FF, 5 ps (B0) or 10 ps (C0) of uncertainty | +6.25 ps (FF), +11.75 ps (TT), +19.53 ps (SS), both modes (sign-off) | +5.06 ps (FF), +8.82 ps (TT), +15.57 ps (SS) at 10 ps of uncertainty, both modes (sign-off) |
+| Max transition | 120 ps (B0), 80 ps (C0) | no pin over 120 ps at any corner (sign-off's electrical check; worst 107.3 ps at SS, `u_peer_tx` recall_data[406], in its timing report) | **fails**: 38 pins over 80 ps at SS in both modes (worst 87.15 ps, `place37552/A`), none at TT or FF (sign-off's electrical check; pending) |
+| Port registers from the mean clock arrival | within 55.6 ps at SS and FF | 33.2 ps (sign-off's port_skew figure, which passes at SS, TT and FF); `make check-clocks`: 33.2 ps at SS, 27.1 ps at FF | 32.8 ps at SS, 26.9 ps at FF (`make c0-check-clocks`); sign-off's clocks check passes |
+| Clock slew of the base tree at SS | at most 75 ps (DR-15) | 57.4 ps at SS, no clock pin over 75 ps (`make check-clocks`) | 57.2 ps on B0's frozen tree |
+| Commands, completions per 1,000 cycles | 1,000, 1,000 | 1,000, 1,000 (bench, route-13's sign-off run) | 1,000, 1,000 (the same RTL; c0-12's sign-off run) |
+| Decision latency | at most 8 cycles | 7; peer-in latency 8; staging ship every 4 cycles (bench) | the same |
+| Utilization | 53% | 54.3% of the core (15,070 um2 of cells, 16,056 um2 of macros) | 54.6% (15,268 um2 of cells) |
 | Outline | 1.5 tall to 1 wide, die 59,440 to 59,460 um2 | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um (59,448.5 um2) | the same (frozen) |
-| Placed instances | about 89,000 in the plan | 92,720 cells and macros (63,235 cells after synthesis) | 92,740, none added |
-| SLVT share | at most 35% of instances | 4.5% (4,180 of 92,720) | 5.6% |
-| Static IR drop | 3% per rail | 1.04% on VDD, 0.99% on VSS (sign-off); 94.9 mW at TT on the workload run | not judged yet: its full run stopped there for want of the shift-mode SDC, and the run again was not finished at landing (below); C0's grid is B0's |
-| Hold buffers | under 10% of the standard-cell area (C0) | not measured on route-13 (the check runs with C0's own checks); route-10: 3.01% (453.3 of 15,079 um2) | 3.01% |
-| ECO size | at most 5% of B0's instances added or resized (C0) | | 1,596 flavour swaps (1.7%); sign-off's goals and frozen checks pass; c0-11: 2,214 cells added and 396 resized (2.81%), frozen passes |
-| Equivalence, DRC, LVS | pass | pass (equiv, rtl, drc, lvs, gatesim; sign-off) | pass (equiv, rtl, drc, lvs, gatesim in C0's full run) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) from the sign-off run of route-13's `make signoff`; the own checks pass | SIGNOFF FAIL: electrical (slew at 80 ps) fails; power, ir, clocks, sdc, constrained and exceptions not judged at landing; every other check passes across two runs (below) |
+| Placed instances | about 89,000 in the plan | 92,720 cells and macros (63,235 cells after synthesis) | 94,792 |
+| SLVT share | at most 35% of instances | 4.5% (4,180 of 92,720) | 5.2% (4,929 of 94,792) |
+| Static IR drop | 3% per rail | 1.04% on VDD, 0.99% on VSS (sign-off); 94.9 mW at TT on the workload run | 1.04% on VDD (sign-off); 95.0 mW |
+| Hold buffers | under 10% of the standard-cell area (C0) | 3.01% (453.7 of 15,070 um2; `make check-hold-area` on route-13's database) | 3.04% (464.8 um2) |
+| ECO size | at most 5% of B0's instances added or resized (C0) | | 2.70%: 2,072 cells added and 435 resized (sign-off's frozen figures); sign-off's goals and frozen checks pass |
+| Equivalence, DRC, LVS | pass | pass (equiv, rtl, drc, lvs, gatesim; sign-off) | pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) from the sign-off run of route-13's `make signoff`; the own checks pass | not signed off: SIGNOFF OPEN, 27 checks passed, electrical open on the listed transition miss; the own checks pass |
 
 ## Status
 
 The figures above name their runs. At this commit the RTL passes the bench
 (all ten runs), coverage (99.6% of lines, 98.5% of branches) and the mutants
-(29 of 30, 20 of 20 in control logic, in route-13's sign-off run; the
-draw's survivors are discussed at the end of
-`doc/design_review.rst`), and
-`make check-lanes` passes. The RTL
-and the outline are frozen (`doc/specification.rst`, RTL freeze); the
-changes since the freeze are listed there with the route-8 and eco-8 path
-figures behind each.
+(29 of 30, 20 of 20 in control logic, in route-13's and c0-12's sign-off
+runs; the draw's survivors are discussed at the end of
+`doc/design_review.rst`), and `make check-lanes` passes. The RTL and the
+outline are frozen (`doc/specification.rst`, RTL freeze); the changes since
+the freeze are listed there with the route-8 and eco-8 path figures behind
+each.
 
 Closed:
 - the specification, interface, integration notes and review table in `doc/`,
@@ -79,54 +77,34 @@ Closed:
   the tree on it (`runs/trials-9.rst`);
 - B0 signed off from one `make signoff` from an empty build
   (`runs/route-13.rst`): SIGNOFF PASS, 27 checks passed, and every own check
-  passes (utilization, aspect, SLVT share, clock arrivals and slew, unknown states after reset, scan shift, power sources, core reset
-  gating, lanes); setup +6.79 ps and hold +6.25 ps, no pin over 120 ps,
-  port registers within 33.2 ps of the mean, clock slew 57.4 ps at SS
-  (DR-15 met); B0's part of the run took 3 h 17 min; the flow's margins held
-  against the measured losses (`doc/implementation.rst`);
-- the global-route stage's slew passes on the rerouted wires (route-12's
-  reroute had left 91 pins over 80 ps and eight over 120 ps after routing;
-  route-13's passes left 2 pins over 80 ps, worst 83.9 ps), and the ECO,
-  finishing and post-route repair reading the SDC after the routed
-  parasitics (route-12's 1.0 ps setup miss on a port path,
-  `runs/route-12.rst`);
+  passes (utilization, aspect, SLVT share, clock arrivals and slew, unknown
+  states after reset, scan shift, power sources, core reset gating, lanes);
+  B0's part of the run took 3 h 17 min;
+- C0 on route-13's database (`runs/c0-12.rst`): every sign-off check but
+  the transition limit passes (setup, hold at 10 ps of uncertainty, the
+  frozen tree, equivalence, 2.70% of B0's instances changed, DRC, LVS, IR),
+  and every own check of C0 passes, including the hold buffer area (3.04%)
+  and the clock slew on the frozen tree (57.2 ps);
 - C0's stages, constraints and sign-off configuration (`flow/c0.mk`,
-  `signoff/ote_c0.toml` with its `[frozen]` table and the 5% goal), the hold
-  buffer area check with its bad input, and `make signoff` building both
-  revisions; on route-10's database C0's flavour-swap ECO (`runs/c0-10.rst`)
-  passes slack at 10 ps of hold uncertainty, frozen, goals (1.7% changed),
-  equivalence, rtl, DRC, LVS and gatesim;
-- C0's size-and-buffer stage with every signal net routed again
-  (`runs/c0-11.rst`): a clean routed database in one route session, and
-  after the ECO setup +5.3 ps, hold +5.1 ps at 10 ps of uncertainty, 2.81%
-  of B0's instances changed, frozen, slack, routing and parasitics passing;
+  `signoff/ote_c0.toml` with its `[frozen]` table and the 5% goal), and
+  `make signoff` building both revisions;
 - the hand-off views of both revisions (`make handoff`, `make c0-handoff`),
-  each Liberty view written in a session that loads its corner alone, and
-  the integration note's clock, scan and rebuild sections from route-10;
-- the landing checks in 19 min (CI on `68bce3a`, beside route-10's tree
-  stage), 36 min (on `6259472`, beside two sign-off runs) and 21 min (on
-  `625c5b1`, beside route-13's detailed routing): the flow part stops at the
-  power grid.
+  each Liberty view written in a session that loads its corner alone;
+- the landing checks (`bash .ci/run`), 14 to 36 min depending on what
+  shares the machine; the flow part stops at the power grid.
 
 Open:
-- C0's transition limit: 48 pins over 80 ps at SS (none at TT or FF) in
-  c0-11, where the size-and-buffer stage routed every signal net again and
-  the ECO swapped flavours. The stage's own acceptance rejected its routed
-  database (setup -5.6 ps), and the ECO and finishing ran on it by hand; the
-  stage's tolerance is now 15 ps and C0 uses the stage by default
-  (`C0_REPAIR` = 1), with no run yet at those settings. c0-10, with swaps
-  alone, left 817.
-- No single full C0 sign-off run has been made: c0-10's was split over two
-  runs (its first read no shift-mode SDC), and c0-11 ran six checks only.
-- C0 on route-13's database: the C0 part of route-13's `make signoff` was
-  still in its size-and-buffer stage's route when the work landed, so C0's
-  figures above are from route-10's database, and the whole `make signoff`
-  of both revisions has no measured time. On this machine B0's part took
-  3 h 17 min (GDS in 1 h 59 min, sign-off run 78 min, at 12 threads); C0's
-  part follows B0's GDS and runs beside B0's sign-off run.
+- C0's transition limit (`signoff/pending`): 38 pins over 80 ps at SS in
+  c0-12. Two attempts with their own runs reduced it (c0-10, flavour swaps
+  alone: 817; c0-11 and c0-12, size-and-buffer with every signal net routed
+  again, then swaps: 48 and 38). The third, keeping the wires of unchanged
+  nets near the limit through that route (`FLOW_REPAIR_KEEP_SLEW`), is in
+  the flow at this commit and has no finished run yet.
+- C0's part of `make signoff` has no single measured time: in c0-12 it ran
+  over two make invocations (1 h 44 min before its sign-off run, which took
+  98 min at 4 jobs).
 - The integration note's figures (`doc/integration.rst`) are still
-  route-10's; route-13's hand-off views were built by its `make signoff`
-  but the note has not been brought to them.
+  route-10's.
 - The release (`v1.0`, `signoff run --release`) is not made.
 - The open weaknesses listed at the end of `doc/design_review.rst`.
 
@@ -146,7 +124,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make final` | scan, clock tree, global routing with repair, detailed routing, the post-route size-and-buffer stage when `FLOW_REPAIR` = 1 (off for B0), the post-route ECO (flavour swaps only), fill and GDS |
 | `make handoff` | the views for chip integration in `build/ote/handoff/`: GDS, abstract LEF, one Liberty view for each corner (SS, FF), netlist, SPEF and the SDC of both modes |
 | `make signoff` | B0 from synthesis to GDS, then side by side: `signoff run` on `signoff/ote.toml`, B0's hand-off views and own checks, and C0 (its ECO on a copy of B0's finished database, its hand-off views, own checks and `signoff run` on `signoff/ote_c0.toml`); both runs' figures go to `runs/signoff.csv` |
-| `make c0-final`, `make c0-handoff` | C0 into `build/ote_c0/`: its SDCs written from B0's with only the hold uncertainty and the transition limit changed, the size-and-buffer stage on a copy of B0's finished database with every signal net routed again, the flavour-swap ECO, fill, GDS, and the same views as B0's |
+| `make c0-final`, `make c0-handoff` | C0 into `build/ote_c0/`: its SDCs written from B0's with only the hold uncertainty and the transition limit changed, the size-and-buffer stage on a copy of B0's finished database with every signal net routed again except the unchanged nets with a pin over 72 ps at SS, the flavour-swap ECO, fill, GDS, and the same views as B0's |
 | `make check-hold-area` | hold buffers against the standard-cell area of B0's and C0's finished databases (bar 10%); `check-hold-area-bad` rejects a committed bad layout |
 | `make check-layout`, `check-clocks`, `check-scan`, `check-xprop`, `check-power-sources`, `check-reset-gate`, `check-lanes` | the own checks; each has a `-bad` target on a committed bad input (`check-power-sources` has `power-sources-bad`); `check-wires-bad` shows the post-route repair's wire check failing |
 | `make route-estimate` | a global route without repair on a placed or tree database, for comparing floorplans (`runs/floorplan-9.rst`) |
