@@ -25,17 +25,18 @@ Clock arrival at the ports
 
 The port budgets count from the clock at the block's port registers, so the
 chip must balance its own launch and capture registers to the insertion
-delay below. The figures are those of route-10's finished database
-(OpenROAD, extracted parasitics, propagated clocks), from the clock pin of
-the block to the register clock pins.
+delay below. The figures are those of route-14's finished B0 database
+(``make check-clocks``: OpenROAD, extracted parasitics, propagated clocks),
+from the clock pin of the block to the register clock pins. C0 keeps B0's
+tree; on c0-12's database they lie within 2 ps of these.
 
 ==========  ======  ==============  ========  ==============================
 Clock       Corner  Insertion       Mean      Port registers from the mean
 ==========  ======  ==============  ========  ==============================
-core_clk    SS      451 to 512 ps   471.8 ps  41.4 ps (3,418 registers)
-core_clk    FF      279 to 329 ps   296.0 ps  32.8 ps
-fab_clk     SS      198 to 223 ps   209.3 ps  10.3 ps (80 registers)
-fab_clk     FF      120 to 134 ps   127.2 ps  7.2 ps
+core_clk    SS      455 to 511 ps   473.8 ps  33.2 ps (3,418 registers)
+core_clk    FF      281 to 326 ps   297.3 ps  27.1 ps
+fab_clk     SS      198 to 223 ps   209.2 ps  10.9 ps (80 registers)
+fab_clk     FF      120 to 134 ps   127.1 ps  7.4 ps
 ==========  ======  ==============  ========  ==============================
 
 The specification allows 5% of the period between any port register and the
@@ -94,6 +95,33 @@ West pins spread over y 20 to 215 um, east pins likewise with the completion
 pins at the low end, and north pins over the two peer channels and the
 macros beside them. Exact pin positions come from the block's LEF.
 
+Port timing
+-----------
+
+The worst slack of the paths from each interface's inputs and to its
+outputs, in route-14's B0 sign-off run: functional mode, setup at SS and
+hold at FF, against the budgets above and the clock arrivals at the port
+registers. The table is the output of ``python3 flow/port_timing.py
+build/signoff/ote``, which reads the sign-off run's endpoint tables. The
+paths from the two resets, timed by ``set_max_delay`` alone, are not in it.
+
+=============================  ===========  ===========  ==========
+Interface                      Direction    Setup at SS  Hold at FF
+=============================  ===========  ===========  ==========
+Ingress ``ing_*``              from inputs  +26.1 ps     +16.0 ps
+Ingress ``ing_*``              to outputs   +290.1 ps    +160.0 ps
+Dispatch ``dsp_*``             from inputs  +102.8 ps    +18.3 ps
+Dispatch ``dsp_*``             to outputs   +319.8 ps    +41.0 ps
+Completion ``cpl_*``           from inputs  +11.0 ps     +32.7 ps
+Completion ``cpl_*``           to outputs   +297.6 ps    +141.5 ps
+Peer link ``peer_*``           from inputs  +66.1 ps     +20.3 ps
+Peer link ``peer_*``           to outputs   +94.7 ps     +48.1 ps
+Pass-through in ``pt_in_*``    from inputs  +55.5 ps     +33.7 ps
+Pass-through out ``pt_out_*``  to outputs   +157.5 ps    +39.5 ps
+AHB-Lite ``ahb_*``             from inputs  +928.0 ps    +18.8 ps
+AHB-Lite ``ahb_*``             to outputs   +935.0 ps    +45.1 ps
+=============================  ===========  ===========  ==========
+
 Pass-through
 ------------
 
@@ -116,7 +144,7 @@ block's own share, counted from the strap points under each bump's pad
 footprint. The drop from the supply to those points (package, bumps and any
 chip-level grid) adds to it, so the chip's budget must leave the block's
 share free. The macro powers are assumed at 26.5 mW in all. On the
-activity of the workload run, route-10's sign-off read 94.9 mW at TT for the
+activity of the workload run, route-14's sign-off read 94.9 mW at TT for the
 whole block and a static drop of 1.04% on VDD and 0.99% on VSS.
 
 Scan
@@ -129,7 +157,7 @@ chain 16 is on ``fab_clk``, so no chain crosses a domain and no lockup latch is
 needed. The reset synchronizer flops are not on the chains.
 
 =========  ==========  ===========================  ==========================
-Chains     Clock       Length (route-10)            Polarity
+Chains     Clock       Length (route-14)            Polarity
 =========  ==========  ===========================  ==========================
 0 to 5     core_clk    1,134 flops                  inverting (SDFHx1 has QN
 6 to 15    core_clk    1,133 flops                  only), so ``scan_out[n]``

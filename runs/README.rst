@@ -74,6 +74,9 @@ route-13     1811486,    GDS, sign-off    +6.8      0            +6.2       0   
 c0-12        550801c     C0 on route-13,  +11.3     0            +5.06      0         0      15,268 (54.6%)
              (C0         sign-off (slew                          (10 ps
              stages)     at SS open)                             uncert.)
+route-14     33a0043     GDS, sign-off    +6.8      0            +6.2       0         0      15,070 (54.3%)
+             (v1.0)      (SIGNOFF PASS),
+                         C0 stages
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -155,3 +158,7 @@ For c0-12, WNS and hold are sign-off's on C0's finished database, at C0's
 global route. Its repair and ECO ran in route-13's ``make signoff``, and a
 second make at the same commit finished it after the session stopped
 (``c0-12.rst``).
+
+For route-14, WNS and hold are sign-off's for B0. It is ``make signoff`` of
+the release commit; its C0 stages repeated c0-12's figures
+(``route-14.rst``).

@@ -11,31 +11,47 @@ register stages. It is one flat block, `ote`, in ASAP7 at 900 MHz, with 17 SRAM
 macros. B0 is the base revision; C0 is a late ECO on B0's routed database
 with 10 ps of hold uncertainty and an 80 ps transition limit.
 
-![Finished ote, run route-13](runs/images/route-13.png)
+![Finished ote, B0, run route-14](runs/images/route-14.png)
 
-The picture is B0's finished block from run `route-13` at the frozen outline
+The picture is B0's finished block from run `route-14` at the frozen outline
 (195.5 x 293.3 um core), with the peer buffers along the north edge (the TX
 channel twice as wide as the RX channel), the directory banks in two columns,
 and the south macro row with the lower directory banks, the staging SRAM
 `u_stage` facing east and the tag banks. No macro stands in the update
 channel between the columns.
 
+## Release 1.0
+
+Release 1.0 is commit `33a0043`, tagged `v1.0`. Run `route-14`
+(`runs/route-14.rst`) is `make signoff FLOW_THREADS=12` from an empty build
+in a clean clone of that commit, left alone from start to end. It built B0
+and C0, their hand-off views and own checks, and ran `signoff run` on both
+configurations. Every B0 figure in the table below comes from it.
+
+- **B0 is signed off**: SIGNOFF PASS, 27 checks passed, and every own check
+  passes.
+- **C0 is not signed off**: in c0-12, the same stages on the same B0
+  database, SIGNOFF OPEN, 27 checks passed and one open, the 80 ps
+  transition limit at SS (38 pins, worst 87.15 ps), which stands in
+  `signoff/pending`. Every own check of C0 passes in route-14.
+- `signoff run --release` on both configurations, and C0's sign-off run
+  in route-14, had not ended at this commit. C0's sign-off figures below are
+  c0-12's, whose stages and figures route-14's C0 stages repeated exactly
+  (`runs/c0-12.rst`).
+
+The commits after `v1.0` on main add the records and documents of the
+release and C0's third attempt at the transition limit
+(`FLOW_REPAIR_KEEP_SLEW`), which changes C0's size-and-buffer stage only;
+B0's stages have the inputs of `v1.0`.
+
 ## Targets and results
 
-B0's figures come from run `route-13` (`runs/route-13.rst`): `make signoff`
-from an empty build in a clean clone of main at 12 threads, started at
-commit `1811486` and moved, before its ECO stage, to `550801c`, whose only
-changes are in the ECO, finishing and post-route repair scripts. Its
-sign-off run gave SIGNOFF PASS and its own checks passed. C0's figures come
-from run `c0-12` (`runs/c0-12.rst`): C0's part of the same `make signoff`
-at `550801c` on route-13's finished database, finished by a second make at
-that commit after the session had stopped. OpenROAD figures are on
-extracted parasitics with propagated clocks. The flow at this commit
-differs from `550801c` in C0's size-and-buffer stage (unchanged nets near
-the limit keep their wires, not yet run to the end), the global-route
-stage's print and the documents.
+OpenROAD figures are on extracted parasitics with propagated clocks;
+"sign-off" marks the figures of `signoff run`. B0's figures equal those of
+route-13 (`runs/route-13.rst`) and C0's those of c0-12 (`runs/c0-12.rst`),
+the same stages at `550801c`.
 
-| Target | Specification | B0 (route-13) | C0 (c0-12, on route-13) |
+| Target | Specification | B0 (route-14, `33a0043`) | C0 (route-14's stages, `33a0043`; sign-off figures of c0-12) |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) | routed at 1.111 ns | the same |
 | Worst setup slack | 0 at SS, TT and FF | +6.79 ps at SS, +174.4 ps at TT, +251.6 ps at FF (func; sign-off); -20.9 ps routed before the flavour-swap ECO | +11.3 ps at SS, +174.5 ps at TT, +251.5 ps at FF (func; sign-off) |
@@ -43,28 +59,27 @@ stage's print and the documents.
 | Max transition | 120 ps (B0), 80 ps (C0) | no pin over 120 ps at any corner (sign-off's electrical check; worst 107.3 ps at SS, `u_peer_tx` recall_data[406], in its timing report) | **fails**: 38 pins over 80 ps at SS in both modes (worst 87.15 ps, `place37552/A`), none at TT or FF (sign-off's electrical check; pending) |
 | Port registers from the mean clock arrival | within 55.6 ps at SS and FF | 33.2 ps (sign-off's port_skew figure, which passes at SS, TT and FF); `make check-clocks`: 33.2 ps at SS, 27.1 ps at FF | 32.8 ps at SS, 26.9 ps at FF (`make c0-check-clocks`); sign-off's clocks check passes |
 | Clock slew of the base tree at SS | at most 75 ps (DR-15) | 57.4 ps at SS, no clock pin over 75 ps (`make check-clocks`) | 57.2 ps on B0's frozen tree |
-| Commands, completions per 1,000 cycles | 1,000, 1,000 | 1,000, 1,000 (bench, route-13's sign-off run) | 1,000, 1,000 (the same RTL; c0-12's sign-off run) |
+| Commands, completions per 1,000 cycles | 1,000, 1,000 | 1,000, 1,000 (bench in B0's sign-off run) | 1,000, 1,000 (bench in C0's sign-off run; the same RTL) |
 | Decision latency | at most 8 cycles | 7; peer-in latency 8; staging ship every 4 cycles (bench) | the same |
 | Utilization | 53% | 54.3% of the core (15,070 um2 of cells, 16,056 um2 of macros) | 54.6% (15,268 um2 of cells) |
 | Outline | 1.5 tall to 1 wide, die 59,440 to 59,460 um2 | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um (59,448.5 um2) | the same (frozen) |
 | Placed instances | about 89,000 in the plan | 92,720 cells and macros (63,235 cells after synthesis) | 94,792 |
 | SLVT share | at most 35% of instances | 4.5% (4,180 of 92,720) | 5.2% (4,929 of 94,792) |
 | Static IR drop | 3% per rail | 1.04% on VDD, 0.99% on VSS (sign-off); 94.9 mW at TT on the workload run | 1.04% on VDD (sign-off); 95.0 mW |
-| Hold buffers | under 10% of the standard-cell area (C0) | 3.01% (453.7 of 15,070 um2; `make check-hold-area` on route-13's database) | 3.04% (464.8 um2) |
+| Hold buffers | under 10% of the standard-cell area (C0) | 3.01% (453.7 of 15,070 um2; `make check-hold-area`) | 3.04% (464.8 um2; `make check-hold-area`) |
 | ECO size | at most 5% of B0's instances added or resized (C0) | | 2.70%: 2,072 cells added and 435 resized (sign-off's frozen figures); sign-off's goals and frozen checks pass |
 | Equivalence, DRC, LVS | pass | pass (equiv, rtl, drc, lvs, gatesim; sign-off) | pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) from the sign-off run of route-13's `make signoff`; the own checks pass | not signed off: SIGNOFF OPEN, 27 checks passed, electrical open on the listed transition miss; the own checks pass |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed); the own checks pass | **not signed off**: SIGNOFF OPEN, 27 checks passed, electrical open on the listed transition miss; the own checks pass |
 
 ## Status
 
-The figures above name their runs. At this commit the RTL passes the bench
-(all ten runs), coverage (99.6% of lines, 98.5% of branches) and the mutants
-(29 of 30, 20 of 20 in control logic, in route-13's and c0-12's sign-off
-runs; the draw's survivors are discussed at the end of
-`doc/design_review.rst`), and `make check-lanes` passes. The RTL and the
-outline are frozen (`doc/specification.rst`, RTL freeze); the changes since
-the freeze are listed there with the route-8 and eco-8 path figures behind
-each.
+The figures above name their runs. At `v1.0` the RTL passes the bench (all
+ten runs), coverage (99.6% of lines, 98.5% of branches) and the mutants (29
+of 30, 20 of 20 in control logic; the draw's survivor is discussed at the
+end of `doc/design_review.rst`), and `make check-lanes` passes. The RTL and
+the outline are frozen (`doc/specification.rst`, RTL freeze); the changes
+since the freeze are listed there with the route-8 and eco-8 path figures
+behind each.
 
 Closed:
 - the specification, interface, integration notes and review table in `doc/`,
@@ -75,37 +90,37 @@ Closed:
   the self-checking bench with the Python reference model;
 - the floorplan with `u_stage` in the south row (`runs/floorplan-9.rst`) and
   the tree on it (`runs/trials-9.rst`);
-- B0 signed off from one `make signoff` from an empty build
-  (`runs/route-13.rst`): SIGNOFF PASS, 27 checks passed, and every own check
-  passes (utilization, aspect, SLVT share, clock arrivals and slew, unknown
-  states after reset, scan shift, power sources, core reset gating, lanes);
-  B0's part of the run took 3 h 17 min;
-- C0 on route-13's database (`runs/c0-12.rst`): every sign-off check but
-  the transition limit passes (setup, hold at 10 ps of uncertainty, the
-  frozen tree, equivalence, 2.70% of B0's instances changed, DRC, LVS, IR),
-  and every own check of C0 passes, including the hold buffer area (3.04%)
-  and the clock slew on the frozen tree (57.2 ps);
-- C0's stages, constraints and sign-off configuration (`flow/c0.mk`,
-  `signoff/ote_c0.toml` with its `[frozen]` table and the 5% goal), and
-  `make signoff` building both revisions;
-- the hand-off views of both revisions (`make handoff`, `make c0-handoff`),
-  each Liberty view written in a session that loads its corner alone;
+- B0 signed off from one `make signoff` of the release commit from an empty
+  build (`runs/route-14.rst`), with every own check passing (utilization,
+  aspect, SLVT share, clock arrivals and slew, unknown states after reset,
+  scan shift, power sources, core reset gating, lanes); B0's GDS took
+  1 h 57 min and its sign-off run 85 min;
+- C0 on B0's routed database under the rules of the late change: the frozen
+  tree, equivalence with the RTL, 2.70% of B0's instances changed (at most
+  5%), setup at every corner, hold at 10 ps of uncertainty, hold buffers at
+  3.04% of the standard-cell area; every sign-off check but the transition
+  limit passes, and every own check of C0 passes;
+- the hand-off views of both revisions, built by `make signoff`
+  (`make handoff`, `make c0-handoff`), each Liberty view written in a
+  session that loads its corner alone, and the integration note
+  (`doc/integration.rst`) with route-14's figures;
 - the landing checks (`bash .ci/run`), 14 to 36 min depending on what
   shares the machine; the flow part stops at the power grid.
 
 Open:
-- C0's transition limit (`signoff/pending`): 38 pins over 80 ps at SS in
-  c0-12. Two attempts with their own runs reduced it (c0-10, flavour swaps
-  alone: 817; c0-11 and c0-12, size-and-buffer with every signal net routed
-  again, then swaps: 48 and 38). The third, keeping the wires of unchanged
-  nets near the limit through that route (`FLOW_REPAIR_KEEP_SLEW`), is in
-  the flow at this commit and has no finished run yet.
-- C0's part of `make signoff` has no single measured time: in c0-12 it ran
-  over two make invocations (1 h 44 min before its sign-off run, which took
-  98 min at 4 jobs).
-- The integration note's figures (`doc/integration.rst`) are still
-  route-10's.
-- The release (`v1.0`, `signoff run --release`) is not made.
+- C0's transition limit at 80 ps (`signoff/pending`): 38 pins over 80 ps at
+  SS in route-14, none at TT or FF. Attempts, each with its run: c0-10,
+  flavour swaps alone (817 pins); c0-11 and c0-12, size-and-buffer with every
+  signal net routed again, then swaps (48 and 38 pins; route-14 repeats
+  c0-12). The third, keeping the wires of unchanged nets near the limit
+  through that route (`FLOW_REPAIR_KEEP_SLEW`, in the flow after `v1.0`),
+  has no finished run: its first route session was stopped by the kernel
+  for want of memory beside route-14's C0 sign-off run, and it runs again.
+- `make signoff` of both revisions: B0's part took 3 h 22 min in route-14
+  (GDS 1 h 57 min, sign-off run 85 min); C0's stages took 2 h 2 min after
+  B0's GDS, and its sign-off run had not ended at this commit, so the whole
+  run is over 5 h 24 min against the 5 hours that the run-time target
+  allows.
 - The open weaknesses listed at the end of `doc/design_review.rst`.
 
 ## Use
@@ -129,6 +144,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make check-layout`, `check-clocks`, `check-scan`, `check-xprop`, `check-power-sources`, `check-reset-gate`, `check-lanes` | the own checks; each has a `-bad` target on a committed bad input (`check-power-sources` has `power-sources-bad`); `check-wires-bad` shows the post-route repair's wire check failing |
 | `make route-estimate` | a global route without repair on a placed or tree database, for comparing floorplans (`runs/floorplan-9.rst`) |
 | `make model` | the two Murphi models (about 3 minutes) |
+| `python3 flow/port_timing.py build/signoff/ote` | after a sign-off run, the port timing table of `doc/integration.rst` (worst setup at SS and hold at FF by interface) |
 
 `build/` holds every generated file and is not committed.
 
