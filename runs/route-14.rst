@@ -122,8 +122,7 @@ sign-off run::
    finishing, GDS                         -> 04:11:02
    hand-off views                         -> 04:13:30
    own checks                             -> about 04:18
-   sign-off run (-j 7)                    from 04:13:33, not ended when this
-                                          record was first written
+   sign-off run (-j 7)                    04:13:33 -> 05:55:39   102 min
 
 C0: size-and-buffer stage and ECO
 ---------------------------------
@@ -157,6 +156,59 @@ of hold uncertainty and 80 ps of transition) into ``build/ote_c0/handoff``.
 C0: sign-off
 ------------
 
-Not ended when this record was first written (05:40). c0-12's sign-off run
-on the same stages gave SIGNOFF OPEN with the transition limit at SS open
-(``runs/c0-12.rst``).
+``signoff run signoff/ote_c0.toml --record -j 7 -D b0_instances=92720``,
+beside B0's ``signoff run --release`` (4 jobs), the landing checks of
+``e1c1afa`` and, from 05:56, a C0 trial's repair session::
+
+   SIGNOFF OPEN ote_c0 (not signed off): 27 passed; open: electrical; not
+   applicable: lock, antenna, rebuilt, levels, faults, record
+
+   electrical  fail slew/func/SS and slew/shift/SS: 38 pins over 80 ps;
+               worst place37552/A 87.15 ps, _083825_/A2 84.79 ps; none at
+               TT or FF (listed in signoff/pending, hence OPEN)
+   setup       +11.3 ps SS, +174.5 ps TT, +251.5 ps FF (func); shift mode
+               +3.88 ns SS
+   hold        +5.06 ps FF, +8.82 ps TT, +15.57 ps SS, at 10 ps of
+               uncertainty, both modes
+   frozen      pass: 2,072 cells added, 435 resized, 55 moved, none
+               removed; 79,066 nets rerouted; the tree kept
+   goals       pass: 2.70% of B0's 92,720 instances changed (at most 5%)
+   port skew   32.8 ps; IR drop 1.04%; power 95.0 mW at TT
+   equiv, rtl, bench, coverage, mutants, gatesim, drc, lvs, grid, macros,
+   routing, parasitics, clocks, sdc, constrained, exceptions, crossings,
+   power, ir, slack, corners: pass
+
+Every figure equals c0-12's. The figures went to ``runs/signoff.csv``.
+
+Run time
+--------
+
+The whole ``make signoff`` took 5 h 41 min 54 s (00:13:45 to 05:55:39, exit
+status 0), against the 5 hours that the run-time target allows:
+
+- B0's part, 3 h 22 min: GDS in 1 h 57 min, then its sign-off run of 85 min
+  (its views and own checks ran beside it);
+- C0's part, 3 h 45 min after B0's GDS: its stages took 2 h 2 min (the route
+  of every signal net alone 87 min), its sign-off run 102 min.
+
+C0's sign-off run is the tail: it starts only when C0's stages end, 2 h
+after B0's GDS, and it shared the machine with other runs. The route of
+every signal net, which c0-12 took 77 min for, is the largest share of
+C0's stages.
+
+Release bars
+------------
+
+``signoff run signoff/ote.toml --release -j 4 --out
+build/signoff/ote_release`` ran in a clean clone of ``33a0043`` whose build
+folder was route-14's, from 04:25 to 06:17, beside C0's sign-off run::
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS ote: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+
+Lock is not applicable there because the clone has no copy of the
+specification's lock beside it; the project's own lock check
+(``signoff run ... --only lock`` in the working copy) passes. The release
+run of ``signoff/ote_c0.toml`` was not made: its electrical check fails on
+the listed transition miss.

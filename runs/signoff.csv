@@ -26,9 +26,17 @@ ote_c0,bench_peer_in_latency_cycles,8
 ote_c0,bench_stage_ship_cycles,4
 ote_c0,bench_window_end_ns,12509
 ote_c0,bench_window_start_ns,7955
-ote_c0,cell_area_um2,15079
-ote_c0,changed_cells_pct,1.71986
+ote_c0,cell_area_um2,15268.4
+ote_c0,changed_cells_pct,2.70384
 ote_c0,core_area_um2,57318.6
 ote_c0,die_area_um2,59448.5
+ote_c0,excepted_endpoints,472
+ote_c0,exceptions,18
+ote_c0,hold_slack_ns,0.005057
+ote_c0,max_delays_ns,13.611
+ote_c0,period_ns,1.111
+ote_c0,power_mw,95.0398
+ote_c0,setup_slack_ns,0.011312
 ote_c0,synth_cells,63235
-ote_c0,wire_length_um,1.25817e+06
+ote_c0,timed_endpoints,80298
+ote_c0,wire_length_um,1.25442e+06

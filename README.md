@@ -26,18 +26,21 @@ Release 1.0 is commit `33a0043`, tagged `v1.0`. Run `route-14`
 (`runs/route-14.rst`) is `make signoff FLOW_THREADS=12` from an empty build
 in a clean clone of that commit, left alone from start to end. It built B0
 and C0, their hand-off views and own checks, and ran `signoff run` on both
-configurations. Every B0 figure in the table below comes from it.
+configurations, and ended with exit status 0 after 5 h 42 min. Every figure
+in the table below comes from it.
 
 - **B0 is signed off**: SIGNOFF PASS, 27 checks passed, and every own check
   passes.
-- **C0 is not signed off**: in c0-12, the same stages on the same B0
-  database, SIGNOFF OPEN, 27 checks passed and one open, the 80 ps
-  transition limit at SS (38 pins, worst 87.15 ps), which stands in
-  `signoff/pending`. Every own check of C0 passes in route-14.
-- `signoff run --release` on both configurations, and C0's sign-off run
-  in route-14, had not ended at this commit. C0's sign-off figures below are
-  c0-12's, whose stages and figures route-14's C0 stages repeated exactly
-  (`runs/c0-12.rst`).
+- **C0 is not signed off**: SIGNOFF OPEN, 27 checks passed and one open,
+  the 80 ps transition limit at SS (38 pins, worst 87.15 ps), which stands
+  in `signoff/pending`. Every own check of C0 passes.
+- `signoff run signoff/ote.toml --release`, run in a clone of `v1.0` on
+  route-14's build: **SIGNOFF PASS**, 28 checks passed (record: the figures
+  lie within 2% of `runs/signoff.csv`); lock not applicable there, since that
+  clone has no copy of the specification's lock to compare with.
+- `signoff run signoff/ote_c0.toml --release` has **not been run**: with
+  `electrical` failing on the listed transition miss it cannot pass, and
+  the machine's memory went to C0's third attempt instead. It is open.
 
 The commits after `v1.0` on main add the records and documents of the
 release and C0's third attempt at the transition limit
@@ -49,9 +52,9 @@ B0's stages have the inputs of `v1.0`.
 OpenROAD figures are on extracted parasitics with propagated clocks;
 "sign-off" marks the figures of `signoff run`. B0's figures equal those of
 route-13 (`runs/route-13.rst`) and C0's those of c0-12 (`runs/c0-12.rst`),
-the same stages at `550801c`.
+the same stages at `550801c`; route-14 repeated every one of them.
 
-| Target | Specification | B0 (route-14, `33a0043`) | C0 (route-14's stages, `33a0043`; sign-off figures of c0-12) |
+| Target | Specification | B0 (route-14, `33a0043`) | C0 (route-14, `33a0043`) |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) | routed at 1.111 ns | the same |
 | Worst setup slack | 0 at SS, TT and FF | +6.79 ps at SS, +174.4 ps at TT, +251.6 ps at FF (func; sign-off); -20.9 ps routed before the flavour-swap ECO | +11.3 ps at SS, +174.5 ps at TT, +251.5 ps at FF (func; sign-off) |
@@ -116,11 +119,12 @@ Open:
   through that route (`FLOW_REPAIR_KEEP_SLEW`, in the flow after `v1.0`),
   has no finished run: its first route session was stopped by the kernel
   for want of memory beside route-14's C0 sign-off run, and it runs again.
-- `make signoff` of both revisions: B0's part took 3 h 22 min in route-14
-  (GDS 1 h 57 min, sign-off run 85 min); C0's stages took 2 h 2 min after
-  B0's GDS, and its sign-off run had not ended at this commit, so the whole
-  run is over 5 h 24 min against the 5 hours that the run-time target
-  allows.
+- Run time: `make signoff` of both revisions took 5 h 42 min in route-14,
+  against the 5 hours that the run-time target allows. B0's part took
+  3 h 22 min (GDS 1 h 57 min, sign-off run 85 min); C0's stages took 2 h 2 min
+  after B0's GDS (87 min of it the route of every signal net) and its
+  sign-off run 102 min, beside other runs.
+- `signoff run --release` on C0's configuration (above).
 - The open weaknesses listed at the end of `doc/design_review.rst`.
 
 ## Use
