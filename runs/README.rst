@@ -77,6 +77,10 @@ c0-12        550801c     C0 on route-13,  +11.3     0            +5.06      0   
 route-14     33a0043     GDS, sign-off    +6.8      0            +6.2       0         0      15,070 (54.3%)
              (v1.0)      (SIGNOFF PASS),
                          C0 stages
+c0-13        fd4e6c6     C0 repair with   n/a       n/a          n/a        0         n/a    route-13's
+             (C0         kept wires,                                                         database
+             stages)     route
+                         unfinished
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -162,3 +166,6 @@ second make at the same commit finished it after the session stopped
 For route-14, WNS and hold are sign-off's for B0. It is ``make signoff`` of
 the release commit; its C0 stages repeated c0-12's figures
 (``route-14.rst``).
+
+For c0-13, overflow is that of the repair's incremental global route; its
+route had not ended when its record was written (``c0-13.rst``).
