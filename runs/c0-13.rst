@@ -17,8 +17,10 @@ OpenROAD session until route-14 had ended and then ran it unchanged, at a
 lower priority and as the first process for the kernel to stop if memory
 ran out.
 
-This record was written while the run was still routing, before the end
-of the session that made it; no figure after the route exists yet.
+This record was first written while the run was still routing, and then
+given the stage's and the ECO's figures at 07:45, before the end of the
+session that made it. C0's finishing, own checks and sign-off run had not
+been run on it.
 
 The repair session
 ------------------
@@ -46,7 +48,32 @@ route of every signal net (c0-12's stage)::
    c0-13       57,110   7,240  4,613   590   302   233   222   221   209   205    70
    route-14    47,837   6,051  3,958   335   122   109    89    60    59    59    41
 
-The route with kept wires converges more slowly: after ten iterations (54
-min) it stood at 205 violations and after eleven at 70, where the route of
-every net stood at 59 and 41 and went on to 0 in 46 iterations (87 min). Whether it reaches 0, and what
-it does to the pins over 80 ps, is not known at this record's commit.
+The route with kept wires converged more slowly: after ten iterations it
+stood at 205 violations and after eleven at 70, where the route of every net
+stood at 59 and 41; it reached 0 at 07:28, after 78 min (route-14's: 87 min,
+46 iterations).
+
+After the route
+---------------
+
+::
+
+   nets rerouted: 91547 (all 90939 router 608), route attempts 1
+   unchanged signal nets that kept their wires for slew: 2688
+   violations after detailed route: 0
+   ss     after    setup -1.8 ps    hold 15.5 ps    634 pins over 80 ps
+   tt     after    setup 173.5 ps   hold 8.8 ps     0
+   ff     after    setup 250.7 ps   hold 2.0 ps     0
+   wire check: PASS (untouched nets kept exactly 6254, changed 0)
+
+   eco slew pass 1: 636 pins over the limit
+   eco slew pass 2: 31 pins over the limit
+   eco changes by step: setup 42 slew 204 hold 14; 260 cells changed
+   eco accepted: setup -1.8 -> 8.7 ps, hold 2.0 -> 5.0 ps
+
+Against c0-12: 634 pins over 80 ps after the route in place of 846, and 31
+before the ECO's last slew pass in place of 45 (c0-12 then ended with 38 in
+sign-off). The router rerouted 608 of the nets that kept their wires, so
+the kept set held only in part. The attempt lowers the count and does not
+remove it: the pins that swaps cannot reach remain (scan flop QN, SLVT
+gates). No sign-off figure exists for this run.

@@ -117,10 +117,10 @@ Open:
   signal net routed again, then swaps (48 and 38 pins; route-14 repeats
   c0-12). The third, keeping the wires of unchanged nets near the limit
   through that route (`FLOW_REPAIR_KEEP_SLEW`, in the flow after `v1.0`),
-  has no finished run (`runs/c0-13.rst`): its first route session was
-  stopped by the kernel for want of memory beside route-14's C0 sign-off
-  run, and the second was still routing when this was written (70
-  violations after 11 iterations, against 41 for the route of every net).
+  has a run up to C0's ECO (`runs/c0-13.rst`): 634 pins over 80 ps after
+  the route (c0-12: 846) and 31 before the ECO's last slew pass (c0-12:
+  45), so it lowers the count without removing it; its finishing and
+  sign-off run were not made.
 - Run time: `make signoff` of both revisions took 5 h 42 min in route-14,
   against the 5 hours that the run-time target allows. B0's part took
   3 h 22 min (GDS 1 h 57 min, sign-off run 85 min); C0's stages took 2 h 2 min
