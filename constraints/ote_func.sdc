@@ -100,6 +100,12 @@ port_budget $fab $fab_period 0.50 [get_ports {scan_in[16]}] [get_ports {scan_out
 # Register accesses cross in a four-phase handshake through two-flop synchronizers, and the
 # address and data are held until the acknowledge returns. Each path gets one core period, so
 # the held word settles well before the synchronized request is seen, and no hold check.
+# The same bound keeps the core side's hold-off after a core reset (ote_bridge_core): the core
+# trusts a low request from 7 core periods (7.78 ns) after bridge_ready falls, and the fabric
+# side can raise one up to 2 fabric periods (5.00 ns) after the fall reaches its synchronizer,
+# so the bridge_ready and bridge_req crossings together must take less than 7.78 - 5.00 =
+# 2.78 ns. Their bounds sum to 2 x 1.111 = 2.22 ns, which leaves 0.56 ns for the skew between
+# the two clock trees at those flops.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]

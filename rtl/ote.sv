@@ -116,6 +116,7 @@ module ote #(
   ote_ahb_slave u_ahb_slave (
     .clk           (fab_clk),
     .rst_n         (fab_rst_sync_n),
+    .pin_rst_n     (fab_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

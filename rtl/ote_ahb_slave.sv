@@ -1,7 +1,8 @@
 // AHB-Lite slave for the register space, word accesses only.
 module ote_ahb_slave (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,         // synchronized fabric reset
+  input  logic        pin_rst_n,     // fab_rst_n pin
 
   // AHB-LITE
   input  logic        ahb_hsel,
@@ -32,10 +33,12 @@ module ote_ahb_slave (
 
   // ADDRESS PHASE
   logic ready_q;
+  logic held;
+  logic held_bad;
   logic addr_phase;
   logic bad_access;
 
-  assign addr_phase = ready_q && ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign addr_phase = ahb_hreadyout && ahb_hsel && ahb_htrans[1] && ahb_hready;
 
   // Other sizes, unaligned addresses and accesses while the core is known to be in
   // reset go straight to ERROR without using the bridge.
@@ -45,6 +48,21 @@ module ote_ahb_slave (
     if (addr_phase) begin
       acc_addr  <= ahb_haddr[11:2];
       acc_write <= ahb_hwrite;
+      held_bad  <= bad_access;
+    end
+  end
+
+  // ADDRESS PHASE IN THE RESET HOLD
+  // The synchronized reset holds the response flops for two edges after fab_rst_n rises, and
+  // an address phase can be taken at either edge. held records it and extends its data phase,
+  // and the access starts at the first edge out of reset. held clears with the pin: the bus
+  // selects the block only while fab_rst_n is high, so an address phase is never sampled at
+  // an edge close to the pin's release, and held's D input is low at such an edge.
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= !rst_n && (held || addr_phase);
     end
   end
 
@@ -63,9 +81,12 @@ module ote_ahb_slave (
       ahb_hresp <= 1'b0;
       acc_start <= 1'b0;
     end else begin
-      acc_start <= addr_phase && !bad_access;
+      acc_start <= held ? !held_bad : addr_phase && !bad_access;
 
-      if (error_first) begin
+      if (held) begin
+        ready_q   <= 1'b0;
+        ahb_hresp <= held_bad;
+      end else if (error_first) begin
         ready_q <= 1'b1;
       end else if (wait_state) begin
         if (acc_done) begin
@@ -81,10 +102,8 @@ module ote_ahb_slave (
     end
   end
 
-  // HREADYOUT is held low while the synchronized reset is asserted, which includes
-  // the two cycles after fab_rst_n is released. An address phase in that window
-  // waits instead of being lost.
-  assign ahb_hreadyout = ready_q && rst_n;
+  // HREADYOUT is high in reset and low while an address phase taken in the reset hold waits.
+  assign ahb_hreadyout = !held && (ready_q || !rst_n);
 
   // READ DATA
   // The core holds its read data until the acknowledge, and acc_done follows the

@@ -29,12 +29,15 @@ module ote_bridge_core (
     .q     (req_sync)
   );
 
-  // A low request is trusted only from the sample taken four cycles after the first
-  // edge out of reset, at least six cycles (6.7 ns) after bridge_ready fell. The fabric
-  // side sees the flag through its own synchronizer and can still raise a request up to
-  // two fab_clk cycles (5 ns) after the fall. Such a request is then seen high and is
-  // held off until the fabric side drops it with ERROR.
-  localparam logic [2:0] SETTLE_CYCLES = 3'd6;
+  // A low request is trusted only from the sample of u_req_sync's first flop at the sixth
+  // edge out of reset, seven cycles (7.78 ns) after the edge where bridge_ready fell. The
+  // fabric side sees the fall through its own synchronizer and can still raise a request up
+  // to two fab_clk cycles (5.0 ns) after the fall reaches that synchronizer's first flop, so
+  // the hold-off holds while the bridge_ready and bridge_req crossings take less than 2.78 ns
+  // together. The functional constraints bound each at one core period, 2.22 ns together.
+  // A request raised in time is seen high and held off until the fabric side drops it with
+  // ERROR.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd7;
 
   logic [2:0] settle_count;
   logic       settled;

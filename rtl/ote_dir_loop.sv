@@ -61,7 +61,8 @@ module ote_dir_loop
   output logic                protocol_error,
   output logic [1:0]          ecc_corrected,
   output logic [1:0]          ecc_uncorrectable,
-  output logic [RANGE_W-1:0]  ecc_range
+  output logic [RANGE_W-1:0]  ecc_range,
+  output logic [RANGE_W-1:0]  k5_range          // range of the last K5 result
 );
 
   localparam int STATE_LSB = ENT_STATE_LSB;
@@ -498,6 +499,7 @@ module ote_dir_loop
   assign c5_dec_range = last_cmd_range;
   assign c5_op_range  = last_cmd_range;
   assign c5_op_entry  = {{(ENTRY_W - DATA_W){1'b0}}, last_cmd_data};
+  assign k5_range     = last_cpl_range;
 
   // EVENTS
   // Only one range drains at a time, so a drain done from both lanes in one cycle is not expected

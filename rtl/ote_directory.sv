@@ -55,6 +55,7 @@ module ote_directory
   output logic [1:0]          ecc_corrected,      // [0] command lane, [1] completion lane
   output logic [1:0]          ecc_uncorrectable,  // [0] command lane, [1] completion lane
   output logic [RANGE_W-1:0]  ecc_range,
+  output logic [RANGE_W-1:0]  k5_range,           // range of the last completion-lane result
   output logic                acct_error,
   output logic                protocol_error
 );
@@ -527,7 +528,8 @@ module ote_directory
     .protocol_error      (protocol_error),
     .ecc_corrected       (ecc_corrected),
     .ecc_uncorrectable   (ecc_uncorrectable),
-    .ecc_range           (ecc_range)
+    .ecc_range           (ecc_range),
+    .k5_range            (k5_range)
   );
 
 endmodule

@@ -248,6 +248,8 @@ module ote_engine
   logic               drain_done;
   logic [RANGE_W-1:0] drain_range;
   logic               protocol_error;
+  logic [RANGE_W-1:0] c5_op_range;
+  logic [RANGE_W-1:0] k5_range;
 
   // The loop registers peer_partner_up itself, in step with the pin register of the
   // peer transmitter that the other units share.
@@ -282,7 +284,7 @@ module ote_engine
     .c5_dec_epoch        (c5_dec_epoch),
     .c5_op_valid         (c5_op_valid),
     .c5_op               (c5_op),
-    .c5_op_range         (),
+    .c5_op_range         (c5_op_range),
     .c5_op_entry         (c5_op_entry),
     .c5_op_uncorrectable (c5_op_uncorrectable),
     .c5_op_refused       (c5_op_refused),
@@ -292,6 +294,7 @@ module ote_engine
     .ecc_corrected       (ecc_corrected),
     .ecc_uncorrectable   (ecc_uncorrectable),
     .ecc_range           (ecc_unc_range),
+    .k5_range            (k5_range),
     .acct_error          (acct_error),
     .protocol_error      (protocol_error)
   );
@@ -507,6 +510,9 @@ module ote_engine
     .c5_op_refused       (c5_op_refused),
     .drain_done          (drain_done),
     .drain_range         (drain_range),
+    .ecc_uncorrectable   (ecc_uncorrectable),
+    .c5_op_range         (c5_op_range),
+    .k5_range            (k5_range),
     .protocol_error      (protocol_error),
     .park_valid          (park_valid),
     .park_ready          (park_ready),

@@ -40,6 +40,9 @@ module ote_migrate
   input  logic          c5_op_refused,
   input  logic          drain_done,
   input  logic [10:0]   drain_range,
+  input  logic [1:0]    ecc_uncorrectable,  // [0] C5 result, [1] K5 result
+  input  logic [10:0]   c5_op_range,
+  input  logic [10:0]   k5_range,
   input  logic          protocol_error,
 
   // PARK EXIT
@@ -246,6 +249,17 @@ module ote_migrate
   assign drain_hit     = drain_done && (drain_range == mig_range);
   assign start_ok      = mig_start_valid && (state == MIG_IDLE) && partner_up;
 
+  // UNCORRECTABLE ENTRY
+  // A drain ends only through a completion that decrements the entry to zero, and a result that
+  // meets an uncorrectable word of the range decrements nothing, so the drain is aborted. Either
+  // lane can meet the word, both in one cycle, and each result names its own range. Before the
+  // start result no such hit can pass the start: only an install writes an uncorrectable word
+  // again, so the start operation behind the hit meets the word too and is refused.
+  logic unc_hit;
+
+  assign unc_hit = (ecc_uncorrectable[0] && (c5_op_range == mig_range)) ||
+                   (ecc_uncorrectable[1] && (k5_range == mig_range));
+
   // STAGING DONE CONDITIONS
   logic staging_idle;
   logic finish_done;
@@ -308,7 +322,7 @@ module ote_migrate
         end
       end
       MIG_DRAIN: begin
-        if (!partner_up) begin
+        if (!partner_up || unc_hit) begin
           state_next = MIG_ABORT_REQ;
         end else if (drain_hit) begin
           state_next = MIG_FENCE;

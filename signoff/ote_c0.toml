@@ -77,6 +77,15 @@ to = ["u_engine.u_ingress.held", "u_engine.u_ingress.ready_q", "u_engine.u_ingre
       "u_engine.u_tracker.k0_tag", "u_engine.u_tracker.k0_tag_fits", "u_regs.reg_rdata"]
 reason = "port gating by the asynchronously asserted core reset, cleared by the synchronized reset at the next edge"
 
+# The AHB slave's record of an address phase taken in the two edges of the reset hold clears
+# with the pin. The bus selects the block only while fab_rst_n is high, so at an edge close to
+# the pin's release no address phase is sampled and the flop's input is low.
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_ahb_slave.held"]
+reason = "cleared at the assertion of fab_rst_n; its input is low at any edge near the release, because the block is selected only while fab_rst_n is high"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge_fab.bridge_req", "u_bridge_core.bridge_ack", "u_bridge_core.bridge_ready", "u_regs.irq"]

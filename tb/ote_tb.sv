@@ -1686,25 +1686,34 @@ module ote_tb;
       fail($sformatf("%0d peer-in commands of the latency probe not dispatched", rx_taken.size()));
     $display("FIGURE peer_in_latency_cycles %0d", peer_in_max);
 
-    // Steady state: consecutive commands take the eight banks in turn, each at
-    // a random row. +banks=random draws the bank as well, which no sign-off run
-    // does, because the refusal rule then stalls ingress in about 2% of cycles.
-    random_banks = $test$plusargs("banks=random");
+    // Steady state, twice. The first window's commands take the eight banks in turn, each at a
+    // random row, the most favourable order. The second's draw the bank at random as well, so
+    // the ranges are spread evenly over the banks in random order, and its figures are the
+    // sign-off's. A bank read four times in eight cycles is then refused now and again.
     u_ftl.delay = 64;
-    for (int k = 0; k < 5200; k++)
-      send(role(POOL_LOCAL) + 8 * int'(random() % 32) + (random_banks ? int'(random() % 8) : k % 8));
-    while (ing_queue.size() > 4700)
-      @(posedge core_clk);
-    cmd_base = accepted_commands;
-    cpl_base = completed;
-    start_ns = longint'($time);
-    ote_tb_lane_pkg::measure = 1'b1;
-    core_cycles(4096);
-    ote_tb_lane_pkg::measure = 1'b0;
-    $display("FIGURE cmd_per_kcycle %0d", ((accepted_commands - cmd_base) * 1000 + 2048) / 4096);
-    $display("FIGURE cpl_per_kcycle %0d", ((completed - cpl_base) * 1000 + 2048) / 4096);
-    $display("FIGURE window_start_ns %0d", start_ns);
-    $display("FIGURE window_end_ns %0d", longint'($time));
+    for (int window = 0; window < 2; window++) begin
+      string suffix;
+      random_banks = window == 1;
+      suffix = random_banks ? "" : "_rotating";
+      for (int k = 0; k < 5200; k++)
+        send(role(POOL_LOCAL) + 8 * int'(random() % 32) + (random_banks ? int'(random() % 8) : k % 8));
+      while (ing_queue.size() > 4700)
+        @(posedge core_clk);
+      cmd_base = accepted_commands;
+      cpl_base = completed;
+      start_ns = longint'($time);
+      ote_tb_lane_pkg::measure = random_banks;
+      core_cycles(4096);
+      ote_tb_lane_pkg::measure = 1'b0;
+      $display("FIGURE cmd_per_kcycle%s %0d", suffix, ((accepted_commands - cmd_base) * 1000 + 2048) / 4096);
+      $display("FIGURE cpl_per_kcycle%s %0d", suffix, ((completed - cpl_base) * 1000 + 2048) / 4096);
+      if (random_banks) begin
+        $display("FIGURE window_start_ns %0d", start_ns);
+        $display("FIGURE window_end_ns %0d", longint'($time));
+      end
+      drain_ingress(4000);
+      wait_quiet(4000, "steady state");
+    end
     if (ote_tb_lane_pkg::present)
       $display("window stalls: %0d cycles, ing_ready low %0d (%0d with C3 refused, %0d without), C3 refused %0d, window full %0d, cpl_ready low %0d",
                ote_tb_lane_pkg::window_cycles, ote_tb_lane_pkg::ingress_low, ote_tb_lane_pkg::c3_held_ingress,
@@ -1715,8 +1724,6 @@ module ote_tb;
                ote_tb_lane_pkg::refusals, ote_tb_lane_pkg::streak_reads / ote_tb_lane_pkg::refusals,
                (10 * ote_tb_lane_pkg::streak_reads / ote_tb_lane_pkg::refusals) % 10,
                100 * ote_tb_lane_pkg::streak_cpl / ote_tb_lane_pkg::streak_reads, ote_tb_lane_pkg::short_streaks);
-    drain_ingress(4000);
-    wait_quiet(4000, "steady state");
 
     // Mixed traffic with throttling
     u_ftl.ready_percent = 85;
@@ -2883,6 +2890,46 @@ module ote_tb;
     wait_quiet(500, "installed again");
     dir_check(double_range, 0);
     thaw_ftl();
+    wait_completions(500);
+
+    // Double-bit error while the range drains: the migration is aborted
+    begin
+      logic [31:0] counts;
+      u_ftl.hold_range[double_range] = 1'b1;
+      for (int k = 0; k < 3; k++)
+        send(role_command(ROLE_ECC_DOUBLE, k));
+      wait_quiet(500, "commands before the migration");
+      reg_read(REG_ECC_COUNTS, counts);
+      mig_start(double_range, 1'b0);
+      mig_confirm_drain(double_range);
+      reg_write(REG_ECC_LO, 32'h0000_0011);
+      reg_write(REG_ECC_HI, 32'd0);
+      reg_write(REG_ECC_CTRL, {1'b1, 20'd0, 11'(double_range)});
+      u_ftl.release_some(double_range, 1);
+      wait_completions_of(1, 200);
+      reg_poll(REG_ECC_CTRL, 32'h8000_0000, 32'd0, 100, "injection applied by the completion");
+      broken[double_range]  = 1'b1;
+      parking[double_range] = 1'b0;
+      extra[double_range]   = 0;
+      u_ftl.hold_range[double_range] = 1'b0;
+      wait_completions(500);
+      reg_poll(REG_MIG_STATUS, 32'h0009_07FF, {12'd0, 4'h8, 5'd0, 11'(double_range)}, 200,
+               "migration aborted on the uncorrectable entry");
+      out_active = 1'b0;
+      irq_expect(7'((1 << IRQ_MIG_ABORTED) | (1 << IRQ_UNCORR)));
+      reg_expect(REG_ECC_LAST, double_range, 32'h7FF);
+      reg_read(REG_ECC_COUNTS, data);
+      if (data[31:16] < counts[31:16] + 16'd2)
+        fail($sformatf("ECC_COUNTS %h after two completions met the uncorrectable entry, %h before", data, counts));
+      reg_expect(REG_ACCT_ERRORS, 32'd0, 32'hFFFF);
+      dir_check(double_range);
+      dir_install(double_range, 1, 1'b0, 16'h0200);
+      mig_start(double_range, 1'b0);
+      mig_wait_done(800);
+      freeze_ftl();
+      dir_check(double_range, 0);
+      thaw_ftl();
+    end
     reg_write(REG_IRQ_STATUS, 32'h7F);
     final_checks();
   endtask
@@ -3200,13 +3247,17 @@ module ote_tb;
     fab_rst_n = 1'b0;
     accepted_before  = accepted_commands;
     completed_before = completed;
+    #0.1;
+    if (!ahb_hreadyout || ahb_hresp)
+      fail("AHB slave not ready and OKAY at the assertion of the fabric reset");
     repeat (2) @(posedge fab_clk);
     for (int k = 0; k < 10; k++) begin
       @(posedge fab_clk);
+      #0.1;
       if (ahb_irq)
         fail("ahb_irq high during the fabric reset");
-      if (ahb_hreadyout || ahb_hresp)
-        fail("AHB slave not holding the bus in wait, OKAY, during the fabric reset");
+      if (!ahb_hreadyout || ahb_hresp)
+        fail("AHB slave not ready and OKAY during the fabric reset");
     end
     if (accepted_commands == accepted_before || completed == completed_before)
       fail("core traffic stopped during the fabric reset");
@@ -3226,6 +3277,48 @@ module ote_tb;
     repeat (8) @(posedge fab_clk);
     if (!ahb_irq)
       fail("ahb_irq did not return after the fabric reset");
+
+    // Shared bus: an address phase at the first or second edge after the release is served
+    u_ahb.shared = 1'b1;
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [31:0] value;
+      bit write;
+      write = trial < 2;
+      value = 32'h0000_0036 + trial;
+      @(posedge fab_clk);
+      #0.9;
+      fab_rst_n = 1'b0;
+      #0.1;
+      if (!ahb_hreadyout || ahb_hresp)
+        fail("AHB slave not ready and OKAY at the assertion of the fabric reset, idle bus");
+      for (int k = 0; k < 9; k++) begin
+        @(posedge fab_clk);
+        #0.1;
+        if (!ahb_hreadyout || ahb_hresp)
+          fail("AHB slave not ready and OKAY during the fabric reset, idle bus");
+      end
+      #0.8;
+      fab_rst_n = 1'b1;
+      if (trial % 2 == 1) begin
+        @(posedge fab_clk);
+        #0.1;
+        if (!ahb_hreadyout || ahb_hresp)
+          fail("AHB slave not ready and OKAY at the first edge after the fabric reset, idle bus");
+      end
+      u_ahb.access(write, write ? REG_IRQ_ENABLE : REG_ID, value, data, error, aborted, 3'd2, 0, 1'b1);
+      if (error || aborted)
+        fail($sformatf("%s at edge %0d after the fabric reset: error %0d, aborted %0d",
+                       write ? "write" : "read", 1 + trial % 2, error, aborted));
+      if (write) begin
+        reg_read(REG_IRQ_ENABLE, data);
+        if (data[6:0] != value[6:0])
+          fail($sformatf("IRQ_ENABLE %h after a write of %h at edge %0d after the fabric reset",
+                         data, value, 1 + trial % 2));
+      end else if (data != ID_VALUE) begin
+        fail($sformatf("ID read at edge %0d after the fabric reset returns %h", 1 + trial % 2, data));
+      end
+    end
+    u_ahb.shared = 1'b0;
     reg_write(REG_IRQ_ENABLE, irq_enable_view);
     reg_expect(REG_IRQ_ENABLE, irq_enable_view, 32'h7F);
     reg_expect(REG_CTRL, 32'd1, 32'h1);

@@ -18,14 +18,16 @@ module ote_tb_ahb (
   localparam logic [1:0] IDLE   = 2'd0;
   localparam logic [1:0] NONSEQ = 2'd2;
 
-  // The other slave holds the bus in its data phase for other_wait cycles.
+  // The other slave holds the bus in its data phase for other_wait cycles. On a shared bus
+  // HREADY is high while no data phase to the DUT is pending.
   logic other_wait = 1'b0;
   bit   data_phase = 1'b0;   // a transfer to the DUT is in its data phase
   bit   error_seen = 1'b0;
+  bit   shared     = 1'b0;
   int   errors     = 0;
   int   transfers  = 0;
 
-  assign hready = hreadyout && !other_wait;
+  assign hready = shared ? (hreadyout || !data_phase) : (hreadyout && !other_wait);
 
   initial begin
     hsel   = 1'b0;
@@ -44,7 +46,7 @@ module ote_tb_ahb (
   // Returns aborted when the fabric reset cuts the transfer short.
   task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit error, output bit aborted,
-                        input logic [2:0] size = 3'd2, input int other_cycles = 0);
+                        input logic [2:0] size = 3'd2, input int other_cycles = 0, input bit now = 1'b0);
     aborted = 1'b0;
     error   = 1'b0;
     rdata   = '0;
@@ -64,8 +66,8 @@ module ote_tb_ahb (
       other_wait <= 1'b1;
     end
 
-    // Address phase
-    if (other_cycles == 0)
+    // Address phase, from the next edge or from now
+    if (other_cycles == 0 && !now)
       @(posedge clk);
     hsel   <= 1'b1;
     htrans <= NONSEQ;
