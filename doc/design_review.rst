@@ -346,9 +346,6 @@ Open weaknesses
 The RTL differs from the specification, or from the models' assumptions, in
 these points.
 
-- ``ahb_hreadyout`` is held low through a fabric reset and for two cycles
-  after it. AMBA AHB-Lite expects it high in reset. ``+test=fab_reset``
-  checks for high.
 - The write buffer retires its lowest-index entry, not the oldest (M-12).
   Each row is held at most once, so the order does not change any result.
 - The staging SRAM's enable stuck at 1 survives the mutation run (29 of 30

@@ -58,12 +58,12 @@ with ERROR until the core is out of reset.
 - The pass-through is reset with the core. The host-DMA bus must be idle
   while ``core_rst_n`` is low and until the fourth ``core_clk`` edge after it
   rises, because beats offered then are lost.
-- ``ahb_hreadyout`` is held low while ``fab_rst_n`` is low and for two
-  ``fab_clk`` cycles after it rises, although AHB-Lite expects it high in
-  reset. An address phase in those two cycles waits and is then taken. The
-  fabric must not select the block while ``fab_rst_n`` is low, and a bus
-  that drives ``ahb_hready`` from this block's ``ahb_hreadyout`` stalls
-  during its fabric reset.
+- ``ahb_hreadyout`` is high while ``fab_rst_n`` is low. An address phase
+  in the two ``fab_clk`` cycles after it rises is recorded, its data phase
+  is extended with ``ahb_hreadyout`` low, and the access starts once the
+  slave is out of reset. It is then served, or ends with ERROR for a bad
+  size or alignment or a core known to be in reset. The fabric must not
+  select the block while ``fab_rst_n`` is low.
 - The other controller sees a core reset of this block as a fall of
   ``peer_partner_up``. Commands held in the reset engine's own buffers are
   lost, and the host recovers them by its own time-out.
@@ -154,7 +154,9 @@ Scan
 every clock gate. In shift mode both clocks run at 100 MHz and
 ``scan_in[n]`` shifts to ``scan_out[n]``. Chains 0 to 15 are on ``core_clk`` and
 chain 16 is on ``fab_clk``, so no chain crosses a domain and no lockup latch is
-needed. The reset synchronizer flops are not on the chains.
+needed. The reset synchronizer flops and the AHB slave's ``held`` flop have
+an asynchronous reset and no scan equivalent in ASAP7, and are not on the
+chains.
 
 =========  ==========  ===========================  ==========================
 Chains     Clock       Length (route-14)            Polarity
@@ -225,7 +227,9 @@ and installs the range on both engines with that epoch plus one, with the
 owner from its own records here and the opposite owner on the peer. The completions of commands counted before the error then meet a
 different epoch and are counted in ``ACCT_ERRORS`` instead of taking a count
 that belongs to new commands. Firmware does not install a range that is
-migrating.
+migrating. A migration that meets the error while its range drains is
+aborted, and one past the drain goes on, so firmware installs the range
+once ``MIG_STATUS`` reports aborted or done.
 
 Peer link wiring
 ----------------
@@ -249,8 +253,11 @@ The bridge must:
 - deliver every beat exactly once and in order, with the two beats of a
   command in consecutive cycles at the receiver.
 - deliver every credit pulse as a pulse of one cycle, and never merge two.
-- carry ``peer_link_up`` as a level, and hold ``peer_partner_up`` low while
-  the other controller is in reset or not powered.
+- deliver ``peer_link_up`` to the other engine's ``peer_partner_up`` as a
+  level on that engine's ``core_clk``, timed like the beats, and never ahead
+  of a beat sent before it fell. At a reset or a power loss of the other
+  controller the bridge retimes the fall, and it holds ``peer_partner_up``
+  low while that controller is in reset or not powered.
 
 One credit is one message. A forwarded command takes two beats, so at the full
 link rate of one command every two cycles the 64 credits cover a round trip

@@ -57,7 +57,7 @@ ahb_hsize          in   3        fab    west   50%
 ahb_hwdata         in   32       fab    west   50%
 ahb_hready         in   1        fab    west   50%
 ahb_hrdata         out  32       fab    west   50%
-ahb_hreadyout      out  1        fab    west   50%     low in a fabric reset (deviation)
+ahb_hreadyout      out  1        fab    west   50%     high in a fabric reset
 ahb_hresp          out  1        fab    west   50%
 ahb_irq            out  1        fab    west   50%     level
 scan_en            in   1               west   50%     held 0 in ``func``
@@ -77,10 +77,11 @@ Ingress, dispatch and completion follow the same rules.
   end and the FTL keep it on ``ing_*`` and ``cpl_*``.
 - Ready never waits for valid and may fall without a transfer.
 
-``ing_ready`` is high only when the core is out of reset, the directory clear
-has finished and ``ENABLE`` is set. It is also low while a source of higher
-priority (sequencer operation, peer-in command, reissue) takes the lane, and
-while the admission rule of the specification is not met:
+``ing_ready`` is high when the core is out of reset, the directory clear has
+finished, ``ENABLE`` is set and the C0 skid register, which holds two
+commands, has room. A command waits in C0 while a source of higher priority
+(sequencer operation, peer-in command, reissue) takes the lane or the
+admission rule of the specification is not met:
 
 - a payload-queue entry is free;
 - the free tags outnumber the commands in the payload queue;
@@ -170,8 +171,10 @@ Kind   Message      Beats  Contents
 =====  ===========  =====  =====================================================
 0      command      2      beat 0 data = entry ``[255:0]``, beat 1 = ``[511:256]``;
                            epoch = stamp on both beats
-1      context      1      data ``[10:0]`` range, ``[42:11]`` sender's old entry
-                           bits ``[31:0]`` (recorded only); epoch = next epoch
+1      context      1      data ``[10:0]`` range, ``[42:11]`` bits ``[31:0]`` of
+                           the sender's entry after the start (draining, or
+                           fenced at a count of zero; old epoch; the count at
+                           the start), recorded only; epoch = next epoch
 2      acknowledge  1      data ``[10:0]`` range; epoch = installed epoch
 3      reserved     1      protocol error at the receiver
 =====  ===========  =====  =====================================================
@@ -287,11 +290,11 @@ Write data is taken in the data phase.
   wait states depends on the phase of the two clocks.
 - Every address, unmapped ones included, is served behind the bridge. While
   the core is in reset every access therefore ends with ERROR, at once when
-  the fabric side already knows of the reset. An access that is in flight
-  when the core reset asserts also ends with ERROR. An access answered with
-  ERROR may still have been done just before the reset, and a write answered
-  with OKAY was done. An access that started before a core reset is never
-  served after it.
+  the fabric side already knows of the reset. An access that the core side
+  has not answered when the core reset asserts ends with ERROR, and may
+  still have been done just before the reset. One whose answer is already
+  crossing back can end with OKAY, and was done before the reset. An access
+  that started before a core reset is never served after it.
 - An ERROR response takes two cycles: ``ahb_hreadyout`` low with
   ``ahb_hresp`` high, then both high.
 - Unmapped addresses read zero and ignore writes. Write-only registers read
@@ -332,7 +335,8 @@ Offset    Name              Type  Fields
 0x034     DIR_WDATA         RW    [15:0] epoch, [16] owner for install
 0x038     DIR_RDATA         RO    [0] owner, [2:1] state, [18:3] epoch, [29:19] count,
                                   [30] uncorrectable, [31] valid (cleared by a DIR_CMD write)
-0x03C     DIR_BUSY          RO    [0] a DIR_CMD operation is running
+0x03C     DIR_BUSY          RO    [0] a ``DIR_CMD`` operation is running or waits for the
+                                  clear
 0x040     ECC_INJECT_LO     RW    XOR mask for encoded bits [31:0]
 0x044     ECC_INJECT_HI     RW    XOR mask for encoded bits [63:32]
 0x048     ECC_INJECT_CTRL   RW    [10:0] range, [31] armed; cleared when the mask is applied
@@ -514,6 +518,16 @@ Where requests meet
 |                                          | queued leave as retries. ``MIG_STATUS`` reports aborted when |
 |                                          | the replay has ended.                                        |
 +------------------------------------------+--------------------------------------------------------------+
+| A command or a completion meets an       | Aborted. Staged commands are replayed and dispatched with    |
+| uncorrectable word of the range while it | status 2, and ``MIG_STATUS`` reports aborted                 |
+| drains                                   | (``0x00080704`` for range ``0x704``) with ``IRQ_STATUS[2]``. |
+|                                          | ``MIG_START`` is accepted again.                             |
++------------------------------------------+--------------------------------------------------------------+
+| The migrating range is uncorrectable     | The migration goes on. The ship and migration-done           |
+| after its drain                          | operations write nothing and raise no protocol error, and    |
+|                                          | the range stays uncorrectable until firmware installs it on  |
+|                                          | both engines.                                                |
++------------------------------------------+--------------------------------------------------------------+
 | Forward buffer when ``peer_partner_up``  | Its commands re-enter the lane ahead of ingress and resolve  |
 | falls                                    | again. A queued acknowledgment is dropped.                   |
 +------------------------------------------+--------------------------------------------------------------+
@@ -529,8 +543,10 @@ Where requests meet
 |                                          | does not install a range that is migrating.                  |
 +------------------------------------------+--------------------------------------------------------------+
 | ``DIR_CMD`` write while ``DIR_BUSY`` is  | Ignored, but ``DIR_RDATA[31]`` is cleared.                   |
-| set, including during the clear after    |                                                              |
-| reset                                    |                                                              |
+| set                                      |                                                              |
++------------------------------------------+--------------------------------------------------------------+
+| ``DIR_CMD`` written during the clear     | Accepted. ``DIR_BUSY`` is set, and the operation runs once   |
+| after reset                              | the clear has ended.                                         |
 +------------------------------------------+--------------------------------------------------------------+
 | ``DIR_WDATA`` write while ``DIR_BUSY``   | No effect on the running operation.                          |
 | is set                                   |                                                              |
@@ -573,8 +589,9 @@ asserted asynchronously and released through a two-flop synchronizer, which
 releases at the second rising edge of its clock after the pin rises, or the
 third when the pin rises close to an edge. Logic acts from the next edge, so
 the first transfer after a reset can be taken at the third rising edge after
-the pin rises, or the fourth. The clock must run while its reset is low,
-because control state resets synchronously.
+the pin rises, or the fourth. The AHB slave also records an address phase at
+the two edges before, as given under Fabric reset alone. The clock must run
+while its reset is low, because control state resets synchronously.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -612,12 +629,13 @@ Port                                While ``core_rst_n`` is low                 
 The first cycle after the core reset ends takes nothing at ``ing_*``,
 ``cpl_*``, ``peer_rx_*`` or ``pt_in_*``. An AHB access that starts in the
 first ``fab_clk`` cycle after ``core_rst_n`` rises ends with ERROR, and one
-that starts nine or more ``fab_clk`` cycles after it is served (eight in
+that starts ten or more ``fab_clk`` cycles after it is served (eight in
 simulation, where the synchronizers never go metastable). The fabric side
 learns of the core reset from a ready flag of the core side, which is raised
-only after the core side has seen the request low at least six core cycles
-after the flag fell. A request held
-from before the reset is therefore never served after it.
+only after the core side has seen the request low in a sample taken at least
+seven core cycles (7.78 ns) after the flag fell. A request held from before
+the reset is therefore never served after it. The microarchitecture note
+derives both figures under Registers and bridge.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -627,9 +645,8 @@ The core keeps running, and every core-domain port carries on as before.
 ===================================  ===========================================  =============================================
 Port                                 While ``fab_rst_n`` is low                   After the release
 ===================================  ===========================================  =============================================
-``ahb_hreadyout``                    low from the asserting edge. AHB-Lite        low for two more ``fab_clk`` cycles, then
-                                     expects it high in reset, so this is a       normal
-                                     deviation.
+``ahb_hreadyout``                    high from the asserting edge                 high until an address phase is taken, then
+                                                                                  normal
 ``ahb_hresp``                        OKAY from the first ``fab_clk`` edge in      normal
                                      reset
 ``ahb_hrdata``                       undefined                                    defined in the data phase of a read
@@ -641,11 +658,18 @@ A write in flight when ``fab_rst_n`` asserts is done in the core once or not
 at all. A read in flight is lost, and an ``ERRLOG_HI`` read in flight may
 remove the oldest entry without returning it. After the release, the fabric
 side waits until the core side has closed any handshake left open before it
-sends a new request, so the first access may take longer than usual. An
-address phase presented while ``ahb_hreadyout`` is still low after the
-release waits and is then taken. Note that a bus whose ``ahb_hready`` is
-driven from this block's ``ahb_hreadyout`` stalls through the fabric reset,
-so the fabric must not select the block while ``fab_rst_n`` is low.
+sends a new request, so the first access may take longer than usual.
+
+The synchronized fabric reset holds the slave's response flops for two
+``fab_clk`` edges after ``fab_rst_n`` rises. An address phase sampled at
+either of those edges (``ahb_hreadyout`` is high, and on a shared bus
+``ahb_hready`` is high with no data phase pending) is recorded by a flop that
+only the ``fab_rst_n`` pin resets. Its data phase is extended with
+``ahb_hreadyout`` low, and the access starts at the first edge out of reset.
+It is served, or ends with ERROR for a bad size or alignment or a core known
+to be in reset, and never ends with OKAY without effect. The fabric must not
+select the block while ``fab_rst_n`` is low, because an address phase then
+has no effect and ends with OKAY.
 
 Scan
 ----

@@ -67,8 +67,10 @@ Kind   Message      Beats  Contents
 =====  ===========  =====  =====================================================
 0      command      2      beat 0 data = entry ``[255:0]``, beat 1 = ``[511:256]``;
                            epoch = stamp on both beats
-1      context      1      data ``[10:0]`` range, ``[42:11]`` sender's old entry
-                           bits ``[31:0]`` (recorded only); epoch = next epoch
+1      context      1      data ``[10:0]`` range, ``[42:11]`` bits ``[31:0]`` of
+                           the sender's entry after the start (draining, or
+                           fenced at a count of zero; old epoch; the count at
+                           the start), recorded only; epoch = next epoch
 2      acknowledge  1      data ``[10:0]`` range; epoch = installed epoch
 3      reserved     1      protocol error at the receiver
 =====  ===========  =====  =====================================================
@@ -168,7 +170,8 @@ Offset    Name              Type  Fields
 0x034     DIR_WDATA         RW    [15:0] epoch, [16] owner for install
 0x038     DIR_RDATA         RO    [0] owner, [2:1] state, [18:3] epoch, [29:19] count,
                                   [30] uncorrectable, [31] valid (cleared by a DIR_CMD write)
-0x03C     DIR_BUSY          RO    [0] a DIR_CMD operation is running
+0x03C     DIR_BUSY          RO    [0] a ``DIR_CMD`` operation is running or waits for the
+                                  clear
 0x040     ECC_INJECT_LO     RW    XOR mask for encoded bits [31:0]
 0x044     ECC_INJECT_HI     RW    XOR mask for encoded bits [63:32]
 0x048     ECC_INJECT_CTRL   RW    [10:0] range, [31] armed; cleared when the mask is applied
@@ -283,7 +286,7 @@ c5_dec_range          11
 c5_dec_epoch          16     tracker record epoch, forward stamp, or acknowledged epoch
 c5_op_valid           1      result of an operation (ops 1 to 7)
 c5_op                 3
-c5_op_range           11
+c5_op_range           11     range of every command-lane result, operation or command
 c5_op_entry           57     merged entry after the operation
 c5_op_uncorrectable   1      the entry read was uncorrectable
 c5_op_refused         1      migration start refused (not local owned)
@@ -301,9 +304,11 @@ Signal                  Width  Meaning
 ecc_corrected           2      a corrected SRAM word was used, [0] command lane, [1] completion
 ecc_uncorrectable       2      an uncorrectable SRAM word was used, same order
 ecc_range               11     range for ``ECC_LAST``, the command lane's first
+k5_range                11     range of every completion-lane result
 acct_error              1      a counted completion found a different epoch or a zero count
 protocol_error          1      migration done on an entry that is not transferring, or context
-                               install on an entry that is not peer-owned
+                               install on one that is not peer-owned, unless the word is
+                               uncorrectable
 inj_done                1      the masked write was done in the cycle before
 ======================  =====  ==============================================================
 
@@ -330,19 +335,22 @@ A request granted at C3 on edge ``k`` shows its ``c5_*`` outputs after edge
   the merge, which are made a cycle ahead in C4. The newest of the buffered entry,
   the last two loop results of either lane and the corrected word wins.
 
-Every loop result loads its bank's write buffer on the loop edge. A result for a
-row that is already buffered overwrites that entry, so a row is held at most once.
-The buffer retires its lowest-index valid entry, which is not always the oldest.
-Because a row is held once, the order does not matter. The buffer holds the 30
-field bits, and the word is encoded as it retires. A word that needed correction
-is written back even when the operation leaves it unchanged, to scrub the SRAM. An
-uncorrectable word is not written. ECC events are raised only when the SRAM word is
-used by the merge.
+A loop result that changes the entry loads its bank's write buffer on the loop
+edge, and so does one that used a corrected SRAM word, to scrub the SRAM. A park,
+a forward, an uncounted dispatch, a read or a step that changes nothing loads
+nothing, and an uncorrectable word is not written. A result for a row that is
+already buffered overwrites that entry, so a row is held at most once. The buffer
+retires its lowest-index valid entry, which is not always the oldest. Because a row
+is held once, the order does not matter. The buffer holds the 30 field bits, and
+the word is encoded as it retires. ECC events are raised only when the SRAM word
+is used by the merge.
 
 Operations do what their result needs and nothing else. A ship on an entry that is
 not fenced, and a migration done on an entry that is not transferring, change
-nothing (the second also raises ``protocol_error``). A context install on an entry
-that is not peer-owned raises ``protocol_error`` and writes nothing; its decision
+nothing (the second also raises ``protocol_error``). A ship, a migration done or an
+abort on an uncorrectable word writes nothing and raises no ``protocol_error``. A
+context install on an entry that is not peer-owned raises ``protocol_error`` and
+writes nothing; its decision
 carries ``c5_dec_drop``, and the payload queue removes the entry without sending an
 acknowledgment.
 
@@ -453,7 +461,14 @@ queue entry that is not a command is a context install. Done, and the end of a
 replay, also wait for operation 5 or 6 to leave C5. An abort after operation 5 is
 loaded only replays staging and the ownership change stands. An abort before
 operation 3 is issued cancels the start, and during operation 3 it waits for the
-result. ``MIG_ABORT_REQ`` goes to ``MIG_REPLAY`` at the edge at which operation 6
+result. In ``MIG_DRAIN``, ``unc_hit`` leads to ``MIG_ABORT_REQ`` as a partner fall
+does. It is set by an uncorrectable word of ``mig_range`` in either lane
+(``ecc_uncorrectable[0]`` with ``c5_op_range``, ``[1]`` with ``k5_range``). It is
+not watched before the start result. A word stays uncorrectable until an install
+rewrites it, so a hit then means that operation 3 meets the word too and is
+refused.
+
+``MIG_ABORT_REQ`` goes to ``MIG_REPLAY`` at the edge at which operation 6
 is loaded into the sequencer register, and the lane takes a reissue only while
 ``seq_valid`` is low, so the first replayed command enters C1 behind operation 6.
 An operation ahead of it delays operation 6, since ``load_fsm`` waits for
@@ -554,7 +569,10 @@ counter, and each cycle without a pop sends one of its credits. It never passes 
 because every credit it holds was spent by the partner out of 64. ``owed`` clears
 while the link is down, because the partner then restarts its count. Credit
 returns are gated by the registered ``partner_up`` as well as ``peer_link_up``.
-``partner_up`` is registered once in ``ote_peer_tx`` and shared by the engine.
+The ``peer_partner_up`` pin is registered in ``ote_peer_tx``, whose
+``partner_up`` the other units of the engine share, and again in ``ote_dir_loop``
+and ``ote_regs``. The three registers agree because the input is synchronous to
+``core_clk``.
 
 ``flush`` holds ``peer_link_up`` low after a fall of ``partner_up``. It is set
 when ``partner_up`` is low while the buffer holds anything (``count``, a pending
@@ -585,13 +603,36 @@ port); ``enable``; ECC injection (``inj_mask[63:0]``, ``inj_range``, ``inj_armed
 ``mig_start_valid``, ``mig_start_range``; error log read and pop from
 ``ote_tracker``; status and event pulses from each unit.
 
-- ``ote_migrate`` accepts a ``DIR_CMD`` write only while not busy and with op 1 or 2.
-  Every write clears ``DIR_RDATA`` valid, and the clear wins over a read result in
-  the same cycle.
+- ``ote_migrate`` accepts a ``DIR_CMD`` write only while not busy and with op 1 or 2,
+  also during the clear after reset. ``dir_busy`` then rises at once, and the first
+  range waits at C3 until the clear has ended, because ``c3_ready`` needs
+  ``clear_done``. Every write clears ``DIR_RDATA`` valid, and the clear wins over a
+  read result in the same cycle.
 - An ``IRQ_STATUS`` event in the cycle of a W1C write wins. Bit 3 follows the
   error-log level.
-- The fabric side learns of a core reset from a ready flag of the core side. The
-  core side raises it only after it has seen the request low, so a request held from
-  before a reset is never served after it.
-- ``ahb_hreadyout`` is gated by the synchronized fabric reset, so it is low through a
-  fabric reset and the two cycles after it.
+- The fabric side learns of a core reset from ``bridge_ready``. ``ote_bridge_core``
+  raises it only on a low request sampled by the first flop of ``u_req_sync`` at the
+  sixth edge out of reset or later (``SETTLE_CYCLES`` = 7), at least seven core
+  cycles (7.78 ns) after the edge at which ``bridge_ready`` fell. The fabric side can
+  still raise a request up to two ``fab_clk`` periods (5.0 ns) after the fall reaches
+  its synchronizer. Such a request is seen high and held off until the fabric side
+  drops it with ERROR, provided that the two crossings, ``bridge_ready`` into the
+  fabric synchronizer and ``bridge_req`` into the core synchronizer, take less than
+  7.78 - 5.0 = 2.78 ns together. The functional constraints bound each at one core
+  period, 2.22 ns together, which leaves 0.56 ns for the skew between the two clock
+  trees at those flops.
+- After a core reset alone, ``bridge_ready`` rises at most 11 core cycles (12.2 ns)
+  after ``core_rst_n`` rises: three edges for the reset synchronizer and eight more for the
+  hold-off. With one core period for the crossing, two ``fab_clk`` cycles for the
+  fabric synchronizer, one for a metastable first flop and one for the address
+  phase, an access that starts 25 ns (ten ``fab_clk`` cycles) after the release is
+  served. In simulation neither synchronizer goes metastable and the crossing takes
+  no time, so eight cycles suffice.
+- ``ahb_hreadyout`` is high while the synchronized fabric reset is asserted and low
+  while ``held`` is set. ``held`` records an address phase taken at either of the
+  two edges at which the synchronized reset still holds the response flops after
+  ``fab_rst_n`` rises. It is cleared asynchronously by the ``fab_rst_n`` pin, and
+  at the first edge out of reset it loads the response flops as an address phase
+  would (``held_bad`` keeps the ERROR decision) and clears. The bus selects the
+  block only while ``fab_rst_n`` is high, so no address phase is sampled near the
+  pin's release.

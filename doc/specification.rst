@@ -117,17 +117,18 @@ Update loop
 
 C5 and K5 form the block's one-cycle recurrence. A request granted at C3 on
 edge ``k`` has its C5 result registered on edge ``k + 2``. Every result of C5
-or K5 is registered and, on the same edge, written into the write buffer of
-its bank. A result for a row that is already buffered overwrites that entry,
-so each row is held at most once. Each bank has four write-buffer entries
+or K5 is registered. One that changes the entry, or that used a corrected
+SRAM word, is written into the write buffer of its bank on the same edge. A
+park, a forward, an uncounted dispatch, a read or a step that changes nothing
+writes nothing. A result for a row that is already buffered overwrites that
+entry, so each row is held at most once. Each bank has four write-buffer entries
 kept beside the loop. A buffered write retires to the SRAM in a cycle in
 which that bank has no read.
 
 The arbiter refuses a read to a bank whose buffered entries, plus the
 operations of that bank in C4 and C5 of both lanes, would leave no entry for
 one more, which gives the bank a write-only cycle. Every such operation
-counts as a write, even one that will write nothing because its entry is
-uncorrectable.
+counts as a write, even one that will write nothing.
 
 The C4 lookup takes a buffered entry in place of the SRAM word. The C5 merge
 then replaces it with the newest result for the same range from the last two
@@ -201,6 +202,17 @@ completions of commands counted before the error then meet a different epoch
 and are counted as stale, instead of taking a count that belongs to new
 commands and ending a later drain early.
 
+The steps of a migration meet an uncorrectable entry of its range as follows:
+
+- The start operation is refused.
+- During the drain, a result of either lane that meets the uncorrectable
+  word (a command at C5, a completion at K5) aborts the migration. The sequencer issues the abort
+  and replays staging, and the migration ends as aborted (``MIG_STATUS``
+  and ``IRQ_STATUS[2]``), so ``MIG_START`` is accepted again.
+- The ship, migration-done and abort operations write nothing and raise no
+  protocol error. After a ship or a done the migration goes on, and an
+  abort ends it.
+
 A single-bit error is corrected at C5 or K5, from the syndrome registered at
 C4 or K4. The loop writes a corrected word back even when the operation
 leaves the entry unchanged, so the SRAM is scrubbed.
@@ -225,9 +237,12 @@ On the sender:
    straight to fenced and reports drain done.
 2. Commands for ``r`` are parked in staging from now on. Completions count
    down, and the one that takes the merged count to zero sets fenced in the
-   same loop cycle and reports drain done.
-3. The sequencer writes the header (range, next epoch, old entry) into
-   staging and sets the state to transferring. The header leaves as a context
+   same loop cycle and reports drain done. The drain ends with an abort
+   instead when the partner falls or a result meets an uncorrectable word of
+   ``r``.
+3. The sequencer writes the header (range, next epoch, the entry as the
+   start left it) into staging and sets the state to transferring. The
+   header leaves as a context
    message stamped with the next epoch, followed by the parked commands in
    parking order, each stamped with the next epoch. Commands parked while
    shipping are shipped too.
@@ -508,8 +523,9 @@ the interface note.
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
 clocks run at 100 MHz. Clock gates take ``scan_en`` on their test enable. The
 core domain has 16 chains and the fabric domain one, so no chain crosses a
-clock domain and no lockup latch is needed. Reset synchronizer flops carry an
-asynchronous reset, have no scan equivalent in ASAP7 and stay off the chains.
+clock domain and no lockup latch is needed. The reset synchronizer flops and
+the AHB slave's ``held`` flop carry an asynchronous reset, have no scan
+equivalent in ASAP7 and stay off the chains.
 
 Throughput and latency
 ----------------------

@@ -266,7 +266,10 @@ Plusargs                Review entries  What it checks
                                         first by the completion lane, each corrected, counted once
                                         and cleaned. Double-bit errors in data and in
                                         check bits give status 2 without a count, set ``ECC_LAST``
-                                        and stay until the range is installed again.
+                                        and stay until the range is installed again. A double-bit
+                                        error injected by a completion while the range drains with
+                                        three completions held: the migration is aborted, and
+                                        after an install ``MIG_START`` is taken and completes.
 ``+test=races``         DR-2, DR-3,     Completions returned 1 to 4 cycles after dispatch against
                         DR-11           new commands to the same ranges, and to ranges of every
                                         bank whose rows differ in one bit, counts read back.
@@ -287,12 +290,16 @@ Plusargs                Review entries  What it checks
                                         counted, and the survivor's owners and epochs are reloaded
                                         before peer-in and ingress commands meet them.
 ``+test=fab_reset``     DR-10           Fabric reset during a register write in mid-traffic, with
-                                        an enabled interrupt pending. Core traffic continues, the
-                                        slave holds ``ahb_hreadyout`` low with OKAY and ``ahb_irq``
-                                        is low during the reset and through the third edge after
-                                        it. A write starts in the first fabric cycle after the
-                                        release, ``ID`` reads back, the cut write is done once or
-                                        not at all, and ``ahb_irq`` returns.
+                                        an enabled interrupt pending. Core traffic continues,
+                                        ``ahb_hreadyout`` is high with OKAY from the assertion and
+                                        ``ahb_irq`` is low during the reset and through the third
+                                        edge after it. A write starts in the first fabric cycle
+                                        after the release, ``ID`` reads back, the cut write is done
+                                        once or not at all, and ``ahb_irq`` returns. Then four
+                                        resets of an idle shared bus, whose ``ahb_hready`` is high
+                                        with no data phase pending: a write and a read with the
+                                        address phase at the first and at the second edge after
+                                        the release are served.
 ======================  ==============  ==========================================================
 
 The cases added for the post-freeze changes were run on the RTL before them
@@ -359,11 +366,14 @@ takes beat 1 of the command at ``peer_rx_*`` to its ``dsp_valid``, the way
 the interface note states it. Signoff reads every line ``FIGURE NAME N`` of
 the bench as the figure ``bench_NAME``, so the extra line needs nothing else.
 
-In the steady-state window ``dsp_ready`` is held high and the FTL returns each
-completion 64 cycles after its dispatch. Consecutive commands take the eight
-banks in turn, each at a random row of bulk local ranges. This is how the
-bench reads the specification's condition that ranges are spread across
-banks, and it gives 1,000 commands and 1,000 completions per 1,000 cycles.
+In the steady-state windows ``dsp_ready`` is held high and the FTL returns
+each completion 64 cycles after its dispatch. The commands go to bulk local
+ranges, which lie evenly over the eight banks. In the first window
+consecutive commands take the banks in turn, each at a random row, and it
+prints ``cmd_per_kcycle_rotating`` and ``cpl_per_kcycle_rotating``. In the
+second the bank is drawn at random as well, so the ranges are spread evenly
+in random order. This window gives the sign-off figures, and the
+specification's 1,000 is missed there (below).
 
 The window is also printed as ``FIGURE window_start_ns`` and
 ``FIGURE window_end_ns``, for the activity that power analysis reads.
@@ -371,16 +381,18 @@ The window is also printed as ``FIGURE window_start_ns`` and
 ======================================  ==================  ========
 Figure                                  Limit               Measured
 ======================================  ==================  ========
-``cmd_per_kcycle``                      at least 1,000      1,000
-``cpl_per_kcycle``                      at least 1,000      1,000
+``cmd_per_kcycle``                      at least 1,000      978
+``cpl_per_kcycle``                      at least 1,000      978
+``cmd_per_kcycle_rotating``             (no limit)          1,000
+``cpl_per_kcycle_rotating``             (no limit)          1,000
 ``decision_latency_cycles``             at most 8           7
 ``peer_in_latency_cycles``              8 (interface note)  8
 ======================================  ==================  ========
 
 These figures come from the workload run of ``signoff run signoff/ote.toml
---only lock,design,bench`` with ``TAGS`` = 768, on the RTL with the recall
-register, the staging port register and the one-hot head pointer. The
-peer-in read data has no register, so a peer-in command gains no cycle.
+--only lock,design,bench,coverage,mutants`` with ``TAGS`` = 768 at commit
+``f930364``. The peer-in read data has no register, so a peer-in command
+gains no cycle. The throughput miss stands in ``signoff/pending``.
 
 The migrate run prints ``FIGURE stage_ship_cycles N``, the cycles per command
 shipped from staging while the link has credits and staging holds the next
@@ -402,10 +414,8 @@ on the RTL with the staging read-ahead (commit ``fa52939``).
 Random banks
 ~~~~~~~~~~~~
 
-With ``+banks=random`` added to the workload's command line the bank of each
-command is drawn at random as well. No sign-off run does this. Run with the
-build of ``make check-lanes``, the bench counts over the same 4,096-cycle
-window the cycles in which ``ing_ready`` is low with a command offered, the
+Run with the build of ``make check-lanes``, the bench counts over the
+random-bank window the cycles in which ``ing_ready`` is low with a command offered, the
 C3 requests refused their bank, and for each refusal the reads of that bank
 by either lane in the eight cycles before it:
 
@@ -414,17 +424,18 @@ Seed       Commands  Completions  ing_ready   C3 refused   Reads of the    By th
                                   low                      bank before     completion
                                                            a refusal       lane
 =========  ========  ===========  ==========  ===========  ==============  ===========
-default    973       974          109         109          4.5             49%
-1          977       977          94          94           4.5             50%
-2          979       978          88          88           4.7             45%
-3          973       973          110         110          4.6             48%
-4          975       975          101         101          4.6             49%
-5          976       975          97          97           4.7             46%
+default    978       978          91          91           4.7             49%
+1          978       978          91          91           4.8             48%
+2          976       976          98          98           4.6             48%
+3          983       983          71          71           4.5             50%
+4          979       980          84          84           4.7             50%
+5          980       979          83          83           4.5             46%
 =========  ========  ===========  ==========  ===========  ==============  ===========
 
 Commands and completions are per 1,000 cycles, the rest are cycles of the
-window, and the reads are averages over the refusals. With the default
-traffic all of these counts are zero.
+window, and the reads are averages over the refusals. The rows come from the
+lanes build of ``make check-lanes`` at commit ``f930364``, run with
+``+test=workload`` and the seed given.
 
 The cause is the bank refusal rule. A refused request holds C3 for that
 cycle, and the command lane keeps its order, so ingress loses exactly one
@@ -437,10 +448,9 @@ back through the bank's four-entry write buffer two cycles later, and an entry
 retires only in a cycle without a read of that bank, so four reads in eight
 cycles leave no room for the next one. When commands take the banks in turn,
 each bank sees one command read and at most one completion read in eight
-cycles and is never refused. Random banks therefore run 2.1 to 2.7% below one
-command per cycle. The specification's throughput applies to ranges spread
-across banks, which the sign-off run meets, and traffic whose ranges fall on
-banks at random should be expected at about 975.
+cycles and is never refused. Random banks therefore run 1.7 to 2.4% below one
+command per cycle, and the specification's 1,000 commands and completions
+per 1,000 cycles hold only while consecutive commands take the banks in turn.
 
 Reset gating of the ports
 -------------------------
@@ -510,7 +520,6 @@ the new run's uncovered points (12 branch arms, in ``ote_migrate``,
   which no state code reaches.
 - ``ote_peer_tx``: a replayed command that waits because the lane takes a
   source of higher priority.
-- ``ote_dir_loop``: an abort that meets an uncorrectable entry.
 
 Mutants
 -------
