@@ -21,7 +21,8 @@ include murphi/model.mk
 check:
 	$(MAKE) -j2 --output-sync=target check-function ci-flow
 	$(MAKE) check-xprop check-xprop-bad check-layout-bad check-clocks-bad check-scan-bad power-sources-bad check-eco-accept \
-	  check-reset-gate check-reset-gate-bad check-lanes check-lanes-bad check-wires-bad check-hold-area-bad
+	  check-reset-gate check-reset-gate-bad check-bridge check-bridge-bad check-lanes check-lanes-bad check-wires-bad \
+	  check-hold-area-bad
 
 check-function:
 	signoff run signoff/ote.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/check
@@ -31,7 +32,7 @@ check-function:
 # signoff/pending, so each one runs to the end. The run's figures go to runs/signoff.csv.
 OWN_CHECKS := check-scan check-scan-bad check-layout check-layout-bad check-clocks check-clocks-bad \
   check-xprop check-xprop-bad check-power-sources power-sources-bad check-reset-gate check-reset-gate-bad \
-  check-lanes check-lanes-bad
+  check-bridge check-bridge-bad check-lanes check-lanes-bad
 
 # After B0's finishing, three jobs run side by side: B0's sign-off run, B0's hand-off views
 # and own checks, and C0 (its build from B0's final database, hand-off views, own checks and

@@ -476,8 +476,31 @@ a crash or the time-out fails it. ``make check-reset-gate-bad`` runs it with
 leaves out the raw reset, and requires both the open port and the transfer
 taken at the first edge in reset to be reported. ``reg_rdata``, the other
 register of the crossing, is left to ``+test=core_reset``, where every access
-in flight at the reset ends with ERROR. Neither target is yet part of
-``make check`` or the own checks of ``make signoff``.
+in flight at the reset ends with ERROR. Both targets run in ``make check`` and
+among the own checks of ``make signoff``.
+
+Bridge hold-off
+---------------
+
+The core side of the register bridge must not take, after a core reset, a
+request that the fabric side raised late and ends with ERROR. That holds only
+while the ``bridge_ready`` and ``bridge_req`` crossings take less than 2.78 ns
+together, which no zero-delay run can show. ``make check-bridge`` simulates
+the two halves of the bridge and both reset synchronizers in Icarus, with each
+crossing delayed by its bound in the functional constraints (1.111 ns from the
+launching edge to the first synchronizer flop). It places the access start
+from -16 ns to +8 ns of the first core edge in reset in 10 ps steps, with the
+reset pulse at three points of its core cycle (7,203 cases), and fails on a
+request taken after the reset for an access ended with ERROR, on a lost or
+hung access, and on a double or stray take. At commit ``f930364`` it passes
+with a worst margin of 0.556 ns. The margin is read from the internal
+``settled`` of ``ote_bridge_core``, so a rename there breaks the check.
+``make check-bridge-bad`` runs it on ``tests/cases/bad_bridge_core.sv``, the
+core side with a six-cycle hold-off, and requires the late request to be
+reported (168 of the 7,203 cases fail, worst margin -0.555 ns). Separate runs
+at 1 ps steps put the largest combined crossing delay at 2.776 ns with seven
+cycles and 1.665 ns with six. Both targets run in ``make check`` and among the
+own checks of ``make signoff``.
 
 Netlist runs
 ------------
@@ -549,6 +572,18 @@ set aside by rule and redrawn. The survivor holds the staging port's
 cycles. No run sees it, and no test was added for it. The data of such a read
 is used only if the read pipeline takes a row that no read was issued for,
 and the analysis that sets such mutants aside did not settle it.
+
+On the RTL of commit ``f930364`` (the abort on an uncorrectable entry, the
+AHB slave's ``held`` flop and the seven-cycle bridge hold-off) the same check
+run passes bench, coverage with 99.6% of lines and 98.7% of branches, and
+mutants with 29 of 30 (96.7%) and 19 of 20 (95%). The ``port_ce`` survivor
+above is drawn again. The new survivor holds ``ahb_hreadyout`` at 1 in the
+address-phase decode of ``ote_ahb_slave``, so an address phase would be
+sampled while the slave's own data phase is extended. That needs
+``ahb_hready`` high while this slave drives ``ahb_hreadyout`` low in its data
+phase, which an AHB-Lite interconnect never does, because ``ahb_hready`` is
+the ready of the slave in the data phase. No test was added for it, and it
+stays listed here.
 
 Three mutants had survived, each a change that no run could see:
 

@@ -179,3 +179,32 @@ check-lanes-bad: $(LANE_BAD_DIR)/obj/lanes
 	$(call check_bad,$(LANE_BAD_DIR)/crossing.log,timeout 300 $< +test=crossing +period_ns=1.111,\
 	  '^BENCH FAIL lane check: ingress and reissue hold')
 	@echo "ingress in the reserved forward slots caught"
+
+# BRIDGE HOLD-OFF
+# The two halves of the register bridge, with the bridge_ready and bridge_req crossings each
+# delayed by their bound in the functional constraints, and a core reset pulse swept in 10 ps
+# steps against both clocks.
+BRIDGE_RTL = rtl/ote_sync.sv rtl/ote_reset_sync.sv rtl/ote_bridge_fab.sv
+BRIDGE_TB  = tb/bridge/ote_bridge_holdoff_tb.sv
+
+.PHONY: check-bridge check-bridge-bad
+
+$(CHECK_DIR)/bridge.vvp: $(BRIDGE_RTL) rtl/ote_bridge_core.sv $(BRIDGE_TB)
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $@
+	iverilog -g2012 -o $@ -s ote_bridge_holdoff_tb $^
+
+check-bridge: $(CHECK_DIR)/bridge.vvp
+	timeout 600 vvp -n $< > $(CHECK_DIR)/bridge.log 2>&1; status=$$?; cat $(CHECK_DIR)/bridge.log; \
+	  test $$status -eq 0 && test "$$(grep '^BRIDGE HOLDOFF' $(CHECK_DIR)/bridge.log | tail -1)" = "BRIDGE HOLDOFF PASS"
+
+# The committed variant of the core side trusts a low request one core cycle early.
+$(CHECK_DIR)/bridge_bad.vvp: $(BRIDGE_RTL) tests/cases/bad_bridge_core.sv $(BRIDGE_TB)
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $@
+	iverilog -g2012 -o $@ -s ote_bridge_holdoff_tb $^
+
+check-bridge-bad: $(CHECK_DIR)/bridge_bad.vvp
+	$(call check_bad,$(CHECK_DIR)/bridge_bad.log,timeout 600 vvp -n $<,\
+	  '^BRIDGE HOLDOFF FAIL core took the request of an access ended with ERROR')
+	@echo "six-cycle hold-off caught"

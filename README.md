@@ -139,7 +139,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks; it runs `make check` |
-| `make check` | `signoff run` on lock, design, bench, coverage and mutants beside `make ci-flow`, then the unknown-state check, the core reset gating check, the lane checks, the bad inputs of the own checks and the ECO acceptance cases (`make check-eco-accept`) |
+| `make check` | `signoff run` on lock, design, bench, coverage and mutants beside `make ci-flow`, then the unknown-state check, the core reset gating check, the bridge hold-off check, the lane checks, the bad inputs of the own checks and the ECO acceptance cases (`make check-eco-accept`) |
 | `make ci-flow` | synthesis, floorplan and power grid, the early sign-off on that database, and the floorplan check with its bad-input case |
 | `make place` | through detailed placement, into `build/ote/` |
 | `make final` | scan, clock tree, global routing with repair, detailed routing, the post-route size-and-buffer stage when `FLOW_REPAIR` = 1 (off for B0), the post-route ECO (flavour swaps only), fill and GDS |
@@ -147,7 +147,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | B0 from synthesis to GDS, then side by side: `signoff run` on `signoff/ote.toml`, B0's hand-off views and own checks, and C0 (its ECO on a copy of B0's finished database, its hand-off views, own checks and `signoff run` on `signoff/ote_c0.toml`); both runs' figures go to `runs/signoff.csv` |
 | `make c0-final`, `make c0-handoff` | C0 into `build/ote_c0/`: its SDCs written from B0's with only the hold uncertainty and the transition limit changed, the size-and-buffer stage on a copy of B0's finished database with every signal net routed again except the unchanged nets with a pin over 72 ps at SS, the flavour-swap ECO, fill, GDS, and the same views as B0's |
 | `make check-hold-area` | hold buffers against the standard-cell area of B0's and C0's finished databases (bar 10%); `check-hold-area-bad` rejects a committed bad layout |
-| `make check-layout`, `check-clocks`, `check-scan`, `check-xprop`, `check-power-sources`, `check-reset-gate`, `check-lanes` | the own checks; each has a `-bad` target on a committed bad input (`check-power-sources` has `power-sources-bad`); `check-wires-bad` shows the post-route repair's wire check failing |
+| `make check-layout`, `check-clocks`, `check-scan`, `check-xprop`, `check-power-sources`, `check-reset-gate`, `check-bridge`, `check-lanes` | the own checks; each has a `-bad` target on a committed bad input (`check-power-sources` has `power-sources-bad`); `check-wires-bad` shows the post-route repair's wire check failing |
 | `make route-estimate` | a global route without repair on a placed or tree database, for comparing floorplans (`runs/floorplan-9.rst`) |
 | `make model` | the two Murphi models (about 3 minutes) |
 | `python3 flow/port_timing.py build/signoff/ote` | after a sign-off run, the port timing table of `doc/integration.rst` (worst setup at SS and hold at FF by interface) |
