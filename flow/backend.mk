@@ -256,19 +256,22 @@ $(FB)/repair/ote.odb: $(FB)/repair/inputs.key
 	mv $(FB)/repair/accepted.odb $@
 
 # The committed pair of DEF files holds a net moved, a via lost, a net gone and a net made
-# without being listed as rerouted, and the check must report each of them. A database that
-# cannot be read must fail as well.
+# without being listed as rerouted, and a clock net moved that is listed as rerouted by the
+# router, and the check must report each of them. A database that cannot be read must fail as
+# well.
 check-wires-bad:
 	@mkdir -p $(FB)
 	@if $(FLOW_PYTHON) flow/check_wires.py --before tests/cases/bad_wires_before.def \
 	  --after tests/cases/bad_wires_after.def --rerouted tests/cases/bad_wires_rerouted.txt \
+	  --clock-nets tests/cases/bad_wires_clock_nets.txt \
 	  > $(FB)/check_wires_bad.log 2>&1; then echo "check_wires.py passed the bad wires"; exit 1; fi
 	@for item in 'FAIL net n_moved changed' 'FAIL net n_via changed' 'FAIL net n_gone is gone' \
-	  'FAIL net n_new is new'; do \
+	  'FAIL net n_new is new' 'FAIL clock net n_clock changed, listed as rerouted (router)'; do \
 	  grep "^$$item" $(FB)/check_wires_bad.log || { echo "check_wires.py missed: $$item"; exit 1; }; \
 	done
 	@if $(FLOW_PYTHON) flow/check_wires.py --before tests/cases/bad_wires_before.def \
 	  --after tests/cases/bad_wires_missing.odb --rerouted tests/cases/bad_wires_rerouted.txt \
+	  --clock-nets tests/cases/bad_wires_clock_nets.txt \
 	  > $(FB)/check_wires_unread.log 2>&1; then echo "check_wires.py passed a missing database"; exit 1; fi
 	@grep '^FAIL cannot read' $(FB)/check_wires_unread.log
 	@echo "bad wires rejected"

@@ -76,7 +76,10 @@ C0_DATA_SLEW ?= 80
 # sign-off judge the slack that C0 ships with.
 C0_REPAIR_TOLERANCE ?= 15
 # Every signal net is routed again, since the incremental route of the changed nets stopped on
-# pins without access points at untouched nets (runs/repair-9.rst).
+# pins without access points at untouched nets (runs/repair-9.rst). The clock nets, and the nets
+# kept for slew below, are held fixed through that route, since the router's passes around
+# violations otherwise rip up and lay again some that kept their wires (c0-11: 108 clock nets;
+# c0-13: 608 nets), and the wire check fails on any change to a clock net.
 C0_REPAIR_ROUTE ?= all
 # Unchanged signal nets with a pin over this transition at SS keep their wires through that
 # route. In c0-12 (route-13's database, target 80 ps) 848 pins were over 80 ps after the route:

@@ -10,6 +10,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--before", required=True)
 parser.add_argument("--after", required=True)
 parser.add_argument("--rerouted", required=True, help="nets whose wires the stage destroyed, one a line, name first")
+parser.add_argument("--clock-nets", help="nets that must keep their wires whatever the rerouted list says, one a "
+                    "line, name first; by default clock_nets.txt beside the rerouted list")
 parser.add_argument("--report", help="per-net figures of the rerouted nets")
 args = parser.parse_args()
 
@@ -123,34 +125,68 @@ after_block = load(args.after)
 if before_block is None or after_block is None:
     finish()
 
-rerouted = set()
-try:
-    with open(args.rerouted) as file:
-        for line in file:
-            fields = line.split()
-            if fields and not fields[0].startswith("#"):
-                rerouted.add(fields[0])
-except OSError as error:
-    fail(f"cannot read the rerouted list {args.rerouted}: {error}")
+
+# NET LISTS
+# Each line holds a name and a reason, as the stage writes them.
+def read_nets(path, what):
+    nets = {}
+    try:
+        with open(path) as file:
+            for line in file:
+                fields = line.split()
+                if fields and not fields[0].startswith("#"):
+                    nets[fields[0]] = fields[1] if len(fields) > 1 else ""
+    except OSError as error:
+        fail(f"cannot read the {what} {path}: {error}")
+        finish()
+    return nets
+
+
+rerouted = read_nets(args.rerouted, "rerouted list")
+clock_path = args.clock_nets or os.path.join(os.path.dirname(args.rerouted), "clock_nets.txt")
+clocks = read_nets(clock_path, "clock net list")
+if not clocks:
+    fail(f"the clock net list {clock_path} names no net")
     finish()
 
 before = census(before_block)
 after = census(after_block)
 
+
+def changes(old, new):
+    return (f"segments {old[0]} -> {new[0]}, vias {old[1]} -> {new[1]}, patches {old[2]} -> {new[2]}, "
+            f"special {old[3]} -> {new[3]}")
+
+
+# CLOCK NETS
+# The tree is frozen with its wires, so a clock net must be exactly as before, listed as
+# rerouted or not.
+clocks_kept = 0
+clocks_changed = 0
+for name in sorted(clocks):
+    listed = f"listed as rerouted ({rerouted[name]})" if name in rerouted else "not listed as rerouted"
+    if name not in before:
+        fail(f"clock net {name} is not in {args.before}")
+    elif name not in after:
+        fail(f"clock net {name} is gone, {listed}")
+        clocks_changed += 1
+    elif after[name] != before[name]:
+        fail(f"clock net {name} changed, {listed}: {changes(before[name], after[name])}")
+        clocks_changed += 1
+    else:
+        clocks_kept += 1
+
 # UNTOUCHED NETS
 kept = 0
 changed = 0
 for name, figures in before.items():
-    if name in rerouted:
+    if name in rerouted or name in clocks:
         continue
     if name not in after:
         fail(f"net {name} is gone, and the stage did not reroute it")
         changed += 1
     elif after[name] != figures:
-        old = figures
-        new = after[name]
-        fail(f"net {name} changed without being rerouted: segments {old[0]} -> {new[0]}, "
-             f"vias {old[1]} -> {new[1]}, patches {old[2]} -> {new[2]}, special {old[3]} -> {new[3]}")
+        fail(f"net {name} changed without being rerouted: {changes(figures, after[name])}")
         changed += 1
     else:
         kept += 1
@@ -188,6 +224,7 @@ if args.report:
         file.write("\n".join(lines) + "\n")
 
 print(f"nets before {len(before)}, after {len(after)}, rerouted {len(rerouted)}")
+print(f"clock nets kept exactly {clocks_kept}, changed {clocks_changed}")
 print(f"untouched nets kept exactly {kept}, changed {changed}")
 print(f"rerouted nets: segments {totals[0]} -> {totals[3]}, vias {totals[1]} -> {totals[4]}, "
       f"patches {totals[2]} -> {totals[5]}")

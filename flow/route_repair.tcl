@@ -476,13 +476,13 @@ if {$step eq "route"} {
   # router lays out the whole design again. The incremental route stopped on DRT-1231 at pins
   # of untouched nets that a clip edge crosses, a new pin each session (runs/repair-9.rst).
   # The clock nets keep their wires, so the frozen tree keeps B0's slew and skew.
+  set clock_nets [repair_read_nets $stage/clock_nets.txt]
+  if {![dict size $clock_nets]} {
+    error "no clock nets listed in $stage/clock_nets.txt"
+  }
   set cleared {}
   set kept_nets {}
   if {$::env(FLOW_REPAIR_ROUTE) eq "all"} {
-    set clock_nets [repair_read_nets $stage/clock_nets.txt]
-    if {![dict size $clock_nets]} {
-      error "no clock nets listed in $stage/clock_nets.txt"
-    }
     if {![file exists $stage/kept_nets.txt]} {
       error "no list of kept nets in $stage/kept_nets.txt"
     }
@@ -509,7 +509,8 @@ if {$step eq "route"} {
   }
 
   # The router's passes around violations may rip up and route again nets that kept their
-  # wires, so every wire is recorded here, entry by entry, to find the nets that it changed.
+  # wires and are not held (HELD NETS), so every wire is recorded here, entry by entry, to find
+  # the nets that it changed.
   proc repair_wire_entries {wire} {
     set entries {}
     for {set i 0} {$i < [$wire length]} {incr i} {
@@ -547,49 +548,104 @@ if {$step eq "route"} {
     repair_log "guides set aside for [expr {[llength $kept_guides] / 2}] routed nets"
   }
 
+  # HELD NETS
+  # The router reads a net as fixed when the first path of its wire is FIXED: its passes around
+  # violations then leave the net alone and its writer keeps the wire. Each clock net, and each
+  # net kept for slew, is therefore routed with a wire that starts with a one-point FIXED path
+  # followed by its own wire, which goes back to the net after the route.
+  set held {}
+  set held_clocks 0
+  foreach name [concat [dict keys $clock_nets] [dict keys $kept_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name to hold"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $held $name]} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    $decoder next
+    set layer [$decoder getLayer]
+    $decoder next
+    lassign [$decoder getPoint] x y
+    $wire detach
+    set fixed [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $fixed
+    $encoder newPath $layer FIXED
+    $encoder addPoint $x $y
+    $encoder end
+    $fixed append $wire
+    dict set held $name $wire
+    if {[dict exists $clock_nets $name]} {
+      incr held_clocks
+    }
+  }
+  repair_log "$held_clocks clock nets and [expr {[dict size $held] - $held_clocks}] kept nets held fixed"
+
   # DETAILED ROUTE
   # A pin without an access point (DRT-1231) stops the router only at the end of a batch,
   # and the error that the session sees names no pin, so the pins are read from the log.
   # Their nets are listed for the next attempt, and the session ends with status 2 for make
-  # to start it.
+  # to start it. Pin access is not searched again, since taking out wires moves no cell and
+  # no pin, so the access points that the repair session found on this placement still hold.
   set log $stage/detail_$attempt.log
-  if {$::env(FLOW_REPAIR_ROUTE) eq "all"} {
-    # The router runs its own schedule in one call. Pin access is not searched again, since
-    # taking out wires moves no cell and no pin, so the access points that the repair session
-    # found on this placement still hold.
-    proc repair_detailed_route {} {
-      detailed_route -output_drc $::stage/drc.rpt -output_maze $::stage/maze.log -save_guide_updates \
-        -no_pin_access -verbose 1
+  set route_args [list -output_drc $stage/drc.rpt -output_maze $stage/maze.log -save_guide_updates \
+    -no_pin_access -single_step_dr -verbose 1]
+
+  # The passes follow the router's own schedule, one by one. Its passes near violations
+  # (rip-up 2) rip up fixed nets as well, and its writer then keeps their old wires while other
+  # nets may have been routed where the new ones ran, so those passes run around violations (0)
+  # here. The passes that rip up every net (1) run incrementally (3), as the router runs them
+  # itself once a net is fixed.
+  # In the incremental mode the router routes only the nets without wires, but its first pass
+  # visits every clip of the die whatever the number of nets, and its memory grows with the
+  # clips done: with the stock clips of 7 gcells the probe on route-8's database passed 17 GB a
+  # fifth of the way through the pass and was still rising, while clips of 3 gcells held it at
+  # 15.4 GB (runs/repair-9.rst). That first pass works in clips of FLOW_REPAIR_CLIP gcells.
+  set first_clip [expr {$::env(FLOW_REPAIR_ROUTE) eq "incremental" ? $::env(FLOW_REPAIR_CLIP) : 7}]
+  # size, offset, maze iterations, DRC, marker and fixed-shape costs, marker decay, rip-up
+  # (3 incremental, 0 around violations) and guide following
+  set passes [list \
+    [list 7 -2 3 8 8 8 0.95 3 1] [list 7 -5 3 8 8 8 0.95 3 1] \
+    [list 7 0 8 8 32 16 0.95 0 0] [list 7 -1 8 8 32 16 0.95 0 0] [list 7 -2 8 8 32 16 0.95 0 0] \
+    [list 7 -3 8 8 32 16 0.95 0 0] [list 7 -4 8 8 32 16 0.95 0 0] [list 7 -5 8 8 32 16 0.95 0 0] \
+    [list 7 -6 8 8 32 16 0.95 0 0] [list 7 0 8 16 32 24 0.95 0 0] [list 7 -1 8 16 32 24 0.95 0 0] \
+    [list 7 -2 8 16 32 24 0.95 0 0] [list 7 -3 8 16 32 24 0.95 0 0] \
+    [list 7 -4 8 16 32 24 0.95 0 0] [list 7 -5 8 16 32 32 0.95 0 0] \
+    [list 7 -6 8 16 32 32 0.95 0 0] [list 7 -3 8 8 32 32 0.95 3 0] [list 7 0 8 32 32 32 0.95 0 0] \
+    [list 7 -1 8 32 32 32 0.95 0 0] [list 7 -2 8 32 32 80 0.95 0 0] \
+    [list 7 -3 8 32 32 80 0.95 0 0] [list 7 -4 8 32 32 80 0.95 0 0] [list 7 -5 8 8 32 80 0.95 0 0] \
+    [list 7 -6 8 32 32 80 0.95 0 0] [list 5 -2 8 8 32 80 0.95 3 0] [list 7 0 8 64 64 80 0.95 0 0] \
+    [list 7 -1 8 64 64 80 0.95 0 0] [list 7 -2 8 64 64 80 0.95 0 0] \
+    [list 7 -3 8 64 64 80 0.95 0 0] [list 7 -4 8 8 32 400 0.95 0 0] \
+    [list 7 -5 8 64 64 400 0.95 0 0] [list 7 -6 8 64 64 400 0.95 0 0] \
+    [list 3 -1 8 8 32 400 0.95 3 0] [list 7 0 8 128 128 400 0.95 0 0] \
+    [list 7 -1 8 128 128 400 0.95 0 0] [list 7 -2 8 128 128 400 0.95 0 0] \
+    [list 7 -3 8 8 32 400 0.95 0 0] [list 7 -4 8 128 128 400 0.95 0 0] \
+    [list 7 -5 8 128 128 400 0.95 0 0] [list 7 -6 8 128 128 800 0.99 0 0] \
+    [list 3 -2 8 8 32 800 0.99 3 0] [list 7 0 16 128 128 800 0.99 0 0] \
+    [list 7 -1 16 128 128 800 0.99 0 0] [list 7 -2 16 8 32 800 0.99 0 0] \
+    [list 7 -3 16 128 128 800 0.99 0 0] [list 7 -4 16 128 128 800 0.99 0 0] \
+    [list 7 -5 16 128 128 800 0.99 0 0] [list 7 -6 16 128 128 800 0.99 0 0] \
+    [list 3 0 8 8 32 800 0.99 3 0] [list 7 0 32 256 256 800 0.999 0 0] \
+    [list 7 -1 32 8 32 800 0.999 0 0] [list 7 -2 32 256 256 800 0.999 0 0] \
+    [list 7 -3 32 256 256 800 0.999 0 0] [list 7 -4 32 256 256 800 0.999 0 0] \
+    [list 7 -5 32 256 256 800 0.999 0 0] [list 7 -6 32 256 256 800 0.999 0 0] \
+    [list 3 -1 8 8 32 800 0.999 3 0] [list 7 0 64 8 32 800 0.999 0 0] \
+    [list 7 -1 64 512 512 800 0.999 0 0] [list 7 -2 64 512 512 800 0.999 0 0] \
+    [list 7 -3 64 512 512 800 0.999 0 0] [list 7 -4 64 512 512 800 0.999 0 0] \
+    [list 7 -5 64 512 512 800 0.999 0 0] [list 7 -6 64 512 512 800 0.999 0 0]]
+  proc repair_detailed_route {} {
+    detailed_route {*}$::route_args
+    drt::step_dr $::first_clip 0 3 8 0 8 0.95 3 1
+    repair_log "first pass done, [drt::detailed_route_num_drvs] violations"
+    foreach pass $::passes {
+      if {[drt::detailed_route_num_drvs] == 0} break
+      drt::step_dr {*}$pass
+      repair_log "pass done, [drt::detailed_route_num_drvs] violations"
     }
-  } else {
-    # The router routes only the nets without wires, but its first pass visits every clip of
-    # the die whatever the number of nets, and its memory grows with the clips done: with the
-    # stock clips of 7 gcells the probe on route-8's database passed 17 GB a fifth of the way
-    # through the pass and was still rising, while clips of 3 gcells held it at 15.4 GB
-    # (runs/repair-9.rst). The passes are therefore run one by one, the first with clips of
-    # FLOW_REPAIR_CLIP gcells and the later ones as the router's own schedule has them.
-    set route_args [list -output_drc $stage/drc.rpt -output_maze $stage/maze.log -save_guide_updates \
-      -no_pin_access -single_step_dr -verbose 1]
-    # size, offset, maze iterations, DRC, marker and fixed-shape costs, marker decay, rip-up
-    # (3 incremental, 0 around violations) and guide following, as the router's schedule has them
-    set passes [list \
-      [list 7 -2 3 8 8 8 0.95 3 1] [list 7 -5 3 8 8 8 0.95 3 1] \
-      [list 7 0 8 8 32 16 0.95 0 0] [list 7 -1 8 8 32 16 0.95 0 0] [list 7 -2 8 8 32 16 0.95 0 0] \
-      [list 7 -3 8 8 32 16 0.95 0 0] [list 7 -4 8 8 32 16 0.95 0 0] [list 7 -5 8 8 32 16 0.95 0 0] \
-      [list 7 -6 8 8 32 16 0.95 0 0] [list 7 0 8 16 32 24 0.95 0 0] [list 7 -1 8 16 32 24 0.95 0 0] \
-      [list 7 -2 8 16 32 24 0.95 0 0] [list 7 -3 8 16 32 24 0.95 0 0] [list 7 -4 8 16 32 24 0.95 0 0] \
-      [list 7 -5 8 16 32 32 0.95 0 0] [list 7 -6 8 16 32 32 0.95 0 0]]
-    proc repair_detailed_route {} {
-      detailed_route {*}$::route_args
-      drt::step_dr $::env(FLOW_REPAIR_CLIP) 0 3 8 0 8 0.95 3 1
-      repair_log "first pass done, [drt::detailed_route_num_drvs] violations"
-      foreach pass $::passes {
-        if {[drt::detailed_route_num_drvs] == 0} break
-        drt::step_dr {*}$pass
-        repair_log "pass done, [drt::detailed_route_num_drvs] violations"
-      }
-      drt::step_end
-    }
+    drt::step_end
   }
   if {[catch {tee -file $log repair_detailed_route} message]} {
     set handle [open $log]
@@ -620,6 +676,9 @@ if {$step eq "route"} {
     repair_write_nets $stage/access.txt $access
     exit 2
   }
+  dict for {name wire} $held {
+    $wire attach [$block findNet $name]
+  }
   set drc [backend_drc_count $stage/drc.rpt]
   if {![design_is_routed -verbose]} {
     error "unrouted nets remain after the incremental detailed route"
@@ -634,6 +693,13 @@ if {$step eq "route"} {
     }
   }
   repair_log "[dict size $router] nets that kept their wires were routed again by the router"
+  set clock_changed 0
+  dict for {name reason} $clock_nets {
+    if {[dict exists $router $name] || [dict exists $access $name]} {
+      incr clock_changed
+    }
+  }
+  repair_log "$held_clocks clock nets held fixed, $clock_changed clock nets changed"
 
   # dbGuide_create puts each guide first, so they are made again from the last one.
   foreach {net saved} $kept_guides {
@@ -661,6 +727,8 @@ if {$step eq "route"} {
   puts $file [list set rerouted_count [dict size $rerouted]]
   puts $file [list set attempts [expr {$attempt + 1}]]
   puts $file [list set kept_count [dict size $kept_nets]]
+  puts $file [list set held_clock_count $held_clocks]
+  puts $file [list set clock_changed_count $clock_changed]
   close $file
 
   # Unchecked until flow/check_wires.py has compared its wires with the routing stage's.
@@ -693,6 +761,7 @@ dict for {reason counts} $changes {
 }
 puts $report "nets rerouted: $rerouted_count ($reasons), route attempts $attempts"
 puts $report "unchanged signal nets that kept their wires for slew: $kept_count"
+puts $report "clock nets held fixed through the route: $held_clock_count, changed: $clock_changed_count"
 puts $report "violations after detailed route: $drc"
 puts $report [format "%-6s %-7s %10s %12s %6s %10s %12s %6s %8s %8s" corner when setup "setup TNS" \
   ends hold "hold TNS" ends ">120 ps" ">80 ps"]
@@ -709,10 +778,13 @@ puts [exec cat $stage/repair.rpt]
 
 # ACCEPTANCE
 # The stage fails rather than keep a result whose worst setup or hold slack is worse than
-# the routed database's (flow/eco_accept.tcl), that has more pins over 120 ps at SS, or
-# that leaves a routing violation.
+# the routed database's (flow/eco_accept.tcl), that has more pins over 120 ps at SS, that
+# leaves a routing violation, or whose route changed a clock net.
 if {$drc > 0} {
   error "the repair left $drc routing violations"
+}
+if {$clock_changed_count > 0} {
+  error "the route changed $clock_changed_count clock nets"
 }
 set slew_before [lindex [dict get $before ss] 6]
 set slew_after [lindex [dict get $after ss] 6]

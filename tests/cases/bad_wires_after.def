@@ -4,13 +4,15 @@ BUSBITCHARS "[]" ;
 DESIGN wires ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 10800 4320 ) ;
-COMPONENTS 4 ;
+COMPONENTS 6 ;
     - u_a INVx1_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;
     - u_b INVx1_ASAP7_75t_R + PLACED ( 4320 1080 ) N ;
     - u_c BUFx2_ASAP7_75t_R + PLACED ( 6480 1080 ) N ;
     - u_d INVx1_ASAP7_75t_R + PLACED ( 8640 1080 ) N ;
+    - u_e BUFx2_ASAP7_75t_R + PLACED ( 1080 2160 ) N ;
+    - u_f INVx1_ASAP7_75t_R + PLACED ( 4320 2160 ) N ;
 END COMPONENTS
-NETS 5 ;
+NETS 6 ;
     - n_keep ( u_a Y ) ( u_b A )
       + ROUTED M2 ( 1242 1584 ) ( 4482 * )
       NEW M2 ( 4482 1584 ) VIA23
@@ -24,5 +26,7 @@ NETS 5 ;
       NEW M2 ( 1242 1296 ) ( * 1368 ) ;
     - n_new ( u_d Y )
       + ROUTED M2 ( 8910 1800 ) ( 9720 * ) ;
+    - n_clock ( u_e Y ) ( u_f A ) + USE CLOCK
+      + ROUTED M2 ( 1242 2880 ) ( 4482 * ) ;
 END NETS
 END DESIGN

@@ -43,5 +43,5 @@ These are written by hand, each with faults that the check must report.
 | `bad_reset_gate.sv` | `tb/reset/ote_reset_gate_tb.sv` (`make check-reset-gate-bad`) | the ingress register with the raw core reset left out of `ing_ready`, so the port stays open after the asserting edge and takes a transfer at the first edge in reset |
 | `bad_bridge_core.sv` | `tb/bridge/ote_bridge_holdoff_tb.sv` (`make check-bridge-bad`) | the core side of the register bridge with a six-cycle hold-off, so a request raised after a core reset and delayed by the crossing bounds arrives after the core trusts a low request, and is taken although the fabric side ends the access with ERROR |
 | `bad_lanes.sv` | `tb/lane/ote_tb_lane_check.sv` (`make check-lanes-bad`) | the command lane with the two reserved forward slots left out of ingress admission, so ingress fills the forward buffer and the M-4 check must stop `+test=crossing` |
-| `bad_wires_before.def`, `bad_wires_after.def`, `bad_wires_rerouted.txt` | `flow/check_wires.py` (`make check-wires-bad`) | a net whose segment moved, a net that lost a via, a net that is gone and a new net, none of them listed as rerouted; the target also points the check at a database that does not exist |
+| `bad_wires_before.def`, `bad_wires_after.def`, `bad_wires_rerouted.txt`, `bad_wires_clock_nets.txt` | `flow/check_wires.py` (`make check-wires-bad`) | a net whose segment moved, a net that lost a via, a net that is gone and a new net, none of them listed as rerouted, and a clock net that moved although listed as rerouted by the router; the target also points the check at a database that does not exist |
 | `bad_hold_area.def` | `flow/check_hold_area.py` (`make check-hold-area-bad`) | two delay cells and two buffers named by the hold repair at 16.55% of the standard-cell area, beside a macro, a decap and fill that must not count; the target also points the check at a database that does not exist |
