@@ -354,6 +354,16 @@ these points.
 - Sequencer operations are spaced one cycle wider than one operation in
   the lane needs, so context headers and acknowledgments at the peer-in head
   can wait up to about 6 cycles. No limit covers that wait.
+- With ranges spread evenly over the banks in random order the engine takes
+  976 to 983 commands per 1,000 cycles (six seeds), below the
+  specification's 1,000, because a bank read four times in eight cycles is
+  refused until its write buffer can retire. 1,000 holds only when
+  consecutive commands take the banks in turn. The miss is listed in
+  ``signoff/pending``.
+- The mutant that holds ``ahb_hreadyout`` at 1 in the address-phase decode
+  of ``ote_ahb_slave`` survives. It shows only when ``ahb_hready`` is high
+  while this slave extends its own data phase, which an AHB-Lite bus never
+  does.
 
 Closed since route-8: a message absorbed as beat 1 of a broken command is
 now counted in ``LINK_MALFORMED`` and its credit returned (``+test=partner``);
@@ -387,6 +397,15 @@ The bench and the flow have these known weaknesses:
   on route-7's clock-tree netlist and on eco-8's final netlist (17 chains,
   16,880 scan flops, run directly with ``flow/check_scan.py``). A tester
   program must keep the same wait, and nothing here checks it.
+- The bridge hold-off after a core reset rests on the two bridge crossings
+  taking less than 2.78 ns together. Sign-off times each against its bound
+  of one core period, and ``make check-bridge`` simulates the bridge with
+  both at their bounds, which is a simulation of chosen delays, not a proof.
+  It reads ``settled`` inside ``ote_bridge_core`` for its margin.
+- The clear of the AHB slave's ``held`` flop by the ``fab_rst_n`` pin is an
+  ``other`` crossing, not judged by the sign-off command. It is safe only
+  while the bus keeps ``ahb_hsel`` low while ``fab_rst_n`` is low, as the
+  interface note requires, and no check covers the release.
 - The ``other`` crossing of the raw core reset into the port-gating registers
   is not judged by the sign-off command. The own check
   ``make check-reset-gate`` simulates it with Icarus: the ports close within

@@ -173,8 +173,23 @@ that it does not change and on Steiner estimates of those that it does.
 The incremental route of the changed nets alone stopped on pins without
 access points at untouched nets (``runs/repair-9.rst``), so the stage takes
 out the wires of every signal net and routes the whole design again on its
-guides, while the clock nets keep their wires and the frozen tree keeps
-B0's slew and skew. The flavour-swap ECO follows, then fill and GDS.
+guides. The flavour-swap ECO follows, then fill and GDS.
+
+The clock nets, and the unchanged nets kept for slew (below), are held
+fixed through that route. Each is routed with a wire that opens with a
+one-point ``FIXED`` path, which the router reads as a fixed net, and gets
+its own wire back afterwards. The router's passes near violations rip up
+fixed nets too, so the stage runs the router's schedule pass by pass with
+those passes run around violations instead. ``flow/check_wires.py`` fails on
+any change to a clock net, listed as rerouted or not. Before the hold, the
+router's passes around violations re-laid some of the nets that had kept
+their wires. At release 1.0 only the clock nets kept theirs, and route-14's
+C0 read ``nets rerouted: 93788 (all 93627 router 161)``: 161 clock nets were
+laid anew and the wire check skipped them, so C0 of release 1.0 keeps B0's
+tree cells and places but not every wire of its clock nets. In route-15 the hold
+changed no clock net, but the route ended with 12 M2 shorts between held
+nets and nets that the repair changed, and the stage failed
+(``runs/route-15.rst``).
 
 On route-13's database (``runs/c0-12.rst``) the stage added 2,072 cells and
 resized 136, and 846 pins were over 80 ps at SS after its route, against
@@ -187,7 +202,8 @@ flops (``SDFHx1``) whose QN also feeds the next flop's scan input, where a
 faster flavour would take the shift path's hold room, and SLVT gates whose
 load needs a larger size.
 
-From the next run on, an unchanged signal net with a pin over 72 ps at SS
-keeps its wires through that route, as the clock nets do
-(``FLOW_REPAIR_KEEP_SLEW``, 2,711 nets on route-13's database), so that the
-route moves only nets with room under the limit.
+An unchanged signal net with a pin over 72 ps at SS keeps its wires
+through that route, as the clock nets do (``FLOW_REPAIR_KEEP_SLEW``, 2,711
+nets on route-13's database and 2,733 on route-15's), so that the route
+moves only nets with room under the limit. In route-15 the route left 502
+pins over 80 ps at SS, against 846 in c0-12.

@@ -25,18 +25,18 @@ Clock arrival at the ports
 
 The port budgets count from the clock at the block's port registers, so the
 chip must balance its own launch and capture registers to the insertion
-delay below. The figures are those of route-14's finished B0 database
+delay below. The figures are those of route-15's finished B0 database
 (``make check-clocks``: OpenROAD, extracted parasitics, propagated clocks),
 from the clock pin of the block to the register clock pins. C0 keeps B0's
-tree; on c0-12's database they lie within 2 ps of these.
+tree cells.
 
 ==========  ======  ==============  ========  ==============================
 Clock       Corner  Insertion       Mean      Port registers from the mean
 ==========  ======  ==============  ========  ==============================
-core_clk    SS      455 to 511 ps   473.8 ps  33.2 ps (3,418 registers)
-core_clk    FF      281 to 326 ps   297.3 ps  27.1 ps
-fab_clk     SS      198 to 223 ps   209.2 ps  10.9 ps (80 registers)
-fab_clk     FF      120 to 134 ps   127.1 ps  7.4 ps
+core_clk    SS      472 to 530 ps   497.0 ps  33.3 ps (3,417 registers)
+core_clk    FF      296 to 338 ps   309.5 ps  28.9 ps
+fab_clk     SS      208 to 217 ps   211.1 ps  5.5 ps (82 registers)
+fab_clk     FF      126 to 130 ps   128.3 ps  2.7 ps
 ==========  ======  ==============  ========  ==============================
 
 The specification allows 5% of the period between any port register and the
@@ -99,7 +99,7 @@ Port timing
 -----------
 
 The worst slack of the paths from each interface's inputs and to its
-outputs, in route-14's B0 sign-off run: functional mode, setup at SS and
+outputs, in route-15's B0 sign-off run: functional mode, setup at SS and
 hold at FF, against the budgets above and the clock arrivals at the port
 registers. The table is the output of ``python3 flow/port_timing.py
 build/signoff/ote``, which reads the sign-off run's endpoint tables. The
@@ -108,18 +108,18 @@ paths from the two resets, timed by ``set_max_delay`` alone, are not in it.
 =============================  ===========  ===========  ==========
 Interface                      Direction    Setup at SS  Hold at FF
 =============================  ===========  ===========  ==========
-Ingress ``ing_*``              from inputs  +26.1 ps     +16.0 ps
-Ingress ``ing_*``              to outputs   +290.1 ps    +160.0 ps
-Dispatch ``dsp_*``             from inputs  +102.8 ps    +18.3 ps
-Dispatch ``dsp_*``             to outputs   +319.8 ps    +41.0 ps
-Completion ``cpl_*``           from inputs  +11.0 ps     +32.7 ps
-Completion ``cpl_*``           to outputs   +297.6 ps    +141.5 ps
-Peer link ``peer_*``           from inputs  +66.1 ps     +20.3 ps
-Peer link ``peer_*``           to outputs   +94.7 ps     +48.1 ps
-Pass-through in ``pt_in_*``    from inputs  +55.5 ps     +33.7 ps
-Pass-through out ``pt_out_*``  to outputs   +157.5 ps    +39.5 ps
-AHB-Lite ``ahb_*``             from inputs  +928.0 ps    +18.8 ps
-AHB-Lite ``ahb_*``             to outputs   +935.0 ps    +45.1 ps
+Ingress ``ing_*``              from inputs  +14.0 ps     +22.0 ps
+Ingress ``ing_*``              to outputs   +283.4 ps    +165.0 ps
+Dispatch ``dsp_*``             from inputs  +92.3 ps     +18.0 ps
+Dispatch ``dsp_*``             to outputs   +305.1 ps    +50.6 ps
+Completion ``cpl_*``           from inputs  +20.8 ps     +17.0 ps
+Completion ``cpl_*``           to outputs   +312.7 ps    +138.9 ps
+Peer link ``peer_*``           from inputs  +53.8 ps     +10.0 ps
+Peer link ``peer_*``           to outputs   +76.8 ps     +42.0 ps
+Pass-through in ``pt_in_*``    from inputs  +107.2 ps    +27.3 ps
+Pass-through out ``pt_out_*``  to outputs   +220.2 ps    +43.3 ps
+AHB-Lite ``ahb_*``             from inputs  +819.1 ps    +15.8 ps
+AHB-Lite ``ahb_*``             to outputs   +932.6 ps    +51.7 ps
 =============================  ===========  ===========  ==========
 
 Pass-through
@@ -144,8 +144,8 @@ block's own share, counted from the strap points under each bump's pad
 footprint. The drop from the supply to those points (package, bumps and any
 chip-level grid) adds to it, so the chip's budget must leave the block's
 share free. The macro powers are assumed at 26.5 mW in all. On the
-activity of the workload run, route-14's sign-off read 94.9 mW at TT for the
-whole block and a static drop of 1.04% on VDD and 0.99% on VSS.
+activity of the workload run, route-15's sign-off read 98.3 mW at TT for the
+whole block and a static drop of 1.13% on VDD and 1.19% on VSS.
 
 Scan
 ----
@@ -159,11 +159,11 @@ an asynchronous reset and no scan equivalent in ASAP7, and are not on the
 chains.
 
 =========  ==========  ===========================  ==========================
-Chains     Clock       Length (route-14)            Polarity
+Chains     Clock       Length (route-15)            Polarity
 =========  ==========  ===========================  ==========================
 0 to 5     core_clk    1,134 flops                  inverting (SDFHx1 has QN
 6 to 15    core_clk    1,133 flops                  only), so ``scan_out[n]``
-16         fab_clk     88 flops                     is the complement of the
+16         fab_clk     89 flops                     is the complement of the
                                                     bit shifted in
 =========  ==========  ===========================  ==========================
 
@@ -295,8 +295,8 @@ Both revisions rebuild from a clean checkout with ``make signoff``. B0 is
 built from the RTL into ``build/ote``. C0 starts from a copy of B0's finished
 database in ``build/ote_c0``, so B0's database and GDS stay as they are; it
 resizes and buffers for slew and hold, routes the signal nets again with the
-clock tree's wires kept, and swaps flavours (``runs/c0-12.rst``). Each stage
-reruns when the content of its inputs changes. Route-13 took 1 h 59 min
-from an empty build to B0's GDS at 12 threads (``runs/route-13.rst``), and
-C0's stages took 1 h 44 min more before its sign-off run
-(``runs/c0-12.rst``).
+clock nets held fixed, and swaps flavours. Each stage reruns when the content
+of its inputs changes. Route-15 took 1 h 49 min from an empty build to B0's
+GDS at 12 threads (``runs/route-15.rst``). Its C0 route ended with 12 routing
+violations, so C0 is not built at this revision of the flow. C0's stages at
+release 1.0 took 1 h 44 min after B0's GDS (``runs/c0-12.rst``).

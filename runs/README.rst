@@ -81,6 +81,11 @@ c0-13        fd4e6c6     C0 repair with   n/a       n/a          n/a        0   
              (C0         kept wires,                                                         database
              stages)     route
                          unfinished
+route-15     f930364,    GDS, sign-off    +6.8      0            +5.1       0         0      15,200 (54.5%)
+             9cc8fb6     (OPEN: goals);
+                         C0 route with
+                         held nets, 12
+                         shorts
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -169,3 +174,7 @@ the release commit; its C0 stages repeated c0-12's figures
 
 For c0-13, overflow is that of the repair's incremental global route; its
 route had not ended when its record was written (``c0-13.rst``).
+
+For route-15, WNS and hold are sign-off's for B0, built at ``f930364`` and
+signed at ``9cc8fb6``. Its C0 route with the clock nets held fixed ended
+with 12 shorts, so C0 was not built (``route-15.rst``).

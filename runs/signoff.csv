@@ -1,24 +1,26 @@
 name,figure,value
-ote,bench_cmd_per_kcycle,1000
-ote,bench_cpl_per_kcycle,1000
+ote,bench_cmd_per_kcycle,978
+ote,bench_cmd_per_kcycle_rotating,1000
+ote,bench_cpl_per_kcycle,978
+ote,bench_cpl_per_kcycle_rotating,1000
 ote,bench_decision_latency_cycles,7
 ote,bench_peer_in_latency_cycles,8
 ote,bench_stage_ship_cycles,4
-ote,bench_window_end_ns,12509
-ote,bench_window_start_ns,7955
-ote,cell_area_um2,15070
+ote,bench_window_end_ns,18335
+ote,bench_window_start_ns,13780
+ote,cell_area_um2,15199.9
 ote,core_area_um2,57318.6
 ote,die_area_um2,59448.5
-ote,excepted_endpoints,472
+ote,excepted_endpoints,476
 ote,exceptions,18
-ote,hold_slack_ns,0.006249
+ote,hold_slack_ns,0.005055
 ote,max_delays_ns,13.611
 ote,period_ns,1.111
-ote,power_mw,94.8969
-ote,setup_slack_ns,0.006786
-ote,synth_cells,63235
-ote,timed_endpoints,80298
-ote,wire_length_um,1.25761e+06
+ote,power_mw,98.3417
+ote,setup_slack_ns,0.006763
+ote,synth_cells,63428
+ote,timed_endpoints,80304
+ote,wire_length_um,1.26021e+06
 ote_c0,bench_cmd_per_kcycle,1000
 ote_c0,bench_cpl_per_kcycle,1000
 ote_c0,bench_decision_latency_cycles,7
