@@ -1036,8 +1036,8 @@ because the stored reports list only the worst endpoints of each group.
        specification now names both registers of the dispatch output and
        the ten commands, under Pipeline.
 
-Synthesis of the changed RTL (``make synth`` at commit ``653c94c``, whose RTL
-is the one described here) gives 62,365 cells against 61,065 in ``route-8``'s
+Synthesis of the changed RTL (``make synth`` at commit ``653c94c``, with the
+changes in the table above) gives 62,365 cells against 61,065 in ``route-8``'s
 synthesis, 2.1% more. The flops
 rise from 16,880 to 17,952, mostly the 512-bit recall register and the 512-bit
 staging read buffer less the old 128-bit hold register, and five clock gates

@@ -151,7 +151,12 @@ clock net (for example
 ``net62982``) and seven with a net kept for slew (for example
 ``u_engine.u_peer_rx.in_data[254]`` and ``in_data[220]``). The router
 cannot move a held wire, and it found no other way to the changed nets'
-pins beside it. The stage's report, on the
+pins beside it. A probe of the routed result (OpenDB, the instances under
+each short's box) finds a buffer that the repair added under every one of
+the 12 (for example ``wire62982``, ``BUFx2_ASAP7_75t_SL``, under the
+``row_clk`` short, and ``load_slew63191``): the legalizer put each new
+buffer where a held net's M2 wire crosses the row, and the buffer's pins
+there cannot be reached without touching that wire. The stage's report, on the
 extracted parasitics of the routed result::
 
    corner when   setup   hold   >80 ps
@@ -163,9 +168,9 @@ The stage therefore failed on the routing violations (``make`` exit 2 at
 20:06), and C0 has no database at this commit: no ECO, GDS, views, own
 checks or sign-off run of C0. The hold itself works (no clock net changed),
 and holding the kept nets left 502 pins over 80 ps at SS after the route,
-against 846 in c0-12 and 634 in c0-13. What remains is to clear the shorts
-at the held wires, for example by moving the new cells whose pins they
-block before the route.
+against 846 in c0-12 and 634 in c0-13. What remains is to keep the repair's new
+cells off the rows under held M2 wires before the route, so that their pins
+stay reachable.
 
 Not run
 -------
