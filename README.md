@@ -24,8 +24,8 @@ channel between the columns.
 
 The figures below come from run `route-15` (`runs/route-15.rst`): B0 built
 from an empty build at commit `f930364` and signed at `9cc8fb6`, whose B0
-stages read the same inputs. The commits after `9cc8fb6` change documents
-and run records only.
+stages read the same inputs. The commits after `9cc8fb6` change documents,
+run records and `signoff/pending` only.
 
 - **B0 is not signed off at this commit**: SIGNOFF OPEN, 26 checks passed
   and one open, the throughput goals, because the sign-off throughput is
