@@ -45,8 +45,9 @@ run records and `signoff/pending` only.
   was measured with the banks taken in turn, and its C0 route re-laid 161
   clock nets (`doc/implementation.rst`, The C0 revision).
 
-Mended since release 1.0, each with a bench case that fails on the RTL
-before the mend (`doc/verification.rst`):
+Mended since release 1.0, each with a case that fails before the mend: a
+bench case for the first two, an own check for the bridge and the wire
+check's bad input for C0's route (`doc/verification.rst`):
 
 - A migration whose range turns uncorrectable while it drains is aborted
   (`ote_migrate`), so `MIG_START` is accepted again and firmware can install
