@@ -105,6 +105,10 @@ export FLOW_REPAIR_NETS ?= 0
 # Added and resized cells move at most this far (um) to a legal site. Every other cell is held
 # in place, since a moved cell would lose the wires of all its nets.
 export FLOW_REPAIR_DISPLACEMENT ?= 20
+# While they are legalized, the changed cells keep clear of every M2 shape of a wire that the
+# route step holds (clock nets, nets kept for slew), widened by this much (um) on both sides
+# along the row: one M2 pitch, so that a held wire's end does not meet a new pin's landing.
+export FLOW_REPAIR_HELD_CLEARANCE ?= 0.036
 # The first detailed-route pass works in clips of this many gcells, against the router's 7, to
 # bound its memory (runs/repair-9.rst).
 export FLOW_REPAIR_CLIP ?= 3
@@ -235,7 +239,7 @@ FLOW_REPAIR_SPEF ?= $(patsubst %.odb,%.spef,$(FLOW_REPAIR_IN))
 FLOW_REPAIR_RUN = FLOW_OUT=$(FB)/repair/accepted.odb $(FLOW_OPENROAD)
 
 $(FB)/repair/inputs.key: $(FLOW_REPAIR_IN) FORCE
-	$(call flow_key,$< $(FLOW_REPAIR_SPEF) $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_NETS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_CLIP) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_ROUTE) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH) $(FLOW_REPAIR_KEEP_SLEW))
+	$(call flow_key,$< $(FLOW_REPAIR_SPEF) $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_NETS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_HELD_CLEARANCE) $(FLOW_REPAIR_CLIP) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_ROUTE) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH) $(FLOW_REPAIR_KEEP_SLEW))
 
 $(FB)/repair/ote.odb: $(FB)/repair/inputs.key
 	rm -f $(FB)/repair/accepted.odb $(FB)/repair/routable.odb $(FB)/repair/routed.odb \

@@ -330,6 +330,61 @@ if {$step eq "repair"} {
     error "the repair changed $clock_changes cells on clock nets"
   }
 
+  # NETS THAT KEEP THEIR WIRES
+  # In the all mode every signal net is routed again, and a net's transition moves by a few ps
+  # with its new wires. With FLOW_REPAIR_KEEP_SLEW above zero, a signal net that the repair did
+  # not change keeps its wires, as the clock nets do, when a pin of it is over that transition
+  # at SS here, where the unchanged nets carry their extracted parasitics. The nets are chosen
+  # before legalization, so that the changed cells can be kept clear of their wires (HELD
+  # WIRES); a net that the legalization or the incremental global route then makes dirty is
+  # routed again after all (below).
+  proc repair_over_slew {report limit} {
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators -scenes ss > $report
+    set_max_transition $::env(FLOW_DATA_SLEW) [current_design]
+    set handle [open $report]
+    set lines [split [read $handle] \n]
+    close $handle
+    set block [ord::get_db_block]
+    set nets {}
+    set pins 0
+    foreach line $lines {
+      if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+      incr pins
+      set pin [get_pins -quiet $pin_name]
+      if {$pin ne ""} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      } else {
+        set bterm [$block findBTerm $pin_name]
+        if {$bterm eq "NULL"} {
+          error "no pin or port $pin_name in the keep report"
+        }
+        set net [$bterm getNet]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      dict set nets [$net getName] $net
+    }
+    return [list $pins $nets]
+  }
+  set kept_candidates {}
+  if {$::env(FLOW_REPAIR_ROUTE) eq "all" && $::env(FLOW_REPAIR_KEEP_SLEW) > 0} {
+    lassign [repair_over_slew $stage/keep_slew_chosen.rpt $::env(FLOW_REPAIR_KEEP_SLEW)] pins nets
+    dict for {name net} $nets {
+      if {[dict exists $clock_nets $name] || ![dict exists $wires_before $name]} continue
+      set touched 0
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+          set touched 1
+          break
+        }
+      }
+      if {!$touched} {
+        dict set kept_candidates $name slew
+      }
+    }
+    repair_log "[dict size $kept_candidates] unchanged nets to keep their wires, from $pins pins over $::env(FLOW_REPAIR_KEEP_SLEW) ps at ss"
+  }
+
   # LEGALIZATION
   # Only the cells that the repair added or resized may move. Every other cell is held FIRM
   # while detailed placement runs, since a moved cell would make all its nets dirty and lose
@@ -352,7 +407,92 @@ if {$step eq "repair"} {
       dict set locations $name [$inst getLocation]
     }
   }
+
+  # HELD WIRES
+  # The route step holds the clock nets' wires and those of the nets kept for slew fixed. A
+  # changed cell under one of their M2 wires finds its pins' access points covered by a wire
+  # that the router may not move: in route-15 each of C0's 12 remaining shorts lay on M2 over
+  # a buffer that the repair had added under a held M2 wire (5 clock nets, 7 nets kept for
+  # slew). So every M2 shape of a held wire, widened by FLOW_REPAIR_HELD_CLEARANCE on both
+  # sides along the row, is a placement blockage while the changed cells are legalized, and
+  # the blockages go before the database is written.
+  proc repair_m2_boxes {names clearance} {
+    set block [ord::get_db_block]
+    set boxes {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set pshape [odb::dbWirePathShape]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "no held net $name"
+      }
+      if {[$net getWire] eq "NULL"} continue
+      $itr begin [$net getWire]
+      while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $pshape]} {
+          set shape [odb::dbWirePathShape_shape_get $pshape]
+          if {![$shape isVia]} {
+            if {[[$shape getTechLayer] getName] eq "M2"} {
+              lappend boxes [list [expr {[$shape xMin] - $clearance}] [$shape yMin] \
+                [expr {[$shape xMax] + $clearance}] [$shape yMax]]
+            }
+            continue
+          }
+          # A via's shape is the box round all its layers: its M2 box is taken from the via.
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ne "M2"} continue
+            lappend boxes [list [expr {$x + [$box xMin] - $clearance}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax] + $clearance}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      }
+    }
+    return $boxes
+  }
+  set clearance [expr {round($::env(FLOW_REPAIR_HELD_CLEARANCE) * [$block getDbUnitsPerMicron])}]
+  set held_boxes [repair_m2_boxes [concat [dict keys $clock_nets] [dict keys $kept_candidates]] $clearance]
+  set blockages {}
+  foreach box $held_boxes {
+    lappend blockages [odb::dbBlockage_create $block {*}$box]
+  }
+  repair_log "[llength $blockages] M2 shapes of held wires blocked for the changed cells"
+
   detailed_placement -max_displacement $::env(FLOW_REPAIR_DISPLACEMENT)
+
+  # Changed cells that still overlap a held M2 shape, found by rows of the boxes.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows {}
+  foreach box $held_boxes {
+    lassign $box x0 y0 x1 y1
+    for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
+      dict lappend rows $row $box
+    }
+  }
+  set under {}
+  foreach name [dict keys $locations] {
+    set bbox [[$block findInst $name] getBBox]
+    for {set row [expr {[$bbox yMin] / $row_height}]} {$row <= [$bbox yMax] / $row_height} {incr row} {
+      if {![dict exists $rows $row]} continue
+      foreach box [dict get $rows $row] {
+        lassign $box x0 y0 x1 y1
+        if {$x0 < [$bbox xMax] && $x1 > [$bbox xMin] && $y0 < [$bbox yMax] && $y1 > [$bbox yMin]} {
+          lappend under $name
+          break
+        }
+      }
+      if {[llength $under] && [lindex $under end] eq $name} break
+    }
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -363,7 +503,10 @@ if {$step eq "repair"} {
       incr moved
     }
   }
-  repair_log "legalized with [llength $held] cells held, $moved changed cells moved"
+  repair_log "legalized with [llength $held] cells held, $moved changed cells moved, [llength $under] changed cells over a held M2 shape"
+  if {[llength $under]} {
+    error "[llength $under] changed cells lie under held M2 wires after legalization, such as [lrange $under 0 4]"
+  }
 
   # INCREMENTAL GLOBAL ROUTE
   # The router takes out the detailed wires of every dirty net and routes them again where a
@@ -396,39 +539,28 @@ if {$step eq "repair"} {
   }
   repair_log "[dict size $rerouted] nets to route after the incremental global route"
 
-  # NETS THAT KEEP THEIR WIRES
-  # In the all mode every signal net is routed again, and a net's transition moves by a few ps
-  # with its new wires. With FLOW_REPAIR_KEEP_SLEW above zero, a signal net that the repair did
-  # not change keeps its wires, as the clock nets do, when a pin of it is over that transition
-  # at SS here, where the unchanged nets carry their extracted parasitics.
+  # The nets kept for slew: those chosen before legalization that the incremental global route
+  # left with their wires. A net over the transition now that was not chosen then is routed
+  # again, since the changed cells were not kept clear of its wires.
   set kept {}
   if {$::env(FLOW_REPAIR_ROUTE) eq "all" && $::env(FLOW_REPAIR_KEEP_SLEW) > 0} {
-    set_max_transition $::env(FLOW_REPAIR_KEEP_SLEW) [current_design]
-    report_check_types -max_slew -violators -scenes ss > $stage/keep_slew.rpt
-    set_max_transition $::env(FLOW_DATA_SLEW) [current_design]
-    set handle [open $stage/keep_slew.rpt]
-    set lines [split [read $handle] \n]
-    close $handle
-    set pins 0
-    foreach line $lines {
-      if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-      incr pins
-      set pin [get_pins -quiet $pin_name]
-      if {$pin ne ""} {
-        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      } else {
-        set bterm [$block findBTerm $pin_name]
-        if {$bterm eq "NULL"} {
-          error "no pin or port $pin_name in the keep report"
-        }
-        set net [$bterm getNet]
-      }
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      set name [$net getName]
+    lassign [repair_over_slew $stage/keep_slew.rpt $::env(FLOW_REPAIR_KEEP_SLEW)] pins nets
+    set late 0
+    dict for {name net} $nets {
       if {[dict exists $rerouted $name] || [dict exists $clock_nets $name]} continue
+      if {![dict exists $kept_candidates $name]} {
+        incr late
+        continue
+      }
       dict set kept $name slew
     }
-    repair_log "[dict size $kept] unchanged nets keep their wires, from $pins pins over $::env(FLOW_REPAIR_KEEP_SLEW) ps at ss"
+    set dirty 0
+    foreach name [dict keys $kept_candidates] {
+      if {[dict exists $rerouted $name]} {
+        incr dirty
+      }
+    }
+    repair_log "[dict size $kept] unchanged nets keep their wires, from $pins pins over $::env(FLOW_REPAIR_KEEP_SLEW) ps at ss; $dirty chosen nets routed again, $late nets over it not chosen before legalization"
   }
   repair_write_nets $stage/kept_nets.txt $kept "Unchanged signal nets that keep their wires in the all mode"
 
