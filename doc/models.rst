@@ -374,8 +374,10 @@ as retry (M-2), and ``MIG_STATUS`` reports done.
 
 M-12. Arbiter refusal. The refusal counts every operation of the bank in C4 and
 C5 as a write, including one that will write nothing because its entry is
-uncorrectable, and it applies to both lanes. The write buffer retires oldest
-first, and the lookup takes the newest entry of the range.
+uncorrectable, and it applies to both lanes. The model's write buffer retires
+oldest first, and the lookup takes the newest entry of the range. The RTL's
+buffer retires its lowest-index entry instead; each row is held at most once,
+so the order changes no result (an open weakness of the design review).
 
 M-13. The sequencer has one operation in the command lane at a time. It loads
 the next operation only when the one before has passed C5, so the next enters C1

@@ -71,10 +71,13 @@ C0_HOLD_MARGIN ?= 5
 # leaves over 80 ps go to the ECO's flavour swaps.
 C0_DATA_SLEW ?= 80
 # The full route costs setup that the ECO after it wins back with flavour swaps: c0-11 read
-# -5.6 ps after the route, 13.6 ps below its start, and +5.3 ps after 37 swaps. The stage
-# therefore keeps a result up to 15 ps below its start, and the ECO's own acceptance and
-# sign-off judge the slack that C0 ships with.
-C0_REPAIR_TOLERANCE ?= 15
+# -5.6 ps after the route, 13.6 ps below its start, and +5.3 ps after 37 swaps. With the
+# clock nets and the nets kept for slew held, the route costs more: route-15 read -9.9 ps and
+# route-16 -10.7 ps at SS, 16.7 and 17.5 ps below the start of 6.8 ps, while B0's ECO of
+# route-15 took -53.9 ps to +6.8 ps by swaps alone. The stage therefore keeps a result up to
+# 25 ps below its start, and the ECO's own acceptance and sign-off judge the slack that C0
+# ships with.
+C0_REPAIR_TOLERANCE ?= 25
 # Every signal net is routed again, since the incremental route of the changed nets stopped on
 # pins without access points at untouched nets (runs/repair-9.rst). The clock nets, and the nets
 # kept for slew below, are held fixed through that route, since the router's passes around
