@@ -181,15 +181,23 @@ one-point ``FIXED`` path, which the router reads as a fixed net, and gets
 its own wire back afterwards. The router's passes near violations rip up
 fixed nets too, so the stage runs the router's schedule pass by pass with
 those passes run around violations instead. ``flow/check_wires.py`` fails on
-any change to a clock net, listed as rerouted or not. Before the hold, the
-router's passes around violations re-laid some of the nets that had kept
-their wires. At release 1.0 only the clock nets kept theirs, and route-14's
-C0 read ``nets rerouted: 93788 (all 93627 router 161)``: 161 clock nets were
-laid anew and the wire check skipped them, so C0 of release 1.0 keeps B0's
-tree cells and places but not every wire of its clock nets. In route-15 the hold
-changed no clock net, but the route ended with 12 M2 shorts between held
-nets and nets that the repair changed, and the stage failed
-(``runs/route-15.rst``).
+any change to a clock net, listed as rerouted or not. A changed cell under a
+held M2 wire can leave the router no way to its pins, so while the changed
+cells are legalized every M2 shape of a held wire, widened by one M2 pitch
+along the row, is a placement blockage (``FLOW_REPAIR_HELD_CLEARANCE``), and
+the nets kept for slew are chosen before that legalization. In route-16 the
+route held 4,495 clock nets and 2,733 kept nets, changed no clock net and
+ended with no violation by the router's count (``runs/route-16.rst``); in
+route-15, without the blockages, it ended with 12 M2 shorts, each over a
+buffer that the repair had added under a held wire. Sign-off's routing
+check, which reads every net as routed, found 12 corner-spacing violations
+in route-16's C0, each between a held wire and a new one (9 nets kept for
+slew, 3 clock nets). The router does not count them while it reads the held
+nets as fixed, and no ECO of them has been run; they stand in
+``signoff/pending``. At release 1.0 only the clock nets kept their
+wires, and the router's passes around violations re-laid some of them:
+route-14's C0 read ``nets rerouted: 93788 (all 93627 router 161)``, 161 clock
+nets laid anew that the wire check then skipped.
 
 On route-13's database (``runs/c0-12.rst``) the stage added 2,072 cells and
 resized 136, and 846 pins were over 80 ps at SS after its route, against
@@ -205,5 +213,14 @@ load needs a larger size.
 An unchanged signal net with a pin over 72 ps at SS keeps its wires
 through that route, as the clock nets do (``FLOW_REPAIR_KEEP_SLEW``, 2,711
 nets on route-13's database and 2,733 on route-15's), so that the route
-moves only nets with room under the limit. In route-15 the route left 502
-pins over 80 ps at SS, against 846 in c0-12.
+moves only nets with room under the limit. In route-16 the route left 537
+pins over 80 ps at SS, against 846 in c0-12, and the ECO's swaps left 66.
+53 of those 66 are on nets kept for slew. 18 of them read over 80 ps
+already before the route, and the repair had not buffered them (for example
+``wire59868/A`` at 98.2 ps, behind 85 um of wire from an SLVT ``BUFx3``), so
+keeping their wires kept the miss. The other 35 read 72 to 80 ps before the
+route and rose over 80 ps with their wires unchanged, so the rise comes from
+their drivers and loads, which was not traced further. The held route costs setup as well:
+-10.7 ps at SS after it in route-16, which the ECO took to +6.5 ps, so
+C0's stage keeps a result up to 25 ps below its start
+(``C0_REPAIR_TOLERANCE``).

@@ -297,6 +297,12 @@ database in ``build/ote_c0``, so B0's database and GDS stay as they are; it
 resizes and buffers for slew and hold, routes the signal nets again with the
 clock nets held fixed, and swaps flavours. Each stage reruns when the content
 of its inputs changes. Route-15 took 1 h 49 min from an empty build to B0's
-GDS at 12 threads (``runs/route-15.rst``). Its C0 route ended with 12 routing
-violations, so C0 is not built at this revision of the flow. C0's stages at
-release 1.0 took 1 h 44 min after B0's GDS (``runs/c0-12.rst``).
+GDS at 12 threads (``runs/route-15.rst``). C0's stages took about 1 h 50 min
+of stage time in route-16 at 12 threads, beside B0's sign-off run: the
+repair step 16 min, the held route 30 min for an attempt that stopped on a
+pin without access point and 46 min for the one that finished, the report
+and wire check 7 min, and the ECO, fill, GDS and views 12 min
+(``runs/route-16.rst``). C0's
+finished database has 12 corner-spacing violations by sign-off's routing
+check and 66 pins over its 80 ps transition limit at SS, both listed in
+``signoff/pending``.

@@ -86,6 +86,11 @@ route-15     f930364,    GDS, sign-off    +6.8      0            +5.1       0   
                          C0 route with
                          held nets, 12
                          shorts
+route-16     53ba290,    C0 on route-15   +6.5      0            +5.0       0         0      15,396 (54.9%)
+             e745f52     (C0 stages),                            (10 ps
+             (C0         sign-off (FAIL:                         uncert.)
+             stages)     routing; open:
+                         slew, goals)
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -178,3 +183,9 @@ route had not ended when its record was written (``c0-13.rst``).
 For route-15, WNS and hold are sign-off's for B0, built at ``f930364`` and
 signed at ``9cc8fb6``. Its C0 route with the clock nets held fixed ended
 with 12 shorts, so C0 was not built (``route-15.rst``).
+
+For route-16, WNS and hold are sign-off's for C0 (setup +6.54 ps, hold
++5.01 ps); DRC is the router's count at the end of the held route, while
+sign-off's routing check found 12 corner-spacing violations between held and
+new wires. B0 is route-15's, signed again at ``53ba290`` with the same
+figures (``route-16.rst``).

@@ -21,24 +21,26 @@ ote,setup_slack_ns,0.006763
 ote,synth_cells,63428
 ote,timed_endpoints,80304
 ote,wire_length_um,1.26021e+06
-ote_c0,bench_cmd_per_kcycle,1000
-ote_c0,bench_cpl_per_kcycle,1000
+ote_c0,bench_cmd_per_kcycle,978
+ote_c0,bench_cmd_per_kcycle_rotating,1000
+ote_c0,bench_cpl_per_kcycle,978
+ote_c0,bench_cpl_per_kcycle_rotating,1000
 ote_c0,bench_decision_latency_cycles,7
 ote_c0,bench_peer_in_latency_cycles,8
 ote_c0,bench_stage_ship_cycles,4
-ote_c0,bench_window_end_ns,12509
-ote_c0,bench_window_start_ns,7955
-ote_c0,cell_area_um2,15268.4
-ote_c0,changed_cells_pct,2.70384
+ote_c0,bench_window_end_ns,18335
+ote_c0,bench_window_start_ns,13780
+ote_c0,cell_area_um2,15396.2
+ote_c0,changed_cells_pct,2.65017
 ote_c0,core_area_um2,57318.6
 ote_c0,die_area_um2,59448.5
-ote_c0,excepted_endpoints,472
+ote_c0,excepted_endpoints,476
 ote_c0,exceptions,18
-ote_c0,hold_slack_ns,0.005057
+ote_c0,hold_slack_ns,0.005011
 ote_c0,max_delays_ns,13.611
 ote_c0,period_ns,1.111
-ote_c0,power_mw,95.0398
-ote_c0,setup_slack_ns,0.011312
-ote_c0,synth_cells,63235
-ote_c0,timed_endpoints,80298
-ote_c0,wire_length_um,1.25442e+06
+ote_c0,power_mw,98.4743
+ote_c0,setup_slack_ns,0.006541
+ote_c0,synth_cells,63428
+ote_c0,timed_endpoints,80304
+ote_c0,wire_length_um,1.26004e+06
