@@ -192,8 +192,10 @@ route-15, without the blockages, it ended with 12 M2 shorts, each over a
 buffer that the repair had added under a held wire. Sign-off's routing
 check, which reads every net as routed, found 12 corner-spacing violations
 in route-16's C0, each between a held wire and a new one (9 nets kept for
-slew, 3 clock nets). The router does not count them while it reads the held
-nets as fixed, and no ECO of them has been run; they stand in
+slew, 3 clock nets), where the router's own count had been 0. The router's
+check (``drt::check_drc``) finds the first of them on the finished wires
+whether or not its held net is read as fixed, so why the route left them is
+not known. No ECO of them has been run; they stand in
 ``signoff/pending``. At release 1.0 only the clock nets kept their
 wires, and the router's passes around violations re-laid some of them:
 route-14's C0 read ``nets rerouted: 93788 (all 93627 router 161)``, 161 clock

@@ -149,8 +149,14 @@ example ``net40229`` against ``_004604_`` on M2) and 3 with a clock net
 ``clknet_1_0__leaf_u_engine.u_peer_tx.g_entry[28].entry_clk`` against
 ``_005366_`` on M4, and ``clknet_1_0__leaf_u_engine.u_nsmap.g_entry[9].count_clk``
 against ``net60970`` on M2). The router counted none of them at the end of
-its route, where it read the held nets as fixed; sign-off's check reads
-every net as routed. No ECO of them has been run. The item stands in
+its route. A probe on the stage's database (``drt::check_drc`` on a 6 um box
+round the first, 4 threads) found it with the kept net's wire as it is and
+again with that wire given the one-point ``FIXED`` path that the route
+step gives held nets, so the check sees it either way, and why the route
+left these 12 is not known. The same box held three more corner-spacing
+markers of the router's check between nets that the route laid anew, which
+sign-off's routing check does not list; the difference was not looked
+into. No ECO of them has been run. The item stands in
 ``signoff/pending``, and the run is a FAIL because the row was not there
 when it ran.
 

@@ -138,9 +138,9 @@ Open:
   without a read of that bank (`doc/verification.rst`, Random banks).
 - C0's routing: 12 corner-spacing violations in route-16, each between a
   held wire (9 nets kept for slew, 3 clock nets) and a net that the route
-  laid anew. The router counted none while it read the held nets as fixed;
-  sign-off's routing check reads every net as routed. No ECO of them has
-  been run (`signoff/pending`).
+  laid anew, while the router's own count at the end of its route was 0;
+  why the route left them is not known. No ECO of them has been run
+  (`signoff/pending`).
 - C0's transition limit at 80 ps: 66 pins over 80 ps at SS in route-16
   (worst 91.7 ps), against 38 in route-14, whose route held no net. 53 of
   the 66 are on nets kept for slew: 18 of them read over 80 ps before the
