@@ -109,6 +109,16 @@ export FLOW_REPAIR_DISPLACEMENT ?= 20
 # route step holds (clock nets, nets kept for slew), widened by this much (um) on both sides
 # along the row: one M2 pitch, so that a held wire's end does not meet a new pin's landing.
 export FLOW_REPAIR_HELD_CLEARANCE ?= 0.036
+# A net that the repair leaves unchanged with a pin over the target at SS on its extracted
+# parasitics gets a larger driver, under which its pins read this much (ps) below the target
+# (flow/route_repair.tcl, DRIVERS SIZED ON EXTRACTED WIRES).
+export FLOW_REPAIR_SIZE_MARGIN ?= 5
+# After the route, the router's checker runs over the die twice, with tiles of these sizes
+# (um), and a marker found by both whose nets include one that the route laid anew sends those
+# nets to another round of the route, at most this many rounds (flow/route_repair.tcl,
+# HELD-WIRE SPACING STEP).
+export FLOW_REPAIR_SPACING_TILES ?= 14 19
+export FLOW_REPAIR_SPACING_ROUNDS ?= 3
 # The first detailed-route pass works in clips of this many gcells, against the router's 7, to
 # bound its memory (runs/repair-9.rst).
 export FLOW_REPAIR_CLIP ?= 3
@@ -239,20 +249,27 @@ FLOW_REPAIR_SPEF ?= $(patsubst %.odb,%.spef,$(FLOW_REPAIR_IN))
 FLOW_REPAIR_RUN = FLOW_OUT=$(FB)/repair/accepted.odb $(FLOW_OPENROAD)
 
 $(FB)/repair/inputs.key: $(FLOW_REPAIR_IN) FORCE
-	$(call flow_key,$< $(FLOW_REPAIR_SPEF) $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_NETS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_HELD_CLEARANCE) $(FLOW_REPAIR_CLIP) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_ROUTE) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH) $(FLOW_REPAIR_KEEP_SLEW))
+	$(call flow_key,$< $(FLOW_REPAIR_SPEF) $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_NETS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_HELD_CLEARANCE) $(FLOW_REPAIR_SIZE_MARGIN) $(FLOW_REPAIR_SPACING_TILES) $(FLOW_REPAIR_SPACING_ROUNDS) $(FLOW_REPAIR_CLIP) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_ROUTE) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH) $(FLOW_REPAIR_KEEP_SLEW))
 
 $(FB)/repair/ote.odb: $(FB)/repair/inputs.key
 	rm -f $(FB)/repair/accepted.odb $(FB)/repair/routable.odb $(FB)/repair/routed.odb \
-	  $(FB)/repair/access.txt $(FB)/repair/rerouted.txt $(FB)/repair/detail_*.log
-	FLOW_REPAIR_STEP=repair FLOW_IN=$(FLOW_REPAIR_IN) FLOW_ROUTE_SPEF=$(FLOW_REPAIR_SPEF) \
+	  $(FB)/repair/access*.txt $(FB)/repair/rerouted.txt $(FB)/repair/detail_*.log $(FB)/repair/spacing_*
+	FLOW_REPAIR_STEP=repair FLOW_REPAIR_ROUND=0 FLOW_IN=$(FLOW_REPAIR_IN) FLOW_ROUTE_SPEF=$(FLOW_REPAIR_SPEF) \
 	  $(FLOW_REPAIR_RUN) -log $(FB)/repair/repair.log flow/route_repair.tcl
-	attempt=0; while :; do status=0; \
-	  FLOW_REPAIR_STEP=route FLOW_REPAIR_ATTEMPT=$$attempt FLOW_IN=$(FB)/repair/routable.odb \
-	    $(FLOW_REPAIR_RUN) -log $(FB)/repair/route_$$attempt.log flow/route_repair.tcl || status=$$?; \
+	round=0; input=routable; while :; do \
+	  attempt=0; while :; do status=0; log=route_$$attempt; [ $$round -gt 0 ] && log=route_$${round}_$$attempt; \
+	    FLOW_REPAIR_STEP=route FLOW_REPAIR_ROUND=$$round FLOW_REPAIR_ATTEMPT=$$attempt \
+	      FLOW_IN=$(FB)/repair/$$input.odb \
+	      $(FLOW_REPAIR_RUN) -log $(FB)/repair/$$log.log flow/route_repair.tcl || status=$$?; \
+	    [ $$status -eq 0 ] && break; \
+	    [ $$status -eq 2 ] && [ $$attempt -lt $(FLOW_REPAIR_ACCESS_RETRIES) ] || exit 1; \
+	    attempt=$$((attempt + 1)); done; \
+	  status=0; FLOW_REPAIR_STEP=spacing FLOW_REPAIR_ROUND=$$round FLOW_IN=$(FB)/repair/routed.odb \
+	    $(FLOW_REPAIR_RUN) -log $(FB)/repair/spacing_$$round.log flow/route_repair.tcl || status=$$?; \
 	  [ $$status -eq 0 ] && break; \
-	  [ $$status -eq 2 ] && [ $$attempt -lt $(FLOW_REPAIR_ACCESS_RETRIES) ] || exit 1; \
-	  attempt=$$((attempt + 1)); done
-	FLOW_REPAIR_STEP=report FLOW_IN=$(FB)/repair/routed.odb \
+	  [ $$status -eq 3 ] || exit 1; \
+	  round=$$((round + 1)); input=routed; done
+	FLOW_REPAIR_STEP=report FLOW_REPAIR_ROUND=0 FLOW_IN=$(FB)/repair/routed.odb \
 	  $(FLOW_REPAIR_RUN) -log $(FB)/repair/report.log flow/route_repair.tcl
 	$(FLOW_PYTHON) flow/check_wires.py --before $(FLOW_REPAIR_IN) --after $(FB)/repair/accepted.odb \
 	  --rerouted $(FB)/repair/rerouted.txt --report $(FB)/repair/rerouted_wires.tsv 2>&1 \

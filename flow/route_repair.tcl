@@ -4,13 +4,20 @@ source flow/eco_accept.tcl
 set stage [flow_stage_dir]
 set started [clock seconds]
 
-# The stage runs in three sessions, selected by FLOW_REPAIR_STEP: the repair, the detailed
-# route of the changed nets (once for each retry), and the extraction and report. The router
-# then starts without the timer's three corners of parasitics, and every retry starts from
-# the repaired database with a new router.
+# The stage runs in sessions, selected by FLOW_REPAIR_STEP: the repair, the detailed route of
+# the changed nets (once for each retry), the check of the routed wires against the held ones
+# (spacing), followed by a route of the nets it lists while it lists any, and the extraction
+# and report. The router then starts without the timer's three corners of parasitics, and every
+# retry starts from the database of the step before with a new router.
 set step $::env(FLOW_REPAIR_STEP)
-if {$step ni {repair route report}} {
-  error "FLOW_REPAIR_STEP must be repair, route or report, not '$step'"
+if {$step ni {repair route spacing report}} {
+  error "FLOW_REPAIR_STEP must be repair, route, spacing or report, not '$step'"
+}
+# Round 0 is the route of the repaired database; round N routes again the nets that the
+# spacing check of round N-1 listed.
+set round $::env(FLOW_REPAIR_ROUND)
+if {![string is digit -strict $round]} {
+  error "FLOW_REPAIR_ROUND must be a round number, not '$round'"
 }
 if {$::env(FLOW_REPAIR_ROUTE) ni {incremental all}} {
   error "FLOW_REPAIR_ROUTE must be incremental or all, not '$::env(FLOW_REPAIR_ROUTE)'"
@@ -318,26 +325,7 @@ if {$step eq "repair"} {
   rename design_is_routed {}
   rename repair_design_is_routed design_is_routed
 
-  set clock_changes 0
-  dict for {name master} $clock_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-      puts "repair changed $name on a clock net"
-      incr clock_changes
-    }
-  }
-  if {$clock_changes} {
-    error "the repair changed $clock_changes cells on clock nets"
-  }
-
-  # NETS THAT KEEP THEIR WIRES
-  # In the all mode every signal net is routed again, and a net's transition moves by a few ps
-  # with its new wires. With FLOW_REPAIR_KEEP_SLEW above zero, a signal net that the repair did
-  # not change keeps its wires, as the clock nets do, when a pin of it is over that transition
-  # at SS here, where the unchanged nets carry their extracted parasitics. The nets are chosen
-  # before legalization, so that the changed cells can be kept clear of their wires (HELD
-  # WIRES); a net that the legalization or the incremental global route then makes dirty is
-  # routed again after all (below).
+  # Nets with a pin over a transition at SS, on the parasitics that the timer holds.
   proc repair_over_slew {report limit} {
     set_max_transition $limit [current_design]
     report_check_types -max_slew -violators -scenes ss > $report
@@ -366,6 +354,134 @@ if {$step eq "repair"} {
     }
     return [list $pins $nets]
   }
+  # DRIVERS SIZED ON EXTRACTED WIRES
+  # The resizer judges a net from its Steiner tree with the kit's layer RC, which can read far
+  # below the extracted wire: in route-16's repair, wire59868/A read 27.4 ps on the estimate of
+  # its 85 um net from a BUFx3 and 98.2 ps extracted, and the 23 pins over 80 ps that the repair
+  # left were all on six such nets that it had not changed. So each net that the repair left
+  # unchanged, with a pin over the target at SS on its extracted parasitics, gets the smallest
+  # larger size of its driver, in the driver's flavour before a faster one, under which every
+  # pin of the net reads FLOW_REPAIR_SIZE_MARGIN ps below the target and no input net of the
+  # driver is pushed over it. The net keeps its extracted parasitics while its driver changes
+  # (a trial on C0's start read 64.1 ps at wire59868/A with a BUFx6f, as on the extracted
+  # net); it is routed again after the repair like every changed net.
+  proc repair_net_slew {net} {
+    set worst 0
+    foreach pin [get_pins -of_objects $net] {
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    return $worst
+  }
+  proc repair_size_drivers {} {
+    set block [ord::get_db_block]
+    set target $::env(FLOW_DATA_SLEW)
+    set aim [expr {$target - $::env(FLOW_REPAIR_SIZE_MARGIN)}]
+    lassign [repair_over_slew $::stage/size_chosen.rpt $target] pins nets
+    set sized 0
+    set left {}
+    dict for {name net} $nets {
+      if {[dict exists $::clock_nets $name]} continue
+      set driver ""
+      set touched 0
+      foreach iterm [$net getITerms] {
+        if {[dict exists $::changed_cells [[$iterm getInst] getName]]} {
+          set touched 1
+        }
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$touched || $driver eq ""} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [dict exists $::clock_cells [$inst getName]]
+          || ![regexp {^(.+)x(p?\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive flavour]} {
+        lappend left "$name ($master)"
+        continue
+      }
+      set sta_net [get_nets -of_objects [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+          lappend inputs $input [repair_net_slew $input]
+        }
+      }
+      set area [[$inst getMaster] getArea]
+      set candidates {}
+      foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_*] {
+        set cell_name [get_name $cell]
+        if {![regexp "^${function}x(p?\\d+f?)_ASAP7_75t_(L|SL|R)\$" $cell_name -> size vt]} continue
+        if {$vt ne $flavour && $vt ne "SL"} continue
+        set cell_master [[ord::get_db] findMaster $cell_name]
+        if {$cell_master eq "NULL" || [$cell_master getArea] <= $area && $vt eq $flavour} continue
+        set skip 0
+        foreach pattern $::env(FLOW_DONT_USE) {
+          if {[string match $pattern $cell_name]} {
+            set skip 1
+          }
+        }
+        if {!$skip} {
+          lappend candidates [list [expr {$vt ne $flavour}] [$cell_master getArea] $cell_name]
+        }
+      }
+      set chosen ""
+      set original [get_lib_cells -of_objects [get_cells [$inst getName]]]
+      foreach candidate [lsort -index 0 -integer [lsort -index 1 -integer $candidates]] {
+        set cell_name [lindex $candidate 2]
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell_name] 0]
+        set fits [expr {[repair_net_slew $sta_net] <= $aim}]
+        foreach {input before} $inputs {
+          if {[repair_net_slew $input] > max($before, $target)} {
+            set fits 0
+          }
+        }
+        if {$fits} {
+          set chosen $cell_name
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        replace_cell [get_cells [$inst getName]] $original
+        lappend left "$name ($master)"
+      } else {
+        incr sized
+        repair_log [format "driver %s of %s: %s -> %s, %.1f ps" [$inst getName] $name $master $chosen \
+          [repair_net_slew $sta_net]]
+      }
+    }
+    repair_log "drivers sized on extracted wires: $sized of [dict size $nets] nets over $target ps at ss;\
+      left: [expr {[llength $left] ? [join $left {, }] : {none}}]"
+  }
+  if {$::env(FLOW_REPAIR_NETS) == 0} {
+    repair_step extracted repair_size_drivers
+  }
+
+  set clock_changes 0
+  dict for {name master} $clock_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      puts "repair changed $name on a clock net"
+      incr clock_changes
+    }
+  }
+  if {$clock_changes} {
+    error "the repair changed $clock_changes cells on clock nets"
+  }
+
+  # NETS THAT KEEP THEIR WIRES
+  # In the all mode every signal net is routed again, and a net's transition moves by a few ps
+  # with its new wires. With FLOW_REPAIR_KEEP_SLEW above zero, a signal net that the repair did
+  # not change keeps its wires, as the clock nets do, when a pin of it is over that transition
+  # at SS here, where the unchanged nets carry their extracted parasitics. The nets are chosen
+  # before legalization, so that the changed cells can be kept clear of their wires (HELD
+  # WIRES); a net that the legalization or the incremental global route then makes dirty is
+  # routed again after all (below).
   set kept_candidates {}
   if {$::env(FLOW_REPAIR_ROUTE) eq "all" && $::env(FLOW_REPAIR_KEEP_SLEW) > 0} {
     lassign [repair_over_slew $stage/keep_slew_chosen.rpt $::env(FLOW_REPAIR_KEEP_SLEW)] pins nets
@@ -590,8 +706,10 @@ if {$step eq "route"} {
   set block [ord::get_db_block]
   set attempt $::env(FLOW_REPAIR_ATTEMPT)
 
-  # Nets whose pins had no access point in an earlier attempt (DRT-1231) lose their wires too.
-  set access [repair_read_nets $stage/access.txt]
+  # Nets whose pins had no access point in an earlier attempt of the round (DRT-1231) lose
+  # their wires too.
+  set access_file [expr {$round ? "$stage/access_$round.txt" : "$stage/access.txt"}]
+  set access [repair_read_nets $access_file]
   dict for {name reason} $access {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -601,7 +719,7 @@ if {$step eq "route"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  repair_log "route attempt $attempt, [dict size $access] nets taken out for access"
+  repair_log "route round $round, attempt $attempt, [dict size $access] nets taken out for access"
 
   # EVERY SIGNAL NET
   # With FLOW_REPAIR_ROUTE = all, every signal net loses its wires and keeps its guides, and the
@@ -614,7 +732,29 @@ if {$step eq "route"} {
   }
   set cleared {}
   set kept_nets {}
-  if {$::env(FLOW_REPAIR_ROUTE) eq "all"} {
+  if {$round > 0} {
+    # A later round takes out only the nets that the spacing check listed (HELD-WIRE SPACING
+    # STEP); every other net keeps its wires, and the held nets are held as in round 0.
+    set kept_nets [repair_read_nets $stage/kept_nets.txt]
+    set listed [repair_read_nets $stage/spacing_[expr {$round - 1}].txt]
+    if {![dict size $listed]} {
+      error "round $round: no nets listed in $stage/spacing_[expr {$round - 1}].txt"
+    }
+    dict for {name reason} $listed {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "no net $name to route again"
+      }
+      if {[dict exists $clock_nets $name] || [dict exists $kept_nets $name]} {
+        error "the spacing check listed $name, whose wires are held"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set cleared $name spacing
+    }
+    repair_log "wires of [dict size $cleared] nets taken out for spacing to held wires"
+  } elseif {$::env(FLOW_REPAIR_ROUTE) eq "all"} {
     if {![file exists $stage/kept_nets.txt]} {
       error "no list of kept nets in $stage/kept_nets.txt"
     }
@@ -721,7 +861,7 @@ if {$step eq "route"} {
   # Their nets are listed for the next attempt, and the session ends with status 2 for make
   # to start it. Pin access is not searched again, since taking out wires moves no cell and
   # no pin, so the access points that the repair session found on this placement still hold.
-  set log $stage/detail_$attempt.log
+  set log [expr {$round ? "$stage/detail_${round}_$attempt.log" : "$stage/detail_$attempt.log"}]
   set route_args [list -output_drc $stage/drc.rpt -output_maze $stage/maze.log -save_guide_updates \
     -no_pin_access -single_step_dr -verbose 1]
 
@@ -805,7 +945,7 @@ if {$step eq "route"} {
     if {!$taken} {
       error "detailed route failed: $message"
     }
-    repair_write_nets $stage/access.txt $access
+    repair_write_nets $access_file $access
     exit 2
   }
   dict for {name wire} $held {
@@ -846,7 +986,19 @@ if {$step eq "route"} {
   repair_log "guides restored"
 
   # REROUTED NETS
-  set rerouted [dict merge [repair_read_nets $stage/repaired.txt] $cleared $access $router]
+  # A later round adds its nets to the list of round 0, and its figures to round 0's.
+  if {$round > 0} {
+    source $stage/route.tcl
+    set rerouted [dict merge [repair_read_nets $stage/rerouted.txt] $cleared $access $router]
+    incr attempts [expr {$attempt + 1}]
+    incr clock_changed_count $clock_changed
+    lappend spacing_routed [dict size $cleared]
+  } else {
+    set rerouted [dict merge [repair_read_nets $stage/repaired.txt] $cleared $access $router]
+    set attempts [expr {$attempt + 1}]
+    set clock_changed_count $clock_changed
+    set spacing_routed {}
+  }
   repair_write_nets $stage/rerouted.txt $rerouted
   set reasons {}
   dict for {name reason} $rerouted {
@@ -857,15 +1009,143 @@ if {$step eq "route"} {
   puts $file [list set drc $drc]
   puts $file [list set reasons $reasons]
   puts $file [list set rerouted_count [dict size $rerouted]]
-  puts $file [list set attempts [expr {$attempt + 1}]]
+  puts $file [list set attempts $attempts]
   puts $file [list set kept_count [dict size $kept_nets]]
   puts $file [list set held_clock_count $held_clocks]
-  puts $file [list set clock_changed_count $clock_changed]
+  puts $file [list set clock_changed_count $clock_changed_count]
+  puts $file [list set spacing_routed $spacing_routed]
   close $file
 
   # Unchecked until flow/check_wires.py has compared its wires with the routing stage's.
   write_db $stage/routed.odb
   exit
+}
+
+# HELD-WIRE SPACING STEP
+# The router holds the clock nets and the nets kept for slew fixed, and in route-16 it ended
+# with no violation of its own count, while its checker, run afresh over the finished database
+# with every wire read as routed, found 12 corner spacings, each between a held wire and a net
+# laid anew. So after each round the router's checker runs over the whole die, and every net
+# laid anew that takes part in a marker is listed for the next round, which takes out its
+# wires and routes it again with the held nets held (ROUTE STEP).
+# The checker works in tiles of the gcell grid and also reports markers on shapes that a tile's
+# edge cuts; on route-16's repaired database one run gave 548 markers, and the 12 were the
+# only ones found by two runs with tiles of FLOW_REPAIR_SPACING_TILES um. A marker counts
+# when both runs find it: the same rule, layer and nets, with overlapping boxes.
+# The session ends with status 0 when no marker with a net laid anew is left, and with 3 when
+# it listed nets for another round, which make then runs, FLOW_REPAIR_SPACING_ROUNDS at most.
+if {$step eq "spacing"} {
+  read_db $::env(FLOW_IN)
+  set_thread_count $::env(FLOW_THREADS)
+  set block [ord::get_db_block]
+  set held [dict merge [repair_read_nets $stage/clock_nets.txt] [repair_read_nets $stage/kept_nets.txt]]
+  if {![dict size $held]} {
+    error "no held nets listed in $stage/clock_nets.txt and $stage/kept_nets.txt"
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getWireType] ne "ROUTED"} {
+      $net setWireType ROUTED
+      incr unrouted
+    }
+  }
+  repair_log "spacing check of round $round: $unrouted nets read as routed, [dict size $held] held"
+
+  # Markers as {rule layer nets x0 y0 x1 y1} in um, read from the checker's report.
+  proc spacing_markers {name tile} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+      set grid [odb::dbGCellGrid_create $block]
+    }
+    set die [$block getDieArea]
+    set step [expr {int($tile * [$block getDbUnitsPerMicron] / 7)}]
+    $grid resetGrid
+    $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+    $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+    set report $::stage/spacing_${::round}_$name.rpt
+    file delete $report
+    drt::check_drc -output_file $report -marker_name spacing_$name
+    set count [[$block findMarkerCategory spacing_$name] getMarkerCount]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set markers {}
+    set number {(-?[\d.]+)}
+    foreach {match rule sources x0 y0 x1 y1 layer} [regexp -all -inline \
+      "violation type: (\[^\n\]+)\n\tsrcs: (\[^\n\]*)\n\tbbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)" $text] {
+      set nets {}
+      foreach source [split $sources] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+      lappend markers [list $rule $layer [lsort $nets] $x0 $y0 $x1 $y1]
+    }
+    if {[llength $markers] != $count} {
+      error "$report: [llength $markers] markers read, the checker counted $count"
+    }
+    repair_log "checker with tiles of $tile um: $count markers"
+    return $markers
+  }
+  lassign $::env(FLOW_REPAIR_SPACING_TILES) tile_a tile_b
+  set first [spacing_markers a $tile_a]
+  set second [spacing_markers b $tile_b]
+  set confirmed {}
+  foreach marker $first {
+    lassign $marker rule layer nets x0 y0 x1 y1
+    foreach other $second {
+      lassign $other rule_b layer_b nets_b u0 v0 u1 v1
+      if {$rule eq $rule_b && $layer eq $layer_b && $nets eq $nets_b && $x0 <= $u1 + 0.01
+          && $u0 <= $x1 + 0.01 && $y0 <= $v1 + 0.01 && $v0 <= $y1 + 0.01} {
+        lappend confirmed $marker
+        break
+      }
+    }
+  }
+
+  set listed {}
+  set held_only 0
+  set file [open $stage/spacing_$round.rpt w]
+  puts $file "# Markers that both checker runs found after round $round (flow/route_repair.tcl)."
+  foreach marker $confirmed {
+    lassign $marker rule layer nets x0 y0 x1 y1
+    # A supply net's wires are special wires, which neither round touches, so it counts as held.
+    set new {}
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "the checker names net $name, which the database does not hold"
+      }
+      if {![dict exists $held $name] && ![$net isSpecial]} {
+        lappend new $name
+      }
+    }
+    if {[llength $new]} {
+      foreach name $new {
+        dict set listed $name spacing
+      }
+    } else {
+      incr held_only
+    }
+    puts $file [format "%s/%s at %s %s um: %s (laid anew: %s)" $rule $layer $x0 $y0 [join $nets ", "] \
+      [expr {[llength $new] ? [join $new ", "] : "none"}]]
+  }
+  close $file
+  repair_write_nets $stage/spacing_$round.txt $listed "Nets laid anew in a marker of the spacing check, routed again in the next round"
+  set file [open $stage/spacing_$round.tcl w]
+  puts $file [list set spacing_markers [llength $confirmed]]
+  puts $file [list set spacing_listed [dict size $listed]]
+  puts $file [list set spacing_held_only $held_only]
+  close $file
+  repair_log "round $round: [llength $confirmed] markers found by both runs, [dict size $listed] nets laid anew listed, $held_only markers between held wires only"
+  if {![dict size $listed]} {
+    exit
+  }
+  if {$round >= $::env(FLOW_REPAIR_SPACING_ROUNDS)} {
+    error "after $round rounds, [dict size $listed] nets laid anew still meet a marker ($stage/spacing_$round.rpt)"
+  }
+  exit 3
 }
 
 # REPORT STEP
@@ -895,6 +1175,17 @@ puts $report "nets rerouted: $rerouted_count ($reasons), route attempts $attempt
 puts $report "unchanged signal nets that kept their wires for slew: $kept_count"
 puts $report "clock nets held fixed through the route: $held_clock_count, changed: $clock_changed_count"
 puts $report "violations after detailed route: $drc"
+set spacing_rounds {}
+for {set k 0} {[file exists $stage/spacing_$k.tcl]} {incr k} {
+  source $stage/spacing_$k.tcl
+  lappend spacing_rounds "$spacing_markers markers, $spacing_listed nets listed"
+}
+if {![llength $spacing_rounds]} {
+  error "no spacing check was run after the route ($stage/spacing_0.tcl)"
+}
+puts $report "spacing checks after each round: [join $spacing_rounds {; }]; nets routed again per round:\
+  [expr {[llength $spacing_routed] ? [join $spacing_routed {, }] : {none}}]; markers between held wires only\
+  at the last check: $spacing_held_only"
 puts $report [format "%-6s %-7s %10s %12s %6s %10s %12s %6s %8s %8s" corner when setup "setup TNS" \
   ends hold "hold TNS" ends ">120 ps" ">80 ps"]
 foreach scene {ss tt ff} {
