@@ -118,7 +118,11 @@ export FLOW_REPAIR_SIZE_MARGIN ?= 5
 # nets to another round of the route, at most this many rounds (flow/route_repair.tcl,
 # HELD-WIRE SPACING STEP).
 export FLOW_REPAIR_SPACING_TILES ?= 14 19
-export FLOW_REPAIR_SPACING_ROUNDS ?= 3
+export FLOW_REPAIR_SPACING_ROUNDS ?= 4
+# While a later round routes, a square round the clock net's corner in each marker of the check
+# before it, as wide on each side as its layer's corner spacing (um, the kit's technology LEF),
+# is a routing obstruction on that layer.
+export FLOW_REPAIR_SPACING_KEEPOUT ?= M2 0.02 M3 0.02 M4 0.04 M5 0.04 M6 0.04 M7 0.04
 # The first detailed-route pass works in clips of this many gcells, against the router's 7, to
 # bound its memory (runs/repair-9.rst).
 export FLOW_REPAIR_CLIP ?= 3
@@ -249,7 +253,7 @@ FLOW_REPAIR_SPEF ?= $(patsubst %.odb,%.spef,$(FLOW_REPAIR_IN))
 FLOW_REPAIR_RUN = FLOW_OUT=$(FB)/repair/accepted.odb $(FLOW_OPENROAD)
 
 $(FB)/repair/inputs.key: $(FLOW_REPAIR_IN) FORCE
-	$(call flow_key,$< $(FLOW_REPAIR_SPEF) $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_NETS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_HELD_CLEARANCE) $(FLOW_REPAIR_SIZE_MARGIN) $(FLOW_REPAIR_SPACING_TILES) $(FLOW_REPAIR_SPACING_ROUNDS) $(FLOW_REPAIR_CLIP) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_ROUTE) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH) $(FLOW_REPAIR_KEEP_SLEW))
+	$(call flow_key,$< $(FLOW_REPAIR_SPEF) $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_NETS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_HELD_CLEARANCE) $(FLOW_REPAIR_SIZE_MARGIN) $(FLOW_REPAIR_SPACING_TILES) $(FLOW_REPAIR_SPACING_ROUNDS) $(FLOW_REPAIR_SPACING_KEEPOUT) $(FLOW_REPAIR_CLIP) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_ROUTE) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH) $(FLOW_REPAIR_KEEP_SLEW))
 
 $(FB)/repair/ote.odb: $(FB)/repair/inputs.key
 	rm -f $(FB)/repair/accepted.odb $(FB)/repair/routable.odb $(FB)/repair/routed.odb \

@@ -740,20 +740,54 @@ if {$step eq "route"} {
     if {![dict size $listed]} {
       error "round $round: no nets listed in $stage/spacing_[expr {$round - 1}].txt"
     }
+    # A net kept for slew that the check released is held no longer.
+    set released 0
     dict for {name reason} $listed {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         error "no net $name to route again"
       }
-      if {[dict exists $clock_nets $name] || [dict exists $kept_nets $name]} {
-        error "the spacing check listed $name, whose wires are held"
+      if {[dict exists $clock_nets $name]} {
+        error "the spacing check listed clock net $name"
+      }
+      if {$reason eq "released"} {
+        if {![dict exists $kept_nets $name]} {
+          error "the spacing check released $name, which is not kept for slew"
+        }
+        dict unset kept_nets $name
+        incr released
+      } elseif {[dict exists $kept_nets $name]} {
+        error "the spacing check listed $name, which is kept for slew, as laid anew"
       }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      dict set cleared $name spacing
+      dict set cleared $name $reason
     }
-    repair_log "wires of [dict size $cleared] nets taken out for spacing to held wires"
+    repair_log "wires of [dict size $cleared] nets taken out for spacing to held wires, $released of them released from the nets kept for slew"
+
+    # KEEP-OUTS
+    # The router does not apply the corner-spacing rule between a wire that it lays and a held
+    # one: in route-17, 6 of the 14 nets that round 1 routed again came back to the same
+    # corners. A clock net's wires stay, so the square round its corner in the marker, as wide
+    # on each side as its layer's corner spacing (FLOW_REPAIR_SPACING_KEEPOUT, from the kit's
+    # technology LEF), is a routing obstruction on that layer while the round routes, and the
+    # obstructions go before the database is written.
+    source $stage/spacing_[expr {$round - 1}].tcl
+    set keepouts {}
+    set units [$block getDbUnitsPerMicron]
+    foreach box $spacing_boxes {
+      lassign $box layer_name x y
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      if {$layer eq "NULL" || ![dict exists $::env(FLOW_REPAIR_SPACING_KEEPOUT) $layer_name]} {
+        error "no keep-out for a marker on layer $layer_name (FLOW_REPAIR_SPACING_KEEPOUT)"
+      }
+      set margin [dict get $::env(FLOW_REPAIR_SPACING_KEEPOUT) $layer_name]
+      lappend keepouts [odb::dbObstruction_create $block $layer \
+        [expr {round(($x - $margin) * $units)}] [expr {round(($y - $margin) * $units)}] \
+        [expr {round(($x + $margin) * $units)}] [expr {round(($y + $margin) * $units)}]]
+    }
+    repair_log "[llength $keepouts] keep-outs at clock-net corners of the markers of round [expr {$round - 1}]"
   } elseif {$::env(FLOW_REPAIR_ROUTE) eq "all"} {
     if {![file exists $stage/kept_nets.txt]} {
       error "no list of kept nets in $stage/kept_nets.txt"
@@ -951,6 +985,11 @@ if {$step eq "route"} {
   dict for {name wire} $held {
     $wire attach [$block findNet $name]
   }
+  if {$round > 0} {
+    foreach keepout $keepouts {
+      odb::dbObstruction_destroy $keepout
+    }
+  }
   set drc [backend_drc_count $stage/drc.rpt]
   if {![design_is_routed -verbose]} {
     error "unrouted nets remain after the incremental detailed route"
@@ -1000,6 +1039,9 @@ if {$step eq "route"} {
     set spacing_routed {}
   }
   repair_write_nets $stage/rerouted.txt $rerouted
+  if {$round > 0} {
+    repair_write_nets $stage/kept_nets.txt $kept_nets "Unchanged signal nets that keep their wires in the all mode"
+  }
   set reasons {}
   dict for {name reason} $rerouted {
     dict incr reasons $reason
@@ -1038,7 +1080,9 @@ if {$step eq "spacing"} {
   read_db $::env(FLOW_IN)
   set_thread_count $::env(FLOW_THREADS)
   set block [ord::get_db_block]
-  set held [dict merge [repair_read_nets $stage/clock_nets.txt] [repair_read_nets $stage/kept_nets.txt]]
+  set clocks [repair_read_nets $stage/clock_nets.txt]
+  set kept [repair_read_nets $stage/kept_nets.txt]
+  set held [dict merge $clocks $kept]
   if {![dict size $held]} {
     error "no held nets listed in $stage/clock_nets.txt and $stage/kept_nets.txt"
   }
@@ -1088,6 +1132,52 @@ if {$step eq "spacing"} {
     repair_log "checker with tiles of $tile um: $count markers"
     return $markers
   }
+  # The corner of a marker's box that lies on a shape of the held net on the marker's layer
+  # (its wire's segments and the layer's boxes of its vias), in um.
+  proc spacing_held_corner {name layer_name x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set net [$block findNet $name]
+    set shapes {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set pshape [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $pshape]} {
+        set shape [odb::dbWirePathShape_shape_get $pshape]
+        if {![$shape isVia]} {
+          if {[[$shape getTechLayer] getName] eq $layer_name} {
+            lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne $layer_name} continue
+          lappend shapes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+    foreach {px py} [list $x0 $y0 $x1 $y1 $x0 $y1 $x1 $y0] {
+      set ux [expr {round($px * $units)}]
+      set uy [expr {round($py * $units)}]
+      foreach shape $shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$ux >= $sx0 - 1 && $ux <= $sx1 + 1 && $uy >= $sy0 - 1 && $uy <= $sy1 + 1} {
+          return [list $px $py]
+        }
+      }
+    }
+    error "no corner of the marker at $x0 $y0 $x1 $y1 on $layer_name lies on a shape of held net $name"
+  }
+
   lassign $::env(FLOW_REPAIR_SPACING_TILES) tile_a tile_b
   set first [spacing_markers a $tile_a]
   set second [spacing_markers b $tile_b]
@@ -1105,6 +1195,7 @@ if {$step eq "spacing"} {
   }
 
   set listed {}
+  set boxes {}
   set held_only 0
   set file [open $stage/spacing_$round.rpt w]
   puts $file "# Markers that both checker runs found after round $round (flow/route_repair.tcl)."
@@ -1125,6 +1216,16 @@ if {$step eq "spacing"} {
       foreach name $new {
         dict set listed $name spacing
       }
+      # The router does not apply the corner-spacing rule against a held wire, so a net kept
+      # for slew in the marker is released: it loses its wires and is routed with the new one.
+      # A clock net keeps its wires, and a keep-out at its corner holds the new wire off.
+      foreach name $nets {
+        if {[dict exists $kept $name]} {
+          dict set listed $name released
+        } elseif {[dict exists $clocks $name]} {
+          lappend boxes [list $layer {*}[spacing_held_corner $name $layer $x0 $y0 $x1 $y1]]
+        }
+      }
     } else {
       incr held_only
     }
@@ -1137,6 +1238,7 @@ if {$step eq "spacing"} {
   puts $file [list set spacing_markers [llength $confirmed]]
   puts $file [list set spacing_listed [dict size $listed]]
   puts $file [list set spacing_held_only $held_only]
+  puts $file [list set spacing_boxes $boxes]
   close $file
   repair_log "round $round: [llength $confirmed] markers found by both runs, [dict size $listed] nets laid anew listed, $held_only markers between held wires only"
   if {![dict size $listed]} {
