@@ -1067,13 +1067,17 @@ if {$step eq "route"} {
 # The router holds the clock nets and the nets kept for slew fixed, and in route-16 it ended
 # with no violation of its own count, while its checker, run afresh over the finished database
 # with every wire read as routed, found 12 corner spacings, each between a held wire and a net
-# laid anew. So after each round the router's checker runs over the whole die, and every net
-# laid anew that takes part in a marker is listed for the next round, which takes out its
-# wires and routes it again with the held nets held (ROUTE STEP).
+# laid anew: the router does not apply that rule between a wire that it lays and a held one.
+# So after each round the router's checker runs over the whole die, and each marker with a net
+# laid anew sends that net to the next round (ROUTE STEP), which takes out its wires and routes
+# it again. A net kept for slew in the marker is released with it: it loses its wires too and
+# is no longer held, so the router sees both. A clock net keeps its wires, and the next round
+# keeps the new wire off its corner with a keep-out.
 # The checker works in tiles of the gcell grid and also reports markers on shapes that a tile's
-# edge cuts; on route-16's repaired database one run gave 548 markers, and the 12 were the
-# only ones found by two runs with tiles of FLOW_REPAIR_SPACING_TILES um. A marker counts
-# when both runs find it: the same rule, layer and nets, with overlapping boxes.
+# edge cuts: on route-16's repaired database it gave 548 markers with the database's own
+# gcells, 132 and 194 with tiles of FLOW_REPAIR_SPACING_TILES um, and the 12 were the only
+# markers that both of these runs found. A marker counts when both runs find it: the same rule,
+# layer and nets, with overlapping boxes.
 # The session ends with status 0 when no marker with a net laid anew is left, and with 3 when
 # it listed nets for another round, which make then runs, FLOW_REPAIR_SPACING_ROUNDS at most.
 if {$step eq "spacing"} {
@@ -1196,6 +1200,7 @@ if {$step eq "spacing"} {
 
   set listed {}
   set boxes {}
+  set with_new 0
   set held_only 0
   set file [open $stage/spacing_$round.rpt w]
   puts $file "# Markers that both checker runs found after round $round (flow/route_repair.tcl)."
@@ -1213,6 +1218,7 @@ if {$step eq "spacing"} {
       }
     }
     if {[llength $new]} {
+      incr with_new
       foreach name $new {
         dict set listed $name spacing
       }
@@ -1233,19 +1239,20 @@ if {$step eq "spacing"} {
       [expr {[llength $new] ? [join $new ", "] : "none"}]]
   }
   close $file
-  repair_write_nets $stage/spacing_$round.txt $listed "Nets laid anew in a marker of the spacing check, routed again in the next round"
+  repair_write_nets $stage/spacing_$round.txt $listed "Nets in a marker of the spacing check, routed again in the next round"
   set file [open $stage/spacing_$round.tcl w]
   puts $file [list set spacing_markers [llength $confirmed]]
   puts $file [list set spacing_listed [dict size $listed]]
   puts $file [list set spacing_held_only $held_only]
   puts $file [list set spacing_boxes $boxes]
   close $file
-  repair_log "round $round: [llength $confirmed] markers found by both runs, [dict size $listed] nets laid anew listed, $held_only markers between held wires only"
+  set released [llength [lsearch -all [dict values $listed] released]]
+  repair_log "round $round: [llength $confirmed] markers found by both runs, [dict size $listed] nets listed ($released of them released from the nets kept for slew), $held_only markers between held wires only"
   if {![dict size $listed]} {
     exit
   }
   if {$round >= $::env(FLOW_REPAIR_SPACING_ROUNDS)} {
-    error "after $round rounds, [dict size $listed] nets laid anew still meet a marker ($stage/spacing_$round.rpt)"
+    error "after $round rounds, $with_new markers with a net laid anew are left ($stage/spacing_$round.rpt)"
   }
   exit 3
 }
