@@ -115,8 +115,9 @@ export FLOW_REPAIR_HELD_CLEARANCE ?= 0.036
 export FLOW_REPAIR_SIZE_MARGIN ?= 5
 # After the route, the router's checker runs over the die twice, with tiles of these sizes
 # (um), and each marker found by both with a net that the route laid anew sends that net, and
-# a net kept for slew in it, to another round of the route, at most this many rounds
-# (flow/route_repair.tcl, HELD-WIRE SPACING STEP).
+# a net kept for slew in it, to another round of the route, at most this many rounds, and
+# fewer when every marker left came back unchanged from the round before (flow/route_repair.tcl,
+# HELD-WIRE SPACING STEP).
 export FLOW_REPAIR_SPACING_TILES ?= 14 19
 export FLOW_REPAIR_SPACING_ROUNDS ?= 4
 # While a later round routes, a square round the clock net's corner in each marker of the check

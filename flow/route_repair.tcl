@@ -1078,8 +1078,8 @@ if {$step eq "route"} {
 # gcells, 132 and 194 with tiles of FLOW_REPAIR_SPACING_TILES um, and the 12 were the only
 # markers that both of these runs found. A marker counts when both runs find it: the same rule,
 # layer and nets, with overlapping boxes.
-# The session ends with status 0 when no marker with a net laid anew is left, and with 3 when
-# it listed nets for another round, which make then runs, FLOW_REPAIR_SPACING_ROUNDS at most.
+# The session ends with status 3 when it listed nets for another round, which make then runs,
+# and with status 0 when no marker with a net laid anew is left or the rounds end (below).
 if {$step eq "spacing"} {
   read_db $::env(FLOW_IN)
   set_thread_count $::env(FLOW_THREADS)
@@ -1201,6 +1201,7 @@ if {$step eq "spacing"} {
   set listed {}
   set boxes {}
   set with_new 0
+  set marks {}
   set held_only 0
   set file [open $stage/spacing_$round.rpt w]
   puts $file "# Markers that both checker runs found after round $round (flow/route_repair.tcl)."
@@ -1219,6 +1220,7 @@ if {$step eq "spacing"} {
     }
     if {[llength $new]} {
       incr with_new
+      lappend marks [list $rule $layer $nets $x0 $y0 $x1 $y1]
       foreach name $new {
         dict set listed $name spacing
       }
@@ -1245,14 +1247,35 @@ if {$step eq "spacing"} {
   puts $file [list set spacing_listed [dict size $listed]]
   puts $file [list set spacing_held_only $held_only]
   puts $file [list set spacing_boxes $boxes]
+  puts $file [list set spacing_marks $marks]
   close $file
   set released [llength [lsearch -all [dict values $listed] released]]
   repair_log "round $round: [llength $confirmed] markers found by both runs, [dict size $listed] nets listed ($released of them released from the nets kept for slew), $held_only markers between held wires only"
   if {![dict size $listed]} {
     exit
   }
+  # A marker that comes back unchanged after a round of its nets is one that the route cannot
+  # move, such as a corner between a held wire and a cell pin's own shape, which the router
+  # reads as fixed on both sides. The rounds end when every marker left came back so, or after
+  # FLOW_REPAIR_SPACING_ROUNDS; the markers left go to the stage's report, and sign-off's
+  # routing check judges them.
+  set repeated 0
+  if {$round > 0} {
+    set marks_now $marks
+    source $stage/spacing_[expr {$round - 1}].tcl
+    foreach mark $marks_now {
+      if {[lsearch -exact $spacing_marks $mark] >= 0} {
+        incr repeated
+      }
+    }
+  }
+  if {$repeated == $with_new} {
+    puts "WARNING: round $round: the $with_new markers with a net laid anew came back unchanged from round [expr {$round - 1}]; the rounds end with them ($stage/spacing_$round.rpt)"
+    exit
+  }
   if {$round >= $::env(FLOW_REPAIR_SPACING_ROUNDS)} {
-    error "after $round rounds, $with_new markers with a net laid anew are left ($stage/spacing_$round.rpt)"
+    puts "WARNING: after $round rounds, $with_new markers with a net laid anew are left ($stage/spacing_$round.rpt)"
+    exit
   }
   exit 3
 }
@@ -1293,8 +1316,8 @@ if {![llength $spacing_rounds]} {
   error "no spacing check was run after the route ($stage/spacing_0.tcl)"
 }
 puts $report "spacing checks after each round: [join $spacing_rounds {; }]; nets routed again per round:\
-  [expr {[llength $spacing_routed] ? [join $spacing_routed {, }] : {none}}]; markers between held wires only\
-  at the last check: $spacing_held_only"
+  [expr {[llength $spacing_routed] ? [join $spacing_routed {, }] : {none}}]; left at the last check:\
+  [llength $spacing_marks] markers with a net laid anew, $spacing_held_only between held wires only"
 puts $report [format "%-6s %-7s %10s %12s %6s %10s %12s %6s %8s %8s" corner when setup "setup TNS" \
   ends hold "hold TNS" ends ">120 ps" ">80 ps"]
 foreach scene {ss tt ff} {
