@@ -189,17 +189,34 @@ the nets kept for slew are chosen before that legalization. In route-16 the
 route held 4,495 clock nets and 2,733 kept nets, changed no clock net and
 ended with no violation by the router's count (``runs/route-16.rst``); in
 route-15, without the blockages, it ended with 12 M2 shorts, each over a
-buffer that the repair had added under a held wire. Sign-off's routing
-check, which reads every net as routed, found 12 corner-spacing violations
-in route-16's C0, each between a held wire and a new one (9 nets kept for
-slew, 3 clock nets), where the router's own count had been 0. The router's
-check (``drt::check_drc``) finds the first of them on the finished wires
-whether or not its held net is read as fixed, so why the route left them is
-not known. No ECO of them has been run; they stand in
-``signoff/pending``. At release 1.0 only the clock nets kept their
-wires, and the router's passes around violations re-laid some of them:
-route-14's C0 read ``nets rerouted: 93788 (all 93627 router 161)``, 161 clock
-nets laid anew that the wire check then skipped.
+buffer that the repair had added under a held wire. At release 1.0 only the
+clock nets kept their wires, and the router's passes around violations
+re-laid some of them: route-14's C0 read ``nets rerouted: 93788 (all 93627
+router 161)``, 161 clock nets laid anew that the wire check then skipped.
+
+The router does not apply the corner-spacing rule between a wire that it
+lays and a held one: sign-off's routing check, which reads every net as
+routed, found 12 corner spacings in route-16's C0, each between a held wire
+and a new one, where the router's own count had been 0. So after the route
+the stage runs the router's checker (``drt::check_drc``) over the die, with
+tiles of 14 and of 19 um, since a tile's edge makes markers of its own (548
+markers on route-16's database with its own gcells; the 12 were the only
+ones that both tilings found). Each marker that both find and that has a net
+laid anew sends that net to another round of the route, which takes out its
+wires and routes it again. A net kept for slew in the marker is released
+with it: it loses its wires and is no longer held, so the router sees both.
+A clock net keeps its wires, and the round puts a routing obstruction on
+the clock wire's corner, as wide on each side as the layer's corner spacing
+(``FLOW_REPAIR_SPACING_KEEPOUT``). Routing the listed nets again without
+these two measures brought 6 of 14 back to the same corners. The rounds end
+when no such marker is left, when every marker left came back unchanged
+from the round before, or after ``FLOW_REPAIR_SPACING_ROUNDS``. In route-17
+(``runs/route-17.rst``) round 0 left 14 markers (12 against kept nets, 2
+against clock nets) and round 1 one, which came back unchanged: a corner
+between a held clock via and the M2 shape of a scan flop's SE pin, whose net
+the route laid anew. The router reads the pin and the held via as fixed, so
+no round sees it, and a keep-out cannot move a pin; in B0 that net's M2
+wire ran over the pin's end. It stands in ``signoff/pending``.
 
 On route-13's database (``runs/c0-12.rst``) the stage added 2,072 cells and
 resized 136, and 846 pins were over 80 ps at SS after its route, against
@@ -214,15 +231,27 @@ load needs a larger size.
 
 An unchanged signal net with a pin over 72 ps at SS keeps its wires
 through that route, as the clock nets do (``FLOW_REPAIR_KEEP_SLEW``, 2,711
-nets on route-13's database and 2,733 on route-15's), so that the route
+nets on route-13's database and 2,727 on route-15's), so that the route
 moves only nets with room under the limit. In route-16 the route left 537
 pins over 80 ps at SS, against 846 in c0-12, and the ECO's swaps left 66.
-53 of those 66 are on nets kept for slew. 18 of them read over 80 ps
-already before the route, and the repair had not buffered them (for example
-``wire59868/A`` at 98.2 ps, behind 85 um of wire from an SLVT ``BUFx3``), so
-keeping their wires kept the miss. The other 35 read 72 to 80 ps before the
-route and rose over 80 ps with their wires unchanged, so the rise comes from
-their drivers and loads, which was not traced further. The held route costs setup as well:
--10.7 ps at SS after it in route-16, which the ECO took to +6.5 ps, so
-C0's stage keeps a result up to 25 ps below its start
-(``C0_REPAIR_TOLERANCE``).
+18 of those 66 read over 80 ps already before the route, on six nets that
+the repair had not changed: its resizer judges a net from its Steiner tree
+with the kit's layer RC, and read ``wire59868/A`` at 27.4 ps where the
+extracted wire gives 98.2 ps (85 um from a ``BUFx3``). So the repair now
+gives the driver of each unchanged net with a pin over 80 ps at SS on its
+extracted parasitics the smallest larger size, its own flavour first, under
+which the net's pins read 5 ps below the limit and no input net of the
+driver is pushed over it (``FLOW_REPAIR_SIZE_MARGIN``). The net keeps its
+extracted parasitics while the driver changes, since they belong to its
+wires. In route-17 it sized those six drivers (``BUFx3`` to ``BUFx4``,
+``BUFx5`` and ``BUFx6f``; ``BUFx6f`` to ``BUFx10``, ``BUFx12f`` and
+``BUFx16f``), and the route left 593 pins over 80 ps and the ECO's swaps 43
+(``runs/route-17.rst``): 36 on kept nets that read 72 to 80 ps before the
+route and rose over 80 ps with their wires unchanged (21 of them on nets
+from single-drive scan flops' QN), 5 on two nets that the repair had
+changed and estimated (worst ``wire62554/A``, 109.3 ps, on
+``u_engine.fwd_data[17]`` from an SLVT ``AND2x2``) and 2 on a net laid anew.
+Nothing repairs slew on the routed wires yet. The held route costs setup as
+well: -10.7 ps at SS after it in route-16 and -9.7 ps in route-17, which the
+ECO took to +6.5 and +6.2 ps, so C0's stage keeps a result up to 25 ps
+below its start (``C0_REPAIR_TOLERANCE``).

@@ -297,12 +297,11 @@ database in ``build/ote_c0``, so B0's database and GDS stay as they are; it
 resizes and buffers for slew and hold, routes the signal nets again with the
 clock nets held fixed, and swaps flavours. Each stage reruns when the content
 of its inputs changes. Route-15 took 1 h 49 min from an empty build to B0's
-GDS at 12 threads (``runs/route-15.rst``). C0's stages took about 1 h 50 min
-of stage time in route-16 at 12 threads, beside B0's sign-off run: the
-repair step 16 min, the held route 30 min for an attempt that stopped on a
-pin without access point and 46 min for the one that finished, the report
-and wire check 7 min, and the ECO, fill, GDS and views 12 min
-(``runs/route-16.rst``). C0's
-finished database has 12 corner-spacing violations by sign-off's routing
-check and 66 pins over its 80 ps transition limit at SS, both listed in
+GDS at 12 threads (``runs/route-15.rst``). C0's size-and-buffer stage took
+1 h 24 min in route-17 at 8 threads: the repair step 12 min, the held route
+48 min, two spacing checks of 2 min each, one more round of the route 13
+min, and the report and wire check 6 min; the ECO, fill, GDS and views took
+about 12 min more at 12 threads (``runs/route-17.rst``). C0's finished
+database has 1 corner-spacing violation by sign-off's routing check and 43
+pins over its 80 ps transition limit at SS, both listed in
 ``signoff/pending``.

@@ -91,6 +91,11 @@ route-16     53ba290,    C0 on route-15   +6.5      0            +5.0       0   
              (C0         sign-off (FAIL:                         uncert.)
              stages)     routing; open:
                          slew, goals)
+route-17     1efa073,    C0 on route-15   +6.2      0            +5.0       0         0      15,397 (54.9%)
+             24aafff     (C0 stages),                            (10 ps
+             (C0         sign-off (OPEN:                         uncert.)
+             stages)     routing, slew,
+                         goals)
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -189,3 +194,9 @@ For route-16, WNS and hold are sign-off's for C0 (setup +6.54 ps, hold
 sign-off's routing check found 12 corner-spacing violations between held and
 new wires. B0 is route-15's, signed again at ``53ba290`` with the same
 figures (``route-16.rst``).
+
+For route-17, WNS and hold are sign-off's for C0 (setup +6.16 ps, hold
++5.00 ps); DRC is the router's count at the end of the last round of the
+held route, while sign-off's routing check found 1 corner spacing, listed
+in ``signoff/pending``. B0 is route-15's and did not run again
+(``route-17.rst``).

@@ -25,9 +25,9 @@ channel between the columns.
 B0's figures below come from run `route-15` (`runs/route-15.rst`): B0 built
 from an empty build at commit `f930364` and signed at `9cc8fb6`, and signed
 again with the same figures at `53ba290` in run `route-16`. C0's come from
-run `route-16` (`runs/route-16.rst`): C0 built on route-15's B0 at
-`53ba290` and `e745f52` and signed at `e745f52`. B0's stages read the same
-inputs at all of these commits. The commits after `e745f52` change
+run `route-17` (`runs/route-17.rst`): C0 built on route-15's B0 at
+`1efa073` and `24aafff` and signed at `24aafff`. B0's stages read the same
+inputs at all of these commits. The commits after `24aafff` change
 documents, run records and `signoff/pending` only.
 
 - **B0 is not signed off at this commit**: SIGNOFF OPEN, 26 checks passed
@@ -36,15 +36,16 @@ documents, run records and `signoff/pending` only.
   978 completions per 1,000 cycles, at least 1,000 asked). 1,000 and 1,000
   hold when consecutive commands take the banks in turn. The miss stands in
   `signoff/pending`. Every other check and every own check passes.
-- **C0 is not signed off at this commit**: SIGNOFF FAIL, 25 checks
-  passed; routing failed on 12 corner-spacing violations, each between a
-  wire that C0's route held fixed and a net that it laid anew; electrical
-  open on 66 pins over the 80 ps transition limit at SS; goals open on the
-  throughput, as B0. The route held every clock net fixed (0 of 4,495
-  changed, and the wire check passes), and setup, hold, the frozen tree,
-  the ECO size, IR drop, DRC and LVS pass. The routing and transition
-  misses stand in `signoff/pending`; no ECO of the corner spacings has been
-  run.
+- **C0 is not signed off at this commit**: SIGNOFF OPEN, 25 checks passed
+  and three open. Routing fails on 1 corner-spacing violation on M2
+  (route-16: 12), between a held clock via and a scan flop's pin shape,
+  which the stage's spacing rounds cannot move; electrical on 43 pins over
+  the 80 ps transition limit at SS and 1 at TT (route-16: 66 at SS; release
+  1.0: 38), worst 109.3 ps (route-16: 91.7 ps); goals on the throughput, as
+  B0. All three stand in `signoff/pending`. The
+  route held every clock net fixed (0 of 4,495 changed, and the wire check
+  passes), and setup, hold, the frozen tree, the ECO size, IR drop, DRC and
+  LVS pass.
 - Release 1.0 (`33a0043`, tag `v1.0`, run `route-14`) is the last release.
   Its B0 is signed off (SIGNOFF PASS, 27 checks, `signoff run --release`
   passes), and its C0 is not (38 pins over the 80 ps transition limit at
@@ -73,30 +74,43 @@ check's bad input for C0's route (`doc/verification.rst`):
   change to a clock net; the repair keeps the cells that it adds or
   resizes clear of the held M2 wires, which in route-15 left 12 shorts.
 
+Changed in C0's size-and-buffer stage since route-16, with no committed case
+that fails before the change; the run records give the effect:
+
+- After its route the stage checks the wires with the router's checker and
+  routes again every net laid anew that meets a held wire, releasing a net
+  kept for slew in the marker and keeping the new wire off a clock wire's
+  corner: route-16's sign-off found 12 such corner spacings, route-17's
+  one, which no round can move (Open, below).
+- The repair sizes the driver of each unchanged net that reads over 80 ps
+  on its extracted wires, which its resizer had judged on estimates: 18 of
+  route-16's 66 pins over 80 ps were on six such nets, and route-17 sized
+  those six drivers.
+
 ## Targets and results
 
 OpenROAD figures are on extracted parasitics with propagated clocks;
 "sign-off" marks the figures of `signoff run`.
 
-| Target | Specification | B0 (route-15, `f930364`) | C0 (route-16, `e745f52`) |
+| Target | Specification | B0 (route-15, `f930364`) | C0 (route-17, `24aafff`) |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) | routed at 1.111 ns | the same |
-| Worst setup slack | 0 at SS, TT and FF | +6.76 ps at SS, +180.7 ps at TT, +250.8 ps at FF (func; sign-off); -53.9 ps routed before the flavour-swap ECO | +6.54 ps at SS, +184.7 ps at TT, +255.8 ps at FF (func; sign-off); -10.7 ps at SS after the held route, before the flavour-swap ECO |
-| Worst hold slack | 0 at SS, TT and FF, 5 ps (B0) or 10 ps (C0) of uncertainty | +5.06 ps (FF), +8.70 ps (TT), +18.34 ps (SS), both modes (sign-off) | +5.01 ps (FF), +8.83 ps (TT), +18.34 ps (SS) at 10 ps of uncertainty, both modes (sign-off) |
-| Max transition | 120 ps (B0), 80 ps (C0) | no pin over 120 ps at any corner (sign-off's electrical check) | **fails**: 66 pins over 80 ps at SS in both modes (worst 91.7 ps, `wire62555/A`), none at TT or FF (sign-off's electrical check; pending) |
-| Port registers from the mean clock arrival | within 55.6 ps at SS and FF | 33.3 ps (sign-off's port_skew figure, which passes at SS, TT and FF); `make check-clocks`: 33.3 ps at SS, 28.9 ps at FF | 33.0 ps (sign-off); `make c0-check-clocks`: 32.9 ps at SS, 28.7 ps at FF |
-| Clock slew of the base tree at SS | at most 75 ps (DR-15) | 54.1 ps at SS, no clock pin over 75 ps (`make check-clocks`) | 53.4 ps at SS (`make c0-check-clocks`); B0's tree cells and clock wires: 0 of 4,497 clock nets changed (wire check) |
+| Worst setup slack | 0 at SS, TT and FF | +6.76 ps at SS, +180.7 ps at TT, +250.8 ps at FF (func; sign-off); -53.9 ps routed before the flavour-swap ECO | +6.16 ps at SS, +184.8 ps at TT, +255.5 ps at FF (func; sign-off); -9.7 ps at SS after the held route, before the flavour-swap ECO |
+| Worst hold slack | 0 at SS, TT and FF, 5 ps (B0) or 10 ps (C0) of uncertainty | +5.06 ps (FF), +8.70 ps (TT), +18.34 ps (SS), both modes (sign-off) | +5.00 ps (FF), +9.14 ps (TT), +18.79 ps (SS) at 10 ps of uncertainty, both modes (sign-off) |
+| Max transition | 120 ps (B0), 80 ps (C0) | no pin over 120 ps at any corner (sign-off's electrical check) | **fails**: 43 pins over 80 ps at SS in both modes (worst 109.3 ps, `wire62554/A`), 1 at TT (83.0 ps), none at FF (sign-off's electrical check; pending) |
+| Port registers from the mean clock arrival | within 55.6 ps at SS and FF | 33.3 ps (sign-off's port_skew figure, which passes at SS, TT and FF); `make check-clocks`: 33.3 ps at SS, 28.9 ps at FF | 33.4 ps (sign-off); `make c0-check-clocks`: 33.4 ps at SS, 29.0 ps at FF |
+| Clock slew of the base tree at SS | at most 75 ps (DR-15) | 54.1 ps at SS, no clock pin over 75 ps (`make check-clocks`) | 52.8 ps at SS (`make c0-check-clocks`); B0's tree cells and clock wires: 0 of 4,497 clock nets changed (wire check) |
 | Commands, completions per 1,000 cycles | 1,000, 1,000 with ranges spread across banks | **fails**: 978, 978 with ranges spread evenly over the banks in random order (bench in B0's sign-off run; pending); 1,000, 1,000 when consecutive commands take the banks in turn | **fails**: 978, 978, as B0 (bench in C0's sign-off run; pending) |
 | Decision latency | at most 8 cycles | 7; peer-in latency 8; staging ship every 4 cycles (bench) | the same |
-| Utilization | 53% | 54.5% of the core (15,200 um2 of cells, 16,056 um2 of macros) | 54.9% (15,396 um2 of cells) |
+| Utilization | 53% | 54.5% of the core (15,200 um2 of cells, 16,056 um2 of macros) | 54.9% (15,397 um2 of cells) |
 | Outline | 1.5 tall to 1 wide, die 59,440 to 59,460 um2 | core 195.48 x 293.22 um (1.500), die 199.80 x 297.54 um (59,448.5 um2) | the same (frozen) |
 | Placed instances | about 89,000 in the plan | 93,692 cells and macros (63,428 cells after synthesis) | 95,754 |
-| SLVT share | at most 35% of instances | 5.2% (4,865 of 93,692) | 5.8% (5,584 of 95,754) |
+| SLVT share | at most 35% of instances | 5.2% (4,865 of 93,692) | 5.9% (5,610 of 95,754) |
 | Static IR drop | 3% per rail | 1.13% on VDD, 1.19% on VSS (sign-off); 98.3 mW at TT on the workload run | 1.13% on VDD, 1.19% on VSS (sign-off); 98.5 mW |
 | Hold buffers | under 10% of the standard-cell area (C0) | 3.55% (545.8 um2; `make check-hold-area`) |
-| ECO size | at most 5% of B0's instances added or resized (C0) | 2.65%: 2,062 cells added and 421 resized (sign-off's frozen figures) |
-| Equivalence, DRC, LVS | pass | pass (equiv, rtl, drc, lvs, gatesim; sign-off) | pass (equiv, rtl, drc, lvs, gatesim; sign-off); **routing fails**: 12 corner-spacing violations between held and new wires (sign-off's routing check; pending) |
-| Sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN, 26 checks passed, goals open on the listed throughput miss; the own checks pass | **not signed off**: SIGNOFF FAIL, 25 checks passed, routing failed (corner spacing), electrical and goals open; the own checks pass |
+| ECO size | at most 5% of B0's instances added or resized (C0) | 2.69%: 2,062 cells added and 461 resized (sign-off's frozen figures) |
+| Equivalence, DRC, LVS | pass | pass (equiv, rtl, drc, lvs, gatesim; sign-off) | pass (equiv, rtl, drc, lvs, gatesim; sign-off); **routing fails**: 1 corner-spacing violation between a held clock via and a scan flop's pin (sign-off's routing check; pending) |
+| Sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN, 26 checks passed, goals open on the listed throughput miss; the own checks pass | **not signed off**: SIGNOFF OPEN, 25 checks passed, routing (one corner spacing), electrical and goals open; the own checks pass |
 
 ## Status
 
@@ -123,7 +137,7 @@ Closed:
 - B0's hand-off views (`make handoff`, each Liberty view written in a
   session that loads its corner alone), and the integration note
   (`doc/integration.rst`) with route-15's figures;
-- C0 of the mended RTL built on route-15's B0 (`runs/route-16.rst`), with
+- C0 of the mended RTL built on route-15's B0 (`runs/route-17.rst`), with
   its views and own checks (none failed): the clock-tree freeze holds, the
   route holding every clock net's wires (0 changed), and setup, hold, the
   ECO size, IR drop, DRC and LVS pass sign-off;
@@ -136,20 +150,25 @@ Open:
   978, at least 1,000; `signoff/pending`). A bank read four times in eight
   cycles is refused, because its write buffer retires only in a cycle
   without a read of that bank (`doc/verification.rst`, Random banks).
-- C0's routing: 12 corner-spacing violations in route-16, each between a
-  held wire (9 nets kept for slew, 3 clock nets) and a net that the route
-  laid anew, while the router's own count at the end of its route was 0;
-  why the route left them is not known. No ECO of them has been run
+- C0's routing: 1 corner-spacing violation in route-17 (route-16: 12), on
+  M2 between a held via of a clock net and the M2 shape of a scan flop's SE
+  pin whose net the route laid anew. The router reads both as fixed, so
+  neither the route nor the stage's spacing rounds see it, and a keep-out
+  cannot move a pin; in B0 that net's M2 wire ran over the pin's end
   (`signoff/pending`).
-- C0's transition limit at 80 ps: 66 pins over 80 ps at SS in route-16
-  (worst 91.7 ps), against 38 in route-14, whose route held no net. 53 of
-  the 66 are on nets kept for slew: 18 of them read over 80 ps before the
-  route and the repair did not buffer them, since its resizer judges from
-  placement estimates (`wire59868/A`: 98.2 ps extracted, 27.4 ps
-  estimated), and 35 rose from 72 to 80 ps with their wires unchanged.
-  Earlier attempts: c0-10, flavour swaps alone, 817 pins; c0-11 and c0-12,
-  every signal net routed again, 48 and 38 pins; c0-13, unchanged nets near
-  the limit keeping their wires, 634 pins after the route.
+- C0's transition limit at 80 ps: 43 pins over 80 ps at SS in route-17,
+  worst 109.3 ps (route-16: 66, worst 91.7 ps; route-14, release 1.0, whose
+  route held no signal net: 38, worst 87.15 ps). 36 are on nets kept for
+  slew that rose from 72-80 ps over 80 ps through the route, 21 of them on
+  nets from scan flops' QN, whose masters the frozen tree keeps; 5 are on
+  two nets that the repair changed and judged on estimates (worst
+  `wire62554/A`), 2 on a net laid anew. Earlier attempts: c0-10, flavour
+  swaps alone, 817 pins; c0-11 and c0-12, every signal net routed again,
+  48 and 38; c0-13 and route-16, unchanged nets near the limit keeping
+  their wires, 634 after the route and 66 signed; route-17, unchanged nets
+  over 80 ps sized on their extracted wires first, 43. No repair on the
+  routed wires has been run; a trial without legalization or route found
+  sizes or flavours for 12 of the 18 nets, not for the six from scan flops.
 - Run time: `make signoff` of both revisions took 5 h 42 min in route-14,
   against the 5 hours that the run-time target allows.
 - `signoff run --release` on either configuration at this commit.
@@ -171,7 +190,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make final` | scan, clock tree, global routing with repair, detailed routing, the post-route size-and-buffer stage when `FLOW_REPAIR` = 1 (off for B0), the post-route ECO (flavour swaps only), fill and GDS |
 | `make handoff` | the views for chip integration in `build/ote/handoff/`: GDS, abstract LEF, one Liberty view for each corner (SS, FF), netlist, SPEF and the SDC of both modes |
 | `make signoff` | B0 from synthesis to GDS, then side by side: `signoff run` on `signoff/ote.toml`, B0's hand-off views and own checks, and C0 (its ECO on a copy of B0's finished database, its hand-off views, own checks and `signoff run` on `signoff/ote_c0.toml`); both runs' figures go to `runs/signoff.csv` |
-| `make c0-final`, `make c0-handoff` | C0 into `build/ote_c0/`: its SDCs written from B0's with only the hold uncertainty and the transition limit changed, the size-and-buffer stage on a copy of B0's finished database with every signal net routed again while the clock nets and the unchanged nets with a pin over 72 ps at SS are held fixed (the cells that it adds or resizes legalized clear of their M2 wires), the flavour-swap ECO, fill, GDS, and the same views as B0's |
+| `make c0-final`, `make c0-handoff` | C0 into `build/ote_c0/`: its SDCs written from B0's with only the hold uncertainty and the transition limit changed, the size-and-buffer stage on a copy of B0's finished database (drivers of unchanged nets over 80 ps on their extracted wires sized first) with every signal net routed again while the clock nets and the unchanged nets with a pin over 72 ps at SS are held fixed (the cells that it adds or resizes legalized clear of their M2 wires), then rounds that route again the nets in the router checker's markers against held wires, the flavour-swap ECO, fill, GDS, and the same views as B0's |
 | `make check-hold-area` | hold buffers against the standard-cell area of B0's and C0's finished databases (bar 10%); `check-hold-area-bad` rejects a committed bad layout |
 | `make check-layout`, `check-clocks`, `check-scan`, `check-xprop`, `check-power-sources`, `check-reset-gate`, `check-bridge`, `check-lanes` | the own checks; each has a `-bad` target on a committed bad input (`check-power-sources` has `power-sources-bad`); `check-wires-bad` shows the post-route repair's wire check failing |
 | `make route-estimate` | a global route without repair on a placed or tree database, for comparing floorplans (`runs/floorplan-9.rst`) |
