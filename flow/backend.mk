@@ -113,11 +113,18 @@ export FLOW_REPAIR_HELD_CLEARANCE ?= 0.036
 # parasitics gets a larger driver, under which its pins read this much (ps) below the target
 # (flow/route_repair.tcl, DRIVERS SIZED ON EXTRACTED WIRES).
 export FLOW_REPAIR_SIZE_MARGIN ?= 5
+# The nets taken are those with a pin over this transition (ps): below the target, since an
+# unchanged net that keeps its wires moves with the wires laid anew beside it (in route-17, 31
+# of the 36 pins over 80 ps at sign-off on such nets read 77 ps or more in the repair). A
+# driver that cannot take a larger size drives this buffer, placed at its pin.
+export FLOW_REPAIR_SIZE_ABOVE ?= 77
+export FLOW_REPAIR_SIZE_BUFFER ?= BUFx3_ASAP7_75t_$(FLOW_MAIN_VT)
 # After the route, the router's checker runs over the die twice, with tiles of these sizes
 # (um), and each marker found by both with a net that the route laid anew sends that net, and
 # a net kept for slew in it, to another round of the route, at most this many rounds, and
-# fewer when every marker left came back unchanged from the round before (flow/route_repair.tcl,
-# HELD-WIRE SPACING STEP).
+# fewer when every marker left came back unchanged from the round before and none of its nets
+# laid anew can take back its wires of the start database (flow/route_repair.tcl, HELD-WIRE
+# SPACING STEP).
 export FLOW_REPAIR_SPACING_TILES ?= 14 19
 export FLOW_REPAIR_SPACING_ROUNDS ?= 4
 # While a later round routes, a square round the clock net's corner in each marker of the check
@@ -251,10 +258,10 @@ $(FB)/route/ote.odb: $(FB)/route/detail.key
 # the database is kept once the wire check has compared it with the routed one.
 FLOW_REPAIR_IN ?= $(FB)/route/ote.odb
 FLOW_REPAIR_SPEF ?= $(patsubst %.odb,%.spef,$(FLOW_REPAIR_IN))
-FLOW_REPAIR_RUN = FLOW_OUT=$(FB)/repair/accepted.odb $(FLOW_OPENROAD)
+FLOW_REPAIR_RUN = FLOW_OUT=$(FB)/repair/accepted.odb FLOW_REPAIR_START=$(FLOW_REPAIR_IN) $(FLOW_OPENROAD)
 
 $(FB)/repair/inputs.key: $(FLOW_REPAIR_IN) FORCE
-	$(call flow_key,$< $(FLOW_REPAIR_SPEF) $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_NETS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_HELD_CLEARANCE) $(FLOW_REPAIR_SIZE_MARGIN) $(FLOW_REPAIR_SPACING_TILES) $(FLOW_REPAIR_SPACING_ROUNDS) $(FLOW_REPAIR_SPACING_KEEPOUT) $(FLOW_REPAIR_CLIP) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_ROUTE) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH) $(FLOW_REPAIR_KEEP_SLEW))
+	$(call flow_key,$< $(FLOW_REPAIR_SPEF) $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_NETS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_HELD_CLEARANCE) $(FLOW_REPAIR_SIZE_MARGIN) $(FLOW_REPAIR_SIZE_ABOVE) $(FLOW_REPAIR_SIZE_BUFFER) $(FLOW_REPAIR_SPACING_TILES) $(FLOW_REPAIR_SPACING_ROUNDS) $(FLOW_REPAIR_SPACING_KEEPOUT) $(FLOW_REPAIR_CLIP) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_ROUTE) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH) $(FLOW_REPAIR_KEEP_SLEW))
 
 $(FB)/repair/ote.odb: $(FB)/repair/inputs.key
 	rm -f $(FB)/repair/accepted.odb $(FB)/repair/routable.odb $(FB)/repair/routed.odb \

@@ -81,6 +81,98 @@ proc repair_read_nets {path} {
   return $nets
 }
 
+# WIRES OF THE START
+# A net that the repair left as it was can take back the wires that it had in the database
+# that the stage started from (FLOW_REPAIR_START, B0's finished layout for C0), which are
+# legal against every held clock wire, since the clock nets keep exactly those wires. A net
+# qualifies when the repair did not change it (not in repaired.txt) and it joins the same pins
+# of the same cells, each with the same master, place and orientation, as in that database.
+# The start database is read once per session, beside the design.
+proc repair_start_block {} {
+  if {![info exists ::repair_start_block]} {
+    if {![file isfile $::env(FLOW_REPAIR_START)]} {
+      error "no start database at $::env(FLOW_REPAIR_START)"
+    }
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $::env(FLOW_REPAIR_START)
+    set ::repair_start_block [[$db getChip] getBlock]
+    repair_log "start database read for the wires of the start"
+  }
+  return $::repair_start_block
+}
+
+# The pins of a net as sorted "cell master x y orientation pin" items, and its ports.
+proc repair_net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend terms [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [[$iterm getMTerm] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [list port [$bterm getName]]
+  }
+  return [lsort $terms]
+}
+
+# Why a net cannot take back its wires of the start, or "" when it can.
+proc repair_start_refusal {name repaired} {
+  if {[dict exists $repaired $name]} {
+    return "changed by the repair"
+  }
+  set net [[ord::get_db_block] findNet $name]
+  set start [[repair_start_block] findNet $name]
+  if {$start eq "NULL" || [$start getWire] eq "NULL"} {
+    return "no wires in the start database"
+  }
+  if {[repair_net_terms $net] ne [repair_net_terms $start]} {
+    return "pins or cells differ from the start database"
+  }
+  return ""
+}
+
+# A wire as a list of its decoded entries, with layers and vias by name.
+proc repair_wire_decoded {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set entries {}
+  while 1 {
+    set opcode [$decoder next]
+    switch -- $opcode {
+      0 { lappend entries [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
+      1 { lappend entries [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] \
+            [$decoder getWireType]] }
+      2 { lappend entries [list short [$decoder getJunctionValue] [[$decoder getLayer] getName]] }
+      3 { lappend entries [list vwire [$decoder getJunctionValue] [[$decoder getLayer] getName]] }
+      4 { lappend entries [list point {*}[$decoder getPoint]] }
+      5 { lappend entries [list point_ext {*}[$decoder getPoint_ext]] }
+      6 { lappend entries [list via [[$decoder getVia] getName]] }
+      7 { lappend entries [list tech_via [[$decoder getTechVia] getName]] }
+      8 { lappend entries [list rect] }
+      9 { lappend entries [list iterm [[[$decoder getITerm] getInst] getName]] }
+      10 { lappend entries [list bterm [[$decoder getBTerm] getName]] }
+      11 { lappend entries [list rule] }
+      12 { break }
+      default { error "unknown wire opcode $opcode" }
+    }
+  }
+  return $entries
+}
+
+# The net's wires are replaced by those of the start database, entry for entry.
+proc repair_restore_wires {name} {
+  set net [[ord::get_db_block] findNet $name]
+  set source [[[repair_start_block] findNet $name] getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set wire [odb::dbWire_create $net]
+  $wire append $source
+  if {[repair_wire_decoded $wire] ne [repair_wire_decoded $source]} {
+    error "the wires of $name differ from those of the start database after the copy"
+  }
+}
+
 # FIGURES
 # Worst slack and TNS per corner, pins over 120 and 80 ps, and hold endpoints within
 # FLOW_REPAIR_HOLD_WATCH ps of the limit at SS or FF (the C0 revision adds that much hold
@@ -314,16 +406,6 @@ if {$step eq "repair"} {
   foreach net $probe_marks {
     $net setDoNotTouch false
   }
-  if {$::env(FLOW_REPAIR_NETS) == 0} {
-    repair_step setup [list repair_timing -setup -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
-      -setup_margin $::env(FLOW_REPAIR_SETUP_MARGIN) -repair_tns $::env(FLOW_REPAIR_TNS)]
-    unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
-    repair_step hold [list repair_timing -hold -skip_vt_swap -skip_crit_vt_swap \
-      -hold_margin $::env(FLOW_HOLD_MARGIN)]
-    set_dont_use $::env(FLOW_DONT_USE)
-  }
-  rename design_is_routed {}
-  rename repair_design_is_routed design_is_routed
 
   # Nets with a pin over a transition at SS, on the parasitics that the timer holds.
   proc repair_over_slew {report limit} {
@@ -359,12 +441,18 @@ if {$step eq "repair"} {
   # below the extracted wire: in route-16's repair, wire59868/A read 27.4 ps on the estimate of
   # its 85 um net from a BUFx3 and 98.2 ps extracted, and the 23 pins over 80 ps that the repair
   # left were all on six such nets that it had not changed. So each net that the repair left
-  # unchanged, with a pin over the target at SS on its extracted parasitics, gets the smallest
-  # larger size of its driver, in the driver's flavour before a faster one, under which every
-  # pin of the net reads FLOW_REPAIR_SIZE_MARGIN ps below the target and no input net of the
-  # driver is pushed over it. The net keeps its extracted parasitics while its driver changes
-  # (a trial on C0's start read 64.1 ps at wire59868/A with a BUFx6f, as on the extracted
-  # net); it is routed again after the repair like every changed net.
+  # unchanged, with a pin over FLOW_REPAIR_SIZE_ABOVE ps at SS on its extracted parasitics, gets
+  # the smallest larger size of its driver, in the driver's flavour before a faster one, under
+  # which every pin of the net reads FLOW_REPAIR_SIZE_MARGIN ps below the target and no input
+  # net of the driver is pushed over it. The net keeps its extracted parasitics while its
+  # driver changes (a trial on C0's start read 64.1 ps at wire59868/A with a BUFx6f, as on the
+  # extracted net); it is routed again after the repair like every changed net.
+  # The nets below the target are taken too, since an unchanged net that keeps its wires still
+  # moves with the wires laid anew beside it: in route-17, 36 of the 43 pins over 80 ps at
+  # sign-off were on such nets, up to 8.7 ps above their reading here, 31 of them from 77 ps
+  # or more. A driver that cannot take a larger size, such as a scan flop, whose master the
+  # frozen tree keeps (21 of those 36 pins hung on six SDFHx1 QN outputs), drives a buffer,
+  # FLOW_REPAIR_SIZE_BUFFER, placed at its pin, which drives the net's loads.
   proc repair_net_slew {net} {
     set worst 0
     foreach pin [get_pins -of_objects $net] {
@@ -377,12 +465,34 @@ if {$step eq "repair"} {
     }
     return $worst
   }
+  proc repair_buffer_driver {net driver} {
+    set inst [$driver getInst]
+    set box [$driver getBBox]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set cell [lindex [get_lib_cells */$::env(FLOW_REPAIR_SIZE_BUFFER)] 0]
+    if {$cell eq ""} {
+      error "no buffer $::env(FLOW_REPAIR_SIZE_BUFFER) (FLOW_REPAIR_SIZE_BUFFER)"
+    }
+    # insert_buffer takes the name as a base and returns the buffer.
+    set made [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins \
+      [$inst getName]/[[$driver getMTerm] getName]]] -location [list $x $y] -buffer_name extracted_buf]
+    set name [get_full_name $made]
+    set buffer [[ord::get_db_block] findInst $name]
+    if {$buffer eq "NULL"} {
+      error "insert_buffer made no buffer after [$inst getName] ($made)"
+    }
+    set output [get_pins $name/Y]
+    return [list $name [repair_net_slew [get_nets -of_objects $output]]]
+  }
   proc repair_size_drivers {} {
     set block [ord::get_db_block]
     set target $::env(FLOW_DATA_SLEW)
     set aim [expr {$target - $::env(FLOW_REPAIR_SIZE_MARGIN)}]
-    lassign [repair_over_slew $::stage/size_chosen.rpt $target] pins nets
+    lassign [repair_over_slew $::stage/size_chosen.rpt $::env(FLOW_REPAIR_SIZE_ABOVE)] pins nets
     set sized 0
+    set buffered 0
     set left {}
     dict for {name net} $nets {
       if {[dict exists $::clock_nets $name]} continue
@@ -396,12 +506,20 @@ if {$step eq "repair"} {
           set driver $iterm
         }
       }
-      if {$touched || $driver eq ""} continue
+      if {$touched || $driver eq "" || [$net isDoNotTouch]} continue
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [dict exists $::clock_cells [$inst getName]]
-          || ![regexp {^(.+)x(p?\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive flavour]} {
+      # A macro's output is left as it is, since a buffer would lengthen its read paths.
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
         lappend left "$name ($master)"
+        continue
+      }
+      if {[dict exists $::clock_cells [$inst getName]]
+          || ![regexp {^(.+)x(p?\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive flavour]} {
+        lassign [repair_buffer_driver $net $driver] buffer slew
+        incr buffered
+        repair_log [format "driver %s of %s (%s) drives buffer %s, %.1f ps estimated" [$inst getName] $name \
+          $master $buffer $slew]
         continue
       }
       set sta_net [get_nets -of_objects [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
@@ -448,19 +566,32 @@ if {$step eq "repair"} {
       }
       if {$chosen eq ""} {
         replace_cell [get_cells [$inst getName]] $original
-        lappend left "$name ($master)"
+        lassign [repair_buffer_driver $net $driver] buffer slew
+        incr buffered
+        repair_log [format "driver %s of %s (%s) has no size that fits and drives buffer %s, %.1f ps estimated" \
+          [$inst getName] $name $master $buffer $slew]
       } else {
         incr sized
         repair_log [format "driver %s of %s: %s -> %s, %.1f ps" [$inst getName] $name $master $chosen \
           [repair_net_slew $sta_net]]
       }
     }
-    repair_log "drivers sized on extracted wires: $sized of [dict size $nets] nets over $target ps at ss;\
-      left: [expr {[llength $left] ? [join $left {, }] : {none}}]"
+    repair_log "drivers on extracted wires: $sized sized and $buffered buffered of [dict size $nets] nets over\
+      $::env(FLOW_REPAIR_SIZE_ABOVE) ps at ss; left: [expr {[llength $left] ? [join $left {, }] : {none}}]"
   }
+  # The drivers are sized and buffered before setup and hold are repaired, so that those
+  # repairs see the paths through them.
   if {$::env(FLOW_REPAIR_NETS) == 0} {
     repair_step extracted repair_size_drivers
+    repair_step setup [list repair_timing -setup -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
+      -setup_margin $::env(FLOW_REPAIR_SETUP_MARGIN) -repair_tns $::env(FLOW_REPAIR_TNS)]
+    unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
+    repair_step hold [list repair_timing -hold -skip_vt_swap -skip_crit_vt_swap \
+      -hold_margin $::env(FLOW_HOLD_MARGIN)]
+    set_dont_use $::env(FLOW_DONT_USE)
   }
+  rename design_is_routed {}
+  rename repair_design_is_routed design_is_routed
 
   set clock_changes 0
   dict for {name master} $clock_cells {
@@ -740,8 +871,11 @@ if {$step eq "route"} {
     if {![dict size $listed]} {
       error "round $round: no nets listed in $stage/spacing_[expr {$round - 1}].txt"
     }
-    # A net kept for slew that the check released is held no longer.
+    # A net kept for slew that the check released is held no longer. A net that the check
+    # gave its wires of the start (WIRES OF THE START) takes them back here and is held from
+    # now on, like a net kept for slew.
     set released 0
+    set restored {}
     dict for {name reason} $listed {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
@@ -749,6 +883,19 @@ if {$step eq "route"} {
       }
       if {[dict exists $clock_nets $name]} {
         error "the spacing check listed clock net $name"
+      }
+      if {$reason eq "restored"} {
+        if {[dict exists $kept_nets $name]} {
+          error "the spacing check gave $name its wires of the start, but it is held already"
+        }
+        set refusal [repair_start_refusal $name [repair_read_nets $stage/repaired.txt]]
+        if {$refusal ne ""} {
+          error "$name cannot take back its wires of the start: $refusal"
+        }
+        repair_restore_wires $name
+        dict set kept_nets $name restored
+        lappend restored $name
+        continue
       }
       if {$reason eq "released"} {
         if {![dict exists $kept_nets $name]} {
@@ -764,7 +911,7 @@ if {$step eq "route"} {
       }
       dict set cleared $name $reason
     }
-    repair_log "wires of [dict size $cleared] nets taken out for spacing to held wires, $released of them released from the nets kept for slew"
+    repair_log "wires of [dict size $cleared] nets taken out for spacing to held wires, $released of them released from the nets kept for slew; [llength $restored] nets given their wires of the start and held: [expr {[llength $restored] ? [join $restored {, }] : {none}}]"
 
     # KEEP-OUTS
     # The router does not apply the corner-spacing rule between a wire that it lays and a held
@@ -772,7 +919,8 @@ if {$step eq "route"} {
     # corners. A clock net's wires stay, so the square round its corner in the marker, as wide
     # on each side as its layer's corner spacing (FLOW_REPAIR_SPACING_KEEPOUT, from the kit's
     # technology LEF), is a routing obstruction on that layer while the round routes, and the
-    # obstructions go before the database is written.
+    # obstructions go before the database is written. A net given its wires of the start is
+    # held in the same way.
     source $stage/spacing_[expr {$round - 1}].tcl
     set keepouts {}
     set units [$block getDbUnitsPerMicron]
@@ -787,7 +935,7 @@ if {$step eq "route"} {
         [expr {round(($x - $margin) * $units)}] [expr {round(($y - $margin) * $units)}] \
         [expr {round(($x + $margin) * $units)}] [expr {round(($y + $margin) * $units)}]]
     }
-    repair_log "[llength $keepouts] keep-outs at clock-net corners of the markers of round [expr {$round - 1}]"
+    repair_log "[llength $keepouts] keep-outs at corners of held clock nets and nets given their wires of the start in the markers of round [expr {$round - 1}]"
   } elseif {$::env(FLOW_REPAIR_ROUTE) eq "all"} {
     if {![file exists $stage/kept_nets.txt]} {
       error "no list of kept nets in $stage/kept_nets.txt"
@@ -1032,11 +1180,13 @@ if {$step eq "route"} {
     incr attempts [expr {$attempt + 1}]
     incr clock_changed_count $clock_changed
     lappend spacing_routed [dict size $cleared]
+    set spacing_restored [concat $spacing_restored $restored]
   } else {
     set rerouted [dict merge [repair_read_nets $stage/repaired.txt] $cleared $access $router]
     set attempts [expr {$attempt + 1}]
     set clock_changed_count $clock_changed
     set spacing_routed {}
+    set spacing_restored {}
   }
   repair_write_nets $stage/rerouted.txt $rerouted
   if {$round > 0} {
@@ -1056,6 +1206,7 @@ if {$step eq "route"} {
   puts $file [list set held_clock_count $held_clocks]
   puts $file [list set clock_changed_count $clock_changed_count]
   puts $file [list set spacing_routed $spacing_routed]
+  puts $file [list set spacing_restored $spacing_restored]
   close $file
 
   # Unchecked until flow/check_wires.py has compared its wires with the routing stage's.
@@ -1072,7 +1223,9 @@ if {$step eq "route"} {
 # laid anew sends that net to the next round (ROUTE STEP), which takes out its wires and routes
 # it again. A net kept for slew in the marker is released with it: it loses its wires too and
 # is no longer held, so the router sees both. A clock net keeps its wires, and the next round
-# keeps the new wire off its corner with a keep-out.
+# keeps the new wire off its corner with a keep-out. A net laid anew in a marker that a round
+# could not move takes back its wires of the start database, if it can, and is held from the
+# next round on (below).
 # The checker works in tiles of the gcell grid and also reports markers on shapes that a tile's
 # edge cuts: on route-16's repaired database it gave 548 markers with the database's own
 # gcells, 132 and 194 with tiles of FLOW_REPAIR_SPACING_TILES um, and the 12 were the only
@@ -1182,99 +1335,170 @@ if {$step eq "spacing"} {
     error "no corner of the marker at $x0 $y0 $x1 $y1 on $layer_name lies on a shape of held net $name"
   }
 
-  lassign $::env(FLOW_REPAIR_SPACING_TILES) tile_a tile_b
-  set first [spacing_markers a $tile_a]
-  set second [spacing_markers b $tile_b]
-  set confirmed {}
-  foreach marker $first {
-    lassign $marker rule layer nets x0 y0 x1 y1
-    foreach other $second {
-      lassign $other rule_b layer_b nets_b u0 v0 u1 v1
-      if {$rule eq $rule_b && $layer eq $layer_b && $nets eq $nets_b && $x0 <= $u1 + 0.01
-          && $u0 <= $x1 + 0.01 && $y0 <= $v1 + 0.01 && $v0 <= $y1 + 0.01} {
-        lappend confirmed $marker
-        break
+  # Markers that both runs of the checker find.
+  proc spacing_confirmed {} {
+    lassign $::env(FLOW_REPAIR_SPACING_TILES) tile_a tile_b
+    set first [spacing_markers a $tile_a]
+    set second [spacing_markers b $tile_b]
+    set confirmed {}
+    foreach marker $first {
+      lassign $marker rule layer nets x0 y0 x1 y1
+      foreach other $second {
+        lassign $other rule_b layer_b nets_b u0 v0 u1 v1
+        if {$rule eq $rule_b && $layer eq $layer_b && $nets eq $nets_b && $x0 <= $u1 + 0.01
+            && $u0 <= $x1 + 0.01 && $y0 <= $v1 + 0.01 && $v0 <= $y1 + 0.01} {
+          lappend confirmed $marker
+          break
+        }
       }
     }
+    return $confirmed
   }
 
-  set listed {}
-  set boxes {}
-  set with_new 0
-  set marks {}
-  set held_only 0
-  set file [open $stage/spacing_$round.rpt w]
-  puts $file "# Markers that both checker runs found after round $round (flow/route_repair.tcl)."
-  foreach marker $confirmed {
-    lassign $marker rule layer nets x0 y0 x1 y1
-    # A supply net's wires are special wires, which neither round touches, so it counts as held.
+  # The nets laid anew in a marker: neither held nor special (a supply net's wires are special
+  # wires, which no round touches, so it counts as held).
+  proc spacing_new {nets} {
     set new {}
     foreach name $nets {
-      set net [$block findNet $name]
+      set net [[ord::get_db_block] findNet $name]
       if {$net eq "NULL"} {
         error "the checker names net $name, which the database does not hold"
       }
-      if {![dict exists $held $name] && ![$net isSpecial]} {
+      if {![dict exists $::held $name] && ![$net isSpecial]} {
         lappend new $name
       }
     }
-    if {[llength $new]} {
-      incr with_new
-      lappend marks [list $rule $layer $nets $x0 $y0 $x1 $y1]
-      foreach name $new {
-        dict set listed $name spacing
+    return $new
+  }
+
+  # The nets that the markers send to the next round, the keep-outs, the markers with a net
+  # laid anew and the report's lines, as {listed boxes marks held_only lines}.
+  proc spacing_list {confirmed} {
+    set listed {}
+    set boxes {}
+    set marks {}
+    set held_only 0
+    set lines {}
+    foreach marker $confirmed {
+      lassign $marker rule layer nets x0 y0 x1 y1
+      set new [spacing_new $nets]
+      if {[llength $new]} {
+        lappend marks [list $rule $layer $nets $x0 $y0 $x1 $y1]
+        foreach name $new {
+          dict set listed $name spacing
+        }
+        # The router does not apply the corner-spacing rule against a held wire, so a net kept
+        # for slew in the marker is released: it loses its wires and is routed with the new
+        # one. A clock net, or a net that took back its wires of the start, keeps its wires,
+        # and a keep-out at its corner holds the new wire off; a short needs none, since the
+        # router sees a held wire that a new one crosses.
+        foreach name $nets {
+          if {[dict exists $::kept $name] && [dict get $::kept $name] ne "restored"} {
+            dict set listed $name released
+          } elseif {[dict exists $::held $name] && $rule ni {Short {Cut Short}}} {
+            lappend boxes [list $layer {*}[spacing_held_corner $name $layer $x0 $y0 $x1 $y1]]
+          }
+        }
+      } else {
+        incr held_only
       }
-      # The router does not apply the corner-spacing rule against a held wire, so a net kept
-      # for slew in the marker is released: it loses its wires and is routed with the new one.
-      # A clock net keeps its wires, and a keep-out at its corner holds the new wire off.
-      foreach name $nets {
-        if {[dict exists $kept $name]} {
-          dict set listed $name released
-        } elseif {[dict exists $clocks $name]} {
-          lappend boxes [list $layer {*}[spacing_held_corner $name $layer $x0 $y0 $x1 $y1]]
+      lappend lines [format "%s/%s at %s %s um: %s (laid anew: %s)" $rule $layer $x0 $y0 [join $nets ", "] \
+        [expr {[llength $new] ? [join $new ", "] : "none"}]]
+    }
+    return [list $listed $boxes $marks $held_only $lines]
+  }
+
+  set confirmed [spacing_confirmed]
+  lassign [spacing_list $confirmed] listed boxes marks held_only lines
+
+  # A marker that comes back unchanged after a round of its nets is one that the route cannot
+  # move, such as a corner between a held wire and a cell pin's own shape, which the router
+  # reads as fixed on both sides: in route-17, the corner of a held clock via at the end of the
+  # M2 pin shape of an SDFHx1's SE pin, whose net net60970 the route had laid anew with its wire
+  # ending short of that corner, where its wire of the start covered it. So each net laid anew
+  # in such a marker that can take back its wires of the start (WIRES OF THE START) is listed
+  # to take them back in the next round and be held from then on. That round's router rips up
+  # and routes again the nets laid anew that its wires now cross, and the check after it judges
+  # the result. The checker reads the database once per session, so the markers are not
+  # checked again here: they are listed once more with those nets counted as held.
+  set repeated 0
+  set restore {}
+  set refusals {}
+  if {$round > 0 && [dict size $listed]} {
+    set marks_now $marks
+    source $stage/spacing_[expr {$round - 1}].tcl
+    set repaired [repair_read_nets $stage/repaired.txt]
+    foreach mark $marks_now {
+      if {[lsearch -exact $spacing_marks $mark] < 0} continue
+      incr repeated
+      foreach name [spacing_new [lindex $mark 2]] {
+        set refusal [repair_start_refusal $name $repaired]
+        if {$refusal eq ""} {
+          dict set restore $name restored
+        } else {
+          dict set refusals $name $refusal
         }
       }
-    } else {
-      incr held_only
     }
-    puts $file [format "%s/%s at %s %s um: %s (laid anew: %s)" $rule $layer $x0 $y0 [join $nets ", "] \
-      [expr {[llength $new] ? [join $new ", "] : "none"}]]
+    set marks $marks_now
+    dict for {name refusal} $refusals {
+      repair_log "$name, in a marker that came back unchanged, keeps its new wires: $refusal"
+    }
+  }
+  set first_lines {}
+  if {[dict size $restore] && $round < $::env(FLOW_REPAIR_SPACING_ROUNDS)} {
+    foreach name [dict keys $restore] {
+      dict set kept $name restored
+      dict set held $name restored
+    }
+    repair_log "[dict size $restore] nets to take back their wires of the start: [join [dict keys $restore] {, }]"
+    set first_lines $lines
+    lassign [spacing_list $confirmed] listed boxes marks held_only lines
+    set listed [dict merge $listed $restore]
+  } else {
+    set restore {}
+  }
+
+  set file [open $stage/spacing_$round.rpt w]
+  puts $file "# Markers that both checker runs found after round $round (flow/route_repair.tcl)."
+  if {[dict size $restore]} {
+    puts $file "# As found:"
+    foreach line $first_lines {
+      puts $file "#   $line"
+    }
+    puts $file "# To take back their wires of the start in the next round: [join [dict keys $restore] {, }];\
+      the same markers with those nets counted as held:"
+  }
+  foreach line $lines {
+    puts $file $line
   }
   close $file
-  repair_write_nets $stage/spacing_$round.txt $listed "Nets in a marker of the spacing check, routed again in the next round"
+  repair_write_nets $stage/spacing_$round.txt $listed "Nets in a marker of the spacing check, routed again in the next round, or given their wires of the start (restored)"
   set file [open $stage/spacing_$round.tcl w]
   puts $file [list set spacing_markers [llength $confirmed]]
   puts $file [list set spacing_listed [dict size $listed]]
   puts $file [list set spacing_held_only $held_only]
   puts $file [list set spacing_boxes $boxes]
   puts $file [list set spacing_marks $marks]
+  puts $file [list set spacing_restore [dict keys $restore]]
   close $file
   set released [llength [lsearch -all [dict values $listed] released]]
-  repair_log "round $round: [llength $confirmed] markers found by both runs, [dict size $listed] nets listed ($released of them released from the nets kept for slew), $held_only markers between held wires only"
+  repair_log "round $round: [llength $confirmed] markers found by both runs, [dict size $listed] nets listed ($released of them released from the nets kept for slew, [dict size $restore] to take back their wires of the start), $held_only markers between held wires only"
   if {![dict size $listed]} {
     exit
   }
-  # A marker that comes back unchanged after a round of its nets is one that the route cannot
-  # move, such as a corner between a held wire and a cell pin's own shape, which the router
-  # reads as fixed on both sides. The rounds end when every marker left came back so, or after
-  # FLOW_REPAIR_SPACING_ROUNDS; the markers left go to the stage's report, and sign-off's
-  # routing check judges them.
-  set repeated 0
-  if {$round > 0} {
-    set marks_now $marks
-    source $stage/spacing_[expr {$round - 1}].tcl
-    foreach mark $marks_now {
-      if {[lsearch -exact $spacing_marks $mark] >= 0} {
-        incr repeated
-      }
-    }
+  if {[dict size $restore]} {
+    exit 3
   }
-  if {$repeated == $with_new} {
-    puts "WARNING: round $round: the $with_new markers with a net laid anew came back unchanged from round [expr {$round - 1}]; the rounds end with them ($stage/spacing_$round.rpt)"
+  # The rounds end when every marker left came back unchanged and none of its nets can take
+  # back its wires of the start, or after FLOW_REPAIR_SPACING_ROUNDS; the markers left go to
+  # the stage's report, and sign-off's routing check judges them.
+  if {$repeated == [llength $marks]} {
+    puts "WARNING: round $round: the [llength $marks] markers with a net laid anew came back unchanged from round [expr {$round - 1}]; the rounds end with them ($stage/spacing_$round.rpt)"
     exit
   }
   if {$round >= $::env(FLOW_REPAIR_SPACING_ROUNDS)} {
-    puts "WARNING: after $round rounds, $with_new markers with a net laid anew are left ($stage/spacing_$round.rpt)"
+    puts "WARNING: after $round rounds, [llength $marks] markers with a net laid anew are left ($stage/spacing_$round.rpt)"
     exit
   }
   exit 3
@@ -1304,7 +1528,9 @@ dict for {reason counts} $changes {
   puts $report [format "  %-8s %6d %6d %6d" $reason {*}$counts]
 }
 puts $report "nets rerouted: $rerouted_count ($reasons), route attempts $attempts"
-puts $report "unchanged signal nets that kept their wires for slew: $kept_count"
+puts $report "unchanged signal nets that kept their wires for slew: [expr {$kept_count - [llength $spacing_restored]}]"
+puts $report "nets given their wires of the start after a spacing round: [llength $spacing_restored]\
+  ([expr {[llength $spacing_restored] ? [join $spacing_restored {, }] : {none}}])"
 puts $report "clock nets held fixed through the route: $held_clock_count, changed: $clock_changed_count"
 puts $report "violations after detailed route: $drc"
 set spacing_rounds {}
