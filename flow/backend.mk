@@ -258,35 +258,76 @@ $(FB)/route/ote.odb: $(FB)/route/detail.key
 # the database is kept once the wire check has compared it with the routed one.
 FLOW_REPAIR_IN ?= $(FB)/route/ote.odb
 FLOW_REPAIR_SPEF ?= $(patsubst %.odb,%.spef,$(FLOW_REPAIR_IN))
-FLOW_REPAIR_RUN = FLOW_OUT=$(FB)/repair/accepted.odb FLOW_REPAIR_START=$(FLOW_REPAIR_IN) $(FLOW_OPENROAD)
+FLOW_REPAIR_RUN = FLOW_REPAIR_START=$(FLOW_REPAIR_IN) $(FLOW_OPENROAD)
 
 $(FB)/repair/inputs.key: $(FLOW_REPAIR_IN) FORCE
 	$(call flow_key,$< $(FLOW_REPAIR_SPEF) $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_REPAIR_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_CELLS) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_DATA_SLEW) $(FLOW_REPAIR_TNS) $(FLOW_REPAIR_NETS) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_HELD_CLEARANCE) $(FLOW_REPAIR_SIZE_MARGIN) $(FLOW_REPAIR_SIZE_ABOVE) $(FLOW_REPAIR_SIZE_BUFFER) $(FLOW_REPAIR_SPACING_TILES) $(FLOW_REPAIR_SPACING_ROUNDS) $(FLOW_REPAIR_SPACING_KEEPOUT) $(FLOW_REPAIR_CLIP) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_ROUTE) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH) $(FLOW_REPAIR_KEEP_SLEW))
+
+# The route rounds in folder $(1), started with round $(2) on $(3).odb, as one shell command:
+# each round's route sessions, started again while one stops on pins without access points
+# (status 2), then its spacing check, which asks for another round with status 3.
+define flow_route_rounds
+round=$(2); input=$(3); while :; do \
+	  attempt=0; while :; do status=0; log=route_$$attempt; [ $$round -gt 0 ] && log=route_$${round}_$$attempt; \
+	    FLOW_REPAIR_STEP=route FLOW_REPAIR_ROUND=$$round FLOW_REPAIR_ATTEMPT=$$attempt \
+	      FLOW_IN=$(1)/$$input.odb FLOW_OUT=$(1)/accepted.odb \
+	      $(FLOW_REPAIR_RUN) -log $(1)/$$log.log flow/route_repair.tcl || status=$$?; \
+	    [ $$status -eq 0 ] && break; \
+	    [ $$status -eq 2 ] && [ $$attempt -lt $(FLOW_REPAIR_ACCESS_RETRIES) ] || exit 1; \
+	    attempt=$$((attempt + 1)); done; \
+	  status=0; FLOW_REPAIR_STEP=spacing FLOW_REPAIR_ROUND=$$round FLOW_IN=$(1)/routed.odb \
+	    FLOW_OUT=$(1)/accepted.odb $(FLOW_REPAIR_RUN) -log $(1)/spacing_$$round.log flow/route_repair.tcl \
+	    || status=$$?; \
+	  [ $$status -eq 0 ] && break; \
+	  [ $$status -eq 3 ] || exit 1; \
+	  round=$$((round + 1)); input=routed; done
+endef
+
+# The report session of folder $(1), which extracts the wires and writes accepted.odb when the
+# result is accepted, and the wire check of that database against the stage's start.
+define flow_route_report
+FLOW_REPAIR_STEP=report FLOW_REPAIR_ROUND=0 FLOW_IN=$(1)/routed.odb FLOW_OUT=$(1)/accepted.odb \
+	  $(FLOW_REPAIR_RUN) -log $(1)/report.log flow/route_repair.tcl
+	$(FLOW_PYTHON) flow/check_wires.py --before $(FLOW_REPAIR_IN) --after $(1)/accepted.odb \
+	  --rerouted $(1)/rerouted.txt --report $(1)/rerouted_wires.tsv 2>&1 \
+	  | tee $(1)/wires.log; exit $${PIPESTATUS[0]}
+endef
 
 $(FB)/repair/ote.odb: $(FB)/repair/inputs.key
 	rm -f $(FB)/repair/accepted.odb $(FB)/repair/routable.odb $(FB)/repair/routed.odb \
 	  $(FB)/repair/access*.txt $(FB)/repair/rerouted.txt $(FB)/repair/detail_*.log $(FB)/repair/spacing_*
 	FLOW_REPAIR_STEP=repair FLOW_REPAIR_ROUND=0 FLOW_IN=$(FLOW_REPAIR_IN) FLOW_ROUTE_SPEF=$(FLOW_REPAIR_SPEF) \
-	  $(FLOW_REPAIR_RUN) -log $(FB)/repair/repair.log flow/route_repair.tcl
-	round=0; input=routable; while :; do \
-	  attempt=0; while :; do status=0; log=route_$$attempt; [ $$round -gt 0 ] && log=route_$${round}_$$attempt; \
-	    FLOW_REPAIR_STEP=route FLOW_REPAIR_ROUND=$$round FLOW_REPAIR_ATTEMPT=$$attempt \
-	      FLOW_IN=$(FB)/repair/$$input.odb \
-	      $(FLOW_REPAIR_RUN) -log $(FB)/repair/$$log.log flow/route_repair.tcl || status=$$?; \
-	    [ $$status -eq 0 ] && break; \
-	    [ $$status -eq 2 ] && [ $$attempt -lt $(FLOW_REPAIR_ACCESS_RETRIES) ] || exit 1; \
-	    attempt=$$((attempt + 1)); done; \
-	  status=0; FLOW_REPAIR_STEP=spacing FLOW_REPAIR_ROUND=$$round FLOW_IN=$(FB)/repair/routed.odb \
-	    $(FLOW_REPAIR_RUN) -log $(FB)/repair/spacing_$$round.log flow/route_repair.tcl || status=$$?; \
-	  [ $$status -eq 0 ] && break; \
-	  [ $$status -eq 3 ] || exit 1; \
-	  round=$$((round + 1)); input=routed; done
-	FLOW_REPAIR_STEP=report FLOW_REPAIR_ROUND=0 FLOW_IN=$(FB)/repair/routed.odb \
-	  $(FLOW_REPAIR_RUN) -log $(FB)/repair/report.log flow/route_repair.tcl
-	$(FLOW_PYTHON) flow/check_wires.py --before $(FLOW_REPAIR_IN) --after $(FB)/repair/accepted.odb \
-	  --rerouted $(FB)/repair/rerouted.txt --report $(FB)/repair/rerouted_wires.tsv 2>&1 \
-	  | tee $(FB)/repair/wires.log; exit $${PIPESTATUS[0]}
+	  FLOW_OUT=$(FB)/repair/accepted.odb $(FLOW_REPAIR_RUN) -log $(FB)/repair/repair.log flow/route_repair.tcl
+	$(call flow_route_rounds,$(FB)/repair,0,routable)
+	$(call flow_route_report,$(FB)/repair)
 	mv $(FB)/repair/accepted.odb $@
+
+# RESIZE
+# On the repaired and routed database, the drivers of nets over the target at SS on the
+# extracted wires get a larger size, and their nets are routed again in rounds as above
+# (flow/route_repair.tcl, RESIZE STEP). The stage starts from copies of the repair stage's
+# lists of held and rerouted nets, its figures before the repair and its counts, and its report
+# judges the result against the repair stage's start. With no driver sized the resize step
+# writes the database as it read it, and only the report and the wire check run. With
+# FLOW_RESIZE = 0 the ECO reads the repaired database.
+export FLOW_RESIZE ?= 0
+
+$(FB)/resize/inputs.key: $(FB)/repair/ote.odb FORCE
+	$(call flow_key,$< $(FB)/repair/ote.spef $(FLOW_REPAIR_IN) $(BACKEND_SCRIPTS) $(FLOW_SDC) flow/route_repair.tcl flow/eco_accept.tcl flow/check_wires.py,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_CLOCK_MIN_LAYER) $(FLOW_ROUTE_ADJUSTMENT) $(FLOW_ROUTE_MAX_OVERFLOW) $(FLOW_DONT_USE) $(FLOW_RCX_RULES) $(FLOW_DATA_SLEW) $(FLOW_REPAIR_DISPLACEMENT) $(FLOW_REPAIR_HELD_CLEARANCE) $(FLOW_REPAIR_SIZE_MARGIN) $(FLOW_REPAIR_SPACING_TILES) $(FLOW_REPAIR_SPACING_ROUNDS) $(FLOW_REPAIR_SPACING_KEEPOUT) $(FLOW_REPAIR_ACCESS_RETRIES) $(FLOW_REPAIR_ROUTE) $(FLOW_REPAIR_TOLERANCE) $(FLOW_REPAIR_HOLD_WATCH))
+
+$(FB)/resize/ote.odb: $(FB)/resize/inputs.key
+	rm -rf $(FB)/resize/*.odb $(FB)/resize/*.txt $(FB)/resize/*.tcl $(FB)/resize/*.log $(FB)/resize/*.rpt \
+	  $(FB)/resize/*.spef $(FB)/resize/*.tsv $(FB)/resize/before $(FB)/resize/after
+	cp $(FB)/repair/clock_nets.txt $(FB)/repair/kept_nets.txt $(FB)/repair/repaired.txt \
+	  $(FB)/repair/rerouted.txt $(FB)/repair/route.tcl $(FB)/repair/before.tcl $(FB)/repair/changes.tcl \
+	  $(FB)/resize/
+	status=0; FLOW_REPAIR_STEP=resize FLOW_REPAIR_ROUND=0 FLOW_IN=$(FB)/repair/ote.odb \
+	  FLOW_ROUTE_SPEF=$(FB)/repair/ote.spef FLOW_OUT=$(FB)/resize/accepted.odb $(FLOW_REPAIR_RUN) \
+	  -log $(FB)/resize/resize.log flow/route_repair.tcl || status=$$?; \
+	[ $$status -eq 0 ] || [ $$status -eq 3 ] || exit 1; \
+	if [ $$status -eq 3 ]; then $(call flow_route_rounds,$(FB)/resize,1,routed); fi
+	$(call flow_route_report,$(FB)/resize)
+	mv $(FB)/resize/accepted.odb $@
 
 # The committed pair of DEF files holds a net moved, a via lost, a net gone and a net made
 # without being listed as rerouted, and a clock net moved that is listed as rerouted by the
@@ -397,5 +438,5 @@ check-scan-bad:
 	@echo "bad chains and shift protocol rejected"
 
 backend-clean:
-	rm -rf $(FB)/scan $(FB)/cts $(FB)/route $(FB)/repair $(FB)/eco $(FB)/final $(FB)/handoff $(FB)/check_scan $(FB)/check_scan_bad \
+	rm -rf $(FB)/scan $(FB)/cts $(FB)/route $(FB)/repair $(FB)/resize $(FB)/eco $(FB)/final $(FB)/handoff $(FB)/check_scan $(FB)/check_scan_bad \
   $(FB)/check_wires_bad.log $(FB)/check_wires_unread.log

@@ -6,11 +6,12 @@ C0_HANDOFF := $(C0)/handoff
 C0_SDC_FUNC := $(C0)/constraints/ote_c0_func.sdc
 C0_SDC_SHIFT := $(C0)/constraints/ote_c0_shift.sdc
 
-.PHONY: c0-constraints c0-repair c0-eco c0-final c0-handoff c0-check-scan c0-check-layout c0-check-clocks \
+.PHONY: c0-constraints c0-repair c0-resize c0-eco c0-final c0-handoff c0-check-scan c0-check-layout c0-check-clocks \
   check-hold-area check-hold-area-bad c0-clean
 
 c0-constraints: $(C0_SDC_FUNC) $(C0_SDC_SHIFT)
 c0-repair: $(C0)/repair/ote.odb
+c0-resize: $(C0)/resize/ote.odb
 c0-eco: $(C0)/eco/ote.odb
 c0-final: $(C0)/final/ote.gds $(C0_SDC_SHIFT)
 
@@ -94,10 +95,19 @@ C0_KEEP_SLEW ?= 72
 # B0's repair recipe is reused with C0's build folder, input and settings. With C0_REPAIR = 0
 # the ECO reads B0's finished database and only swaps flavours (run c0-10).
 C0_REPAIR ?= 1
-C0_ECO_FROM := $(if $(filter 1,$(C0_REPAIR)),$(C0)/repair,$(C0)/start)
+# The resize stage follows on the repaired database (flow/backend.mk, RESIZE); with
+# C0_RESIZE = 0 the ECO reads the repaired database.
+C0_RESIZE ?= 1
+C0_ECO_FROM := $(if $(filter 1,$(C0_REPAIR)),$(if $(filter 1,$(C0_RESIZE)),$(C0)/resize,$(C0)/repair),$(C0)/start)
 
 ifneq ($(FB),$(C0))
 $(C0)/repair/ote.odb: $(C0)/start/ote.odb $(C0_SDC_FUNC) FORCE
+	$(MAKE) --no-print-directory FLOW_BUILD=$(C0) FLOW_REPAIR_IN=$(C0)/start/ote.odb \
+	  FLOW_REPAIR_SPEF=$(C0)/start/ote.spef FLOW_SDC=$(C0_SDC_FUNC) FLOW_HOLD_MARGIN=$(C0_HOLD_MARGIN) \
+	  FLOW_DATA_SLEW=$(C0_DATA_SLEW) FLOW_REPAIR_ROUTE=$(C0_REPAIR_ROUTE) FLOW_REPAIR_KEEP_SLEW=$(C0_KEEP_SLEW) \
+	  FLOW_REPAIR_TOLERANCE=$(C0_REPAIR_TOLERANCE) $@
+
+$(C0)/resize/ote.odb: $(C0)/repair/ote.odb $(C0_SDC_FUNC) FORCE
 	$(MAKE) --no-print-directory FLOW_BUILD=$(C0) FLOW_REPAIR_IN=$(C0)/start/ote.odb \
 	  FLOW_REPAIR_SPEF=$(C0)/start/ote.spef FLOW_SDC=$(C0_SDC_FUNC) FLOW_HOLD_MARGIN=$(C0_HOLD_MARGIN) \
 	  FLOW_DATA_SLEW=$(C0_DATA_SLEW) FLOW_REPAIR_ROUTE=$(C0_REPAIR_ROUTE) FLOW_REPAIR_KEEP_SLEW=$(C0_KEEP_SLEW) \

@@ -4,14 +4,15 @@ source flow/eco_accept.tcl
 set stage [flow_stage_dir]
 set started [clock seconds]
 
-# The stage runs in sessions, selected by FLOW_REPAIR_STEP: the repair, the detailed route of
+# The stage runs in sessions, selected by FLOW_REPAIR_STEP: the repair (or, in the resize
+# stage that follows on the routed database, the resize), the detailed route of
 # the changed nets (once for each retry), the check of the routed wires against the held ones
 # (spacing), followed by a route of the nets it lists while it lists any, and the extraction
 # and report. The router then starts without the timer's three corners of parasitics, and every
 # retry starts from the database of the step before with a new router.
 set step $::env(FLOW_REPAIR_STEP)
-if {$step ni {repair route spacing report}} {
-  error "FLOW_REPAIR_STEP must be repair, route, spacing or report, not '$step'"
+if {$step ni {repair resize route spacing report}} {
+  error "FLOW_REPAIR_STEP must be repair, resize, route, spacing or report, not '$step'"
 }
 # Round 0 is the route of the repaired database; round N routes again the nets that the
 # spacing check of round N-1 listed.
@@ -247,6 +248,316 @@ proc repair_figures {label} {
   return $figures
 }
 
+# Nets with a pin over a transition at SS, on the parasitics that the timer holds.
+proc repair_over_slew {report limit} {
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators -scenes ss > $report
+  set_max_transition $::env(FLOW_DATA_SLEW) [current_design]
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set block [ord::get_db_block]
+  set nets {}
+  set pins 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    incr pins
+    set pin [get_pins -quiet $pin_name]
+    if {$pin ne ""} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    } else {
+      set bterm [$block findBTerm $pin_name]
+      if {$bterm eq "NULL"} {
+        error "no pin or port $pin_name in the keep report"
+      }
+      set net [$bterm getNet]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set nets [$net getName] $net
+  }
+  return [list $pins $nets]
+}
+# DRIVERS SIZED ON EXTRACTED WIRES
+# The resizer judges a net from its Steiner tree with the kit's layer RC, which can read far
+# below the extracted wire: in route-16's repair, wire59868/A read 27.4 ps on the estimate of
+# its 85 um net from a BUFx3 and 98.2 ps extracted, and the 23 pins over 80 ps that the repair
+# left were all on six such nets that it had not changed. So each net that the repair left
+# unchanged, with a pin over FLOW_REPAIR_SIZE_ABOVE ps at SS on its extracted parasitics, gets
+# the smallest larger size of its driver, in the driver's flavour before a faster one, under
+# which every pin of the net reads FLOW_REPAIR_SIZE_MARGIN ps below the target and no input
+# net of the driver is pushed over it. The net keeps its extracted parasitics while its
+# driver changes (a trial on C0's start read 64.1 ps at wire59868/A with a BUFx6f, as on the
+# extracted net); it is routed again after the repair like every changed net.
+# The nets below the target are taken too, since an unchanged net that keeps its wires still
+# moves with the wires laid anew beside it: in route-17, 36 of the 43 pins over 80 ps at
+# sign-off were on such nets, up to 8.7 ps above their reading here, 31 of them from 77 ps
+# or more. A driver that cannot take a larger size, such as a scan flop, whose master the
+# frozen tree keeps (21 of those 36 pins hung on six SDFHx1 QN outputs), drives a buffer,
+# FLOW_REPAIR_SIZE_BUFFER, placed at its pin, which drives the net's loads.
+proc repair_net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+proc repair_buffer_driver {net driver} {
+  set inst [$driver getInst]
+  set box [$driver getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  set cell [lindex [get_lib_cells */$::env(FLOW_REPAIR_SIZE_BUFFER)] 0]
+  if {$cell eq ""} {
+    error "no buffer $::env(FLOW_REPAIR_SIZE_BUFFER) (FLOW_REPAIR_SIZE_BUFFER)"
+  }
+  # insert_buffer takes the name as a base and returns the buffer.
+  set made [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins \
+    [$inst getName]/[[$driver getMTerm] getName]]] -location [list $x $y] -buffer_name extracted_buf]
+  set name [get_full_name $made]
+  set buffer [[ord::get_db_block] findInst $name]
+  if {$buffer eq "NULL"} {
+    error "insert_buffer made no buffer after [$inst getName] ($made)"
+  }
+  set output [get_pins $name/Y]
+  return [list $name [repair_net_slew [get_nets -of_objects $output]]]
+}
+# Nets over `above` ps; with `buffer` at 0 a driver without a size that fits is left as it is.
+proc repair_size_drivers {above buffer report} {
+  set block [ord::get_db_block]
+  set target $::env(FLOW_DATA_SLEW)
+  set aim [expr {$target - $::env(FLOW_REPAIR_SIZE_MARGIN)}]
+  lassign [repair_over_slew $::stage/$report $above] pins nets
+  set sized 0
+  set buffered 0
+  set left {}
+  dict for {name net} $nets {
+    if {[dict exists $::clock_nets $name]} continue
+    set driver ""
+    set touched 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $::changed_cells [[$iterm getInst] getName]]} {
+        set touched 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$touched || $driver eq "" || [$net isDoNotTouch]} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    # A macro's output is left as it is, since a buffer would lengthen its read paths.
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      lappend left "$name ($master)"
+      continue
+    }
+    if {[dict exists $::clock_cells [$inst getName]]
+        || ![regexp {^(.+)x(p?\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive flavour]} {
+      if {!$buffer} {
+        lappend left "$name ($master)"
+        continue
+      }
+      lassign [repair_buffer_driver $net $driver] made slew
+      incr buffered
+      repair_log [format "driver %s of %s (%s) drives buffer %s, %.1f ps estimated" [$inst getName] $name \
+        $master $made $slew]
+      continue
+    }
+    set sta_net [get_nets -of_objects [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+        lappend inputs $input [repair_net_slew $input]
+      }
+    }
+    set area [[$inst getMaster] getArea]
+    set candidates {}
+    foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_*] {
+      set cell_name [get_name $cell]
+      if {![regexp "^${function}x(p?\\d+f?)_ASAP7_75t_(L|SL|R)\$" $cell_name -> size vt]} continue
+      if {$vt ne $flavour && $vt ne "SL"} continue
+      set cell_master [[ord::get_db] findMaster $cell_name]
+      if {$cell_master eq "NULL" || [$cell_master getArea] <= $area && $vt eq $flavour} continue
+      set skip 0
+      foreach pattern $::env(FLOW_DONT_USE) {
+        if {[string match $pattern $cell_name]} {
+          set skip 1
+        }
+      }
+      if {!$skip} {
+        lappend candidates [list [expr {$vt ne $flavour}] [$cell_master getArea] $cell_name]
+      }
+    }
+    set chosen ""
+    set original [get_lib_cells -of_objects [get_cells [$inst getName]]]
+    foreach candidate [lsort -index 0 -integer [lsort -index 1 -integer $candidates]] {
+      set cell_name [lindex $candidate 2]
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell_name] 0]
+      set fits [expr {[repair_net_slew $sta_net] <= $aim}]
+      foreach {input before} $inputs {
+        if {[repair_net_slew $input] > max($before, $target)} {
+          set fits 0
+        }
+      }
+      if {$fits} {
+        set chosen $cell_name
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      replace_cell [get_cells [$inst getName]] $original
+      if {!$buffer} {
+        lappend left "$name ($master)"
+        continue
+      }
+      lassign [repair_buffer_driver $net $driver] made slew
+      incr buffered
+      repair_log [format "driver %s of %s (%s) has no size that fits and drives buffer %s, %.1f ps estimated" \
+        [$inst getName] $name $master $made $slew]
+    } else {
+      incr sized
+      repair_log [format "driver %s of %s: %s -> %s, %.1f ps" [$inst getName] $name $master $chosen \
+        [repair_net_slew $sta_net]]
+    }
+  }
+  repair_log "drivers on extracted wires: $sized sized and $buffered buffered of [dict size $nets] nets over\
+    $above ps at ss; left: [expr {[llength $left] ? [join $left {, }] : {none}}]"
+}
+
+# HELD WIRES
+# The route step holds the clock nets' wires and those of the nets kept for slew fixed. A
+# changed cell under one of their M2 wires finds its pins' access points covered by a wire
+# that the router may not move: in route-15 each of C0's 12 remaining shorts lay on M2 over
+# a buffer that the repair had added under a held M2 wire (5 clock nets, 7 nets kept for
+# slew). So every M2 shape of a held wire, widened by FLOW_REPAIR_HELD_CLEARANCE on both
+# sides along the row, is a placement blockage while the changed cells are legalized, and
+# the blockages go before the database is written.
+proc repair_m2_boxes {names clearance} {
+  set block [ord::get_db_block]
+  set boxes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no held net $name"
+    }
+    if {[$net getWire] eq "NULL"} continue
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $pshape]} {
+        set shape [odb::dbWirePathShape_shape_get $pshape]
+        if {![$shape isVia]} {
+          if {[[$shape getTechLayer] getName] eq "M2"} {
+            lappend boxes [list [expr {[$shape xMin] - $clearance}] [$shape yMin] \
+              [expr {[$shape xMax] + $clearance}] [$shape yMax]]
+          }
+          continue
+        }
+        # A via's shape is the box round all its layers: its M2 box is taken from the via.
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne "M2"} continue
+          lappend boxes [list [expr {$x + [$box xMin] - $clearance}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax] + $clearance}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# LEGALIZATION
+# Only the cells that the repair added or resized may move. Every other cell is held FIRM
+# while detailed placement runs, since a moved cell would make all its nets dirty and lose
+# their wires.
+# A finished database, such as B0's that C0 starts from, has every row filled, and the new
+# cells found no site (DPL-0036 on 4,582 of 4,939). Its fill is taken out here, and the
+# finishing stage fills the rows again.
+# The changed cells are a dict by name, the held nets a list of names.
+proc repair_legalize {changed_cells held_names} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  set locations {}
+  foreach name [dict keys $changed_cells] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      dict set locations $name [$inst getLocation]
+    }
+  }
+
+  set clearance [expr {round($::env(FLOW_REPAIR_HELD_CLEARANCE) * [$block getDbUnitsPerMicron])}]
+  set held_boxes [repair_m2_boxes $held_names $clearance]
+  set blockages {}
+  foreach box $held_boxes {
+    lappend blockages [odb::dbBlockage_create $block {*}$box]
+  }
+  repair_log "[llength $blockages] M2 shapes of held wires blocked for the changed cells"
+
+  detailed_placement -max_displacement $::env(FLOW_REPAIR_DISPLACEMENT)
+
+  # Changed cells that still overlap a held M2 shape, found by rows of the boxes.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows {}
+  foreach box $held_boxes {
+    lassign $box x0 y0 x1 y1
+    for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
+      dict lappend rows $row $box
+    }
+  }
+  set under {}
+  foreach name [dict keys $locations] {
+    set bbox [[$block findInst $name] getBBox]
+    for {set row [expr {[$bbox yMin] / $row_height}]} {$row <= [$bbox yMax] / $row_height} {incr row} {
+      if {![dict exists $rows $row]} continue
+      foreach box [dict get $rows $row] {
+        lassign $box x0 y0 x1 y1
+        if {$x0 < [$bbox xMax] && $x1 > [$bbox xMin] && $y0 < [$bbox yMax] && $y1 > [$bbox yMin]} {
+          lappend under $name
+          break
+        }
+      }
+      if {[llength $under] && [lindex $under end] eq $name} break
+    }
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set moved 0
+  dict for {name location} $locations {
+    if {[[$block findInst $name] getLocation] ne $location} {
+      incr moved
+    }
+  }
+  repair_log "legalized with [llength $held] cells held, $moved changed cells moved, [llength $under] changed cells over a held M2 shape"
+  if {[llength $under]} {
+    error "[llength $under] changed cells lie under held M2 wires after legalization, such as [lrange $under 0 4]"
+  }
+}
+
 # REPAIR STEP
 if {$step eq "repair"} {
   repair_read_design
@@ -407,182 +718,10 @@ if {$step eq "repair"} {
     $net setDoNotTouch false
   }
 
-  # Nets with a pin over a transition at SS, on the parasitics that the timer holds.
-  proc repair_over_slew {report limit} {
-    set_max_transition $limit [current_design]
-    report_check_types -max_slew -violators -scenes ss > $report
-    set_max_transition $::env(FLOW_DATA_SLEW) [current_design]
-    set handle [open $report]
-    set lines [split [read $handle] \n]
-    close $handle
-    set block [ord::get_db_block]
-    set nets {}
-    set pins 0
-    foreach line $lines {
-      if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-      incr pins
-      set pin [get_pins -quiet $pin_name]
-      if {$pin ne ""} {
-        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      } else {
-        set bterm [$block findBTerm $pin_name]
-        if {$bterm eq "NULL"} {
-          error "no pin or port $pin_name in the keep report"
-        }
-        set net [$bterm getNet]
-      }
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      dict set nets [$net getName] $net
-    }
-    return [list $pins $nets]
-  }
-  # DRIVERS SIZED ON EXTRACTED WIRES
-  # The resizer judges a net from its Steiner tree with the kit's layer RC, which can read far
-  # below the extracted wire: in route-16's repair, wire59868/A read 27.4 ps on the estimate of
-  # its 85 um net from a BUFx3 and 98.2 ps extracted, and the 23 pins over 80 ps that the repair
-  # left were all on six such nets that it had not changed. So each net that the repair left
-  # unchanged, with a pin over FLOW_REPAIR_SIZE_ABOVE ps at SS on its extracted parasitics, gets
-  # the smallest larger size of its driver, in the driver's flavour before a faster one, under
-  # which every pin of the net reads FLOW_REPAIR_SIZE_MARGIN ps below the target and no input
-  # net of the driver is pushed over it. The net keeps its extracted parasitics while its
-  # driver changes (a trial on C0's start read 64.1 ps at wire59868/A with a BUFx6f, as on the
-  # extracted net); it is routed again after the repair like every changed net.
-  # The nets below the target are taken too, since an unchanged net that keeps its wires still
-  # moves with the wires laid anew beside it: in route-17, 36 of the 43 pins over 80 ps at
-  # sign-off were on such nets, up to 8.7 ps above their reading here, 31 of them from 77 ps
-  # or more. A driver that cannot take a larger size, such as a scan flop, whose master the
-  # frozen tree keeps (21 of those 36 pins hung on six SDFHx1 QN outputs), drives a buffer,
-  # FLOW_REPAIR_SIZE_BUFFER, placed at its pin, which drives the net's loads.
-  proc repair_net_slew {net} {
-    set worst 0
-    foreach pin [get_pins -of_objects $net] {
-      foreach property {slew_max_rise slew_max_fall} {
-        set slew [get_property $pin $property]
-        if {$slew > $worst} {
-          set worst $slew
-        }
-      }
-    }
-    return $worst
-  }
-  proc repair_buffer_driver {net driver} {
-    set inst [$driver getInst]
-    set box [$driver getBBox]
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-    set cell [lindex [get_lib_cells */$::env(FLOW_REPAIR_SIZE_BUFFER)] 0]
-    if {$cell eq ""} {
-      error "no buffer $::env(FLOW_REPAIR_SIZE_BUFFER) (FLOW_REPAIR_SIZE_BUFFER)"
-    }
-    # insert_buffer takes the name as a base and returns the buffer.
-    set made [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins \
-      [$inst getName]/[[$driver getMTerm] getName]]] -location [list $x $y] -buffer_name extracted_buf]
-    set name [get_full_name $made]
-    set buffer [[ord::get_db_block] findInst $name]
-    if {$buffer eq "NULL"} {
-      error "insert_buffer made no buffer after [$inst getName] ($made)"
-    }
-    set output [get_pins $name/Y]
-    return [list $name [repair_net_slew [get_nets -of_objects $output]]]
-  }
-  proc repair_size_drivers {} {
-    set block [ord::get_db_block]
-    set target $::env(FLOW_DATA_SLEW)
-    set aim [expr {$target - $::env(FLOW_REPAIR_SIZE_MARGIN)}]
-    lassign [repair_over_slew $::stage/size_chosen.rpt $::env(FLOW_REPAIR_SIZE_ABOVE)] pins nets
-    set sized 0
-    set buffered 0
-    set left {}
-    dict for {name net} $nets {
-      if {[dict exists $::clock_nets $name]} continue
-      set driver ""
-      set touched 0
-      foreach iterm [$net getITerms] {
-        if {[dict exists $::changed_cells [[$iterm getInst] getName]]} {
-          set touched 1
-        }
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$touched || $driver eq "" || [$net isDoNotTouch]} continue
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      # A macro's output is left as it is, since a buffer would lengthen its read paths.
-      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
-        lappend left "$name ($master)"
-        continue
-      }
-      if {[dict exists $::clock_cells [$inst getName]]
-          || ![regexp {^(.+)x(p?\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive flavour]} {
-        lassign [repair_buffer_driver $net $driver] buffer slew
-        incr buffered
-        repair_log [format "driver %s of %s (%s) drives buffer %s, %.1f ps estimated" [$inst getName] $name \
-          $master $buffer $slew]
-        continue
-      }
-      set sta_net [get_nets -of_objects [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
-      set inputs {}
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set input [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
-          lappend inputs $input [repair_net_slew $input]
-        }
-      }
-      set area [[$inst getMaster] getArea]
-      set candidates {}
-      foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_*] {
-        set cell_name [get_name $cell]
-        if {![regexp "^${function}x(p?\\d+f?)_ASAP7_75t_(L|SL|R)\$" $cell_name -> size vt]} continue
-        if {$vt ne $flavour && $vt ne "SL"} continue
-        set cell_master [[ord::get_db] findMaster $cell_name]
-        if {$cell_master eq "NULL" || [$cell_master getArea] <= $area && $vt eq $flavour} continue
-        set skip 0
-        foreach pattern $::env(FLOW_DONT_USE) {
-          if {[string match $pattern $cell_name]} {
-            set skip 1
-          }
-        }
-        if {!$skip} {
-          lappend candidates [list [expr {$vt ne $flavour}] [$cell_master getArea] $cell_name]
-        }
-      }
-      set chosen ""
-      set original [get_lib_cells -of_objects [get_cells [$inst getName]]]
-      foreach candidate [lsort -index 0 -integer [lsort -index 1 -integer $candidates]] {
-        set cell_name [lindex $candidate 2]
-        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell_name] 0]
-        set fits [expr {[repair_net_slew $sta_net] <= $aim}]
-        foreach {input before} $inputs {
-          if {[repair_net_slew $input] > max($before, $target)} {
-            set fits 0
-          }
-        }
-        if {$fits} {
-          set chosen $cell_name
-          break
-        }
-      }
-      if {$chosen eq ""} {
-        replace_cell [get_cells [$inst getName]] $original
-        lassign [repair_buffer_driver $net $driver] buffer slew
-        incr buffered
-        repair_log [format "driver %s of %s (%s) has no size that fits and drives buffer %s, %.1f ps estimated" \
-          [$inst getName] $name $master $buffer $slew]
-      } else {
-        incr sized
-        repair_log [format "driver %s of %s: %s -> %s, %.1f ps" [$inst getName] $name $master $chosen \
-          [repair_net_slew $sta_net]]
-      }
-    }
-    repair_log "drivers on extracted wires: $sized sized and $buffered buffered of [dict size $nets] nets over\
-      $::env(FLOW_REPAIR_SIZE_ABOVE) ps at ss; left: [expr {[llength $left] ? [join $left {, }] : {none}}]"
-  }
   # The drivers are sized and buffered before setup and hold are repaired, so that those
   # repairs see the paths through them.
   if {$::env(FLOW_REPAIR_NETS) == 0} {
-    repair_step extracted repair_size_drivers
+    repair_step extracted [list repair_size_drivers $::env(FLOW_REPAIR_SIZE_ABOVE) 1 size_chosen.rpt]
     repair_step setup [list repair_timing -setup -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
       -setup_margin $::env(FLOW_REPAIR_SETUP_MARGIN) -repair_tns $::env(FLOW_REPAIR_TNS)]
     unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
@@ -632,128 +771,8 @@ if {$step eq "repair"} {
     repair_log "[dict size $kept_candidates] unchanged nets to keep their wires, from $pins pins over $::env(FLOW_REPAIR_KEEP_SLEW) ps at ss"
   }
 
-  # LEGALIZATION
-  # Only the cells that the repair added or resized may move. Every other cell is held FIRM
-  # while detailed placement runs, since a moved cell would make all its nets dirty and lose
-  # their wires.
-  # A finished database, such as B0's that C0 starts from, has every row filled, and the new
-  # cells found no site (DPL-0036 on 4,582 of 4,939). Its fill is taken out here, and the
-  # finishing stage fills the rows again.
-  remove_fillers
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $changed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  set locations {}
-  foreach name [dict keys $changed_cells] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      dict set locations $name [$inst getLocation]
-    }
-  }
-
-  # HELD WIRES
-  # The route step holds the clock nets' wires and those of the nets kept for slew fixed. A
-  # changed cell under one of their M2 wires finds its pins' access points covered by a wire
-  # that the router may not move: in route-15 each of C0's 12 remaining shorts lay on M2 over
-  # a buffer that the repair had added under a held M2 wire (5 clock nets, 7 nets kept for
-  # slew). So every M2 shape of a held wire, widened by FLOW_REPAIR_HELD_CLEARANCE on both
-  # sides along the row, is a placement blockage while the changed cells are legalized, and
-  # the blockages go before the database is written.
-  proc repair_m2_boxes {names clearance} {
-    set block [ord::get_db_block]
-    set boxes {}
-    set itr [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set pshape [odb::dbWirePathShape]
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "no held net $name"
-      }
-      if {[$net getWire] eq "NULL"} continue
-      $itr begin [$net getWire]
-      while {[$itr getNextPath $path]} {
-        while {[$itr getNextShape $pshape]} {
-          set shape [odb::dbWirePathShape_shape_get $pshape]
-          if {![$shape isVia]} {
-            if {[[$shape getTechLayer] getName] eq "M2"} {
-              lappend boxes [list [expr {[$shape xMin] - $clearance}] [$shape yMin] \
-                [expr {[$shape xMax] + $clearance}] [$shape yMax]]
-            }
-            continue
-          }
-          # A via's shape is the box round all its layers: its M2 box is taken from the via.
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          foreach box [$via getBoxes] {
-            set layer [$box getTechLayer]
-            if {$layer eq "NULL" || [$layer getName] ne "M2"} continue
-            lappend boxes [list [expr {$x + [$box xMin] - $clearance}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax] + $clearance}] [expr {$y + [$box yMax]}]]
-          }
-        }
-      }
-    }
-    return $boxes
-  }
-  set clearance [expr {round($::env(FLOW_REPAIR_HELD_CLEARANCE) * [$block getDbUnitsPerMicron])}]
-  set held_boxes [repair_m2_boxes [concat [dict keys $clock_nets] [dict keys $kept_candidates]] $clearance]
-  set blockages {}
-  foreach box $held_boxes {
-    lappend blockages [odb::dbBlockage_create $block {*}$box]
-  }
-  repair_log "[llength $blockages] M2 shapes of held wires blocked for the changed cells"
-
-  detailed_placement -max_displacement $::env(FLOW_REPAIR_DISPLACEMENT)
-
-  # Changed cells that still overlap a held M2 shape, found by rows of the boxes.
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set rows {}
-  foreach box $held_boxes {
-    lassign $box x0 y0 x1 y1
-    for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
-      dict lappend rows $row $box
-    }
-  }
-  set under {}
-  foreach name [dict keys $locations] {
-    set bbox [[$block findInst $name] getBBox]
-    for {set row [expr {[$bbox yMin] / $row_height}]} {$row <= [$bbox yMax] / $row_height} {incr row} {
-      if {![dict exists $rows $row]} continue
-      foreach box [dict get $rows $row] {
-        lassign $box x0 y0 x1 y1
-        if {$x0 < [$bbox xMax] && $x1 > [$bbox xMin] && $y0 < [$bbox yMax] && $y1 > [$bbox yMin]} {
-          lappend under $name
-          break
-        }
-      }
-      if {[llength $under] && [lindex $under end] eq $name} break
-    }
-  }
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set moved 0
-  dict for {name location} $locations {
-    if {[[$block findInst $name] getLocation] ne $location} {
-      incr moved
-    }
-  }
-  repair_log "legalized with [llength $held] cells held, $moved changed cells moved, [llength $under] changed cells over a held M2 shape"
-  if {[llength $under]} {
-    error "[llength $under] changed cells lie under held M2 wires after legalization, such as [lrange $under 0 4]"
-  }
+  # LEGALIZATION (repair_legalize)
+  repair_legalize $changed_cells [concat [dict keys $clock_nets] [dict keys $kept_candidates]]
 
   # INCREMENTAL GLOBAL ROUTE
   # The router takes out the detailed wires of every dirty net and routes them again where a
@@ -827,6 +846,118 @@ if {$step eq "repair"} {
   repair_log "pin access done"
   write_db $stage/routable.odb
   exit
+}
+
+# RESIZE STEP
+# The resize stage (flow/c0.mk) runs this step on the routed database of the size-and-buffer
+# stage and the parasitics that its report step extracted, before the flavour-swap ECO. The
+# resizer of the repair step judged each net that it changed on a Steiner tree, and the route
+# can lay such a net far longer: in route-17, u_engine.fwd_data[17] ran 73.7 um of wire for a
+# 28.1 um box and read 97.6 ps at its SLVT AND2x2 after the route, and its buffer's input
+# 109.3 ps at sign-off. So each net with a pin over the target at SS on the extracted wires gets
+# the smallest larger size of its driver, under which its pins read FLOW_REPAIR_SIZE_MARGIN ps
+# below the target (repair_size_drivers, without buffers: a driver with no size that fits is
+# left to the ECO). The sized cells are legalized with every other cell held and the held M2
+# wires blocked (repair_legalize), the incremental global route gives their nets new guides,
+# pin access is found again, and their nets are listed for the route step's next round, as
+# a spacing check lists its nets (spacing_0.txt); a net kept for slew among them is released.
+if {$step eq "resize"} {
+  repair_read_design
+  set block [ord::get_db_block]
+  if {![file isfile $::env(FLOW_ROUTE_SPEF)]} {
+    error "no routed parasitics at $::env(FLOW_ROUTE_SPEF)"
+  }
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $::env(FLOW_ROUTE_SPEF)
+  }
+  repair_read_constraints
+  set_max_transition $::env(FLOW_DATA_SLEW) [current_design]
+  set clock_nets [repair_read_nets $stage/clock_nets.txt]
+  set kept_nets [repair_read_nets $stage/kept_nets.txt]
+  if {![dict size $clock_nets]} {
+    error "no clock nets listed in $stage/clock_nets.txt"
+  }
+  set clock_cells {}
+  dict for {name reason} $clock_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      dict set clock_cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  repair_routing_layers
+  foreach {layer adjustment} $::env(FLOW_ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {![grt::have_routes]} {
+    error "$::env(FLOW_IN) has no global routes"
+  }
+  global_route -start_incremental
+
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set changed_cells {}
+  repair_size_drivers $::env(FLOW_DATA_SLEW) 0 resize_chosen.rpt
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "the resize made cell $name"
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      if {[dict exists $clock_cells $name]} {
+        error "the resize changed $name on a clock net"
+      }
+      dict set changed_cells $name resize
+    }
+  }
+  repair_log "[dict size $changed_cells] drivers resized"
+
+  set nets {}
+  if {[dict size $changed_cells]} {
+    repair_legalize $changed_cells [concat [dict keys $clock_nets] [dict keys $kept_nets]]
+    tee -file $stage/global_route.rpt [list global_route -end_incremental \
+      -congestion_report_file $stage/congestion.rpt -verbose]
+    backend_overflow_check $stage/global_route.rpt $::env(FLOW_ROUTE_MAX_OVERFLOW)
+    dict for {name reason} $changed_cells {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set net_name [$net getName]
+        if {[dict exists $clock_nets $net_name]} {
+          error "resized cell $name is on clock net $net_name"
+        }
+        dict set nets $net_name [expr {[dict exists $kept_nets $net_name] ? "released" : "resized"}]
+      }
+    }
+    pin_access
+    repair_log "pin access done"
+  } else {
+    global_route -end_incremental
+  }
+
+  source $stage/changes.tcl
+  dict set changes resize [list 0 [dict size $changed_cells] 0]
+  set file [open $stage/changes.tcl w]
+  puts $file [list set changes $changes]
+  close $file
+  repair_write_nets $stage/spacing_0.txt $nets "Nets of the cells that the resize step sized, routed again in the next round"
+  set file [open $stage/spacing_0.tcl w]
+  puts $file [list set spacing_markers 0]
+  puts $file [list set spacing_listed [dict size $nets]]
+  puts $file [list set spacing_held_only 0]
+  puts $file [list set spacing_boxes {}]
+  puts $file [list set spacing_marks {}]
+  puts $file [list set spacing_restore {}]
+  puts $file [list set spacing_resized [dict size $changed_cells]]
+  close $file
+  set released [llength [lsearch -all [dict values $nets] released]]
+  repair_log "[dict size $nets] nets of the resized cells listed for the next round, $released of them released from the nets kept for slew"
+  write_db $stage/routed.odb
+  if {![dict size $nets]} {
+    exit
+  }
+  exit 3
 }
 
 # ROUTE STEP
@@ -911,7 +1042,11 @@ if {$step eq "route"} {
       }
       dict set cleared $name $reason
     }
-    repair_log "wires of [dict size $cleared] nets taken out for spacing to held wires, $released of them released from the nets kept for slew; [llength $restored] nets given their wires of the start and held: [expr {[llength $restored] ? [join $restored {, }] : {none}}]"
+    set reasons {}
+    dict for {name reason} $cleared {
+      dict incr reasons $reason
+    }
+    repair_log "wires of [dict size $cleared] nets taken out ($reasons), $released of them released from the nets kept for slew; [llength $restored] nets given their wires of the start and held: [expr {[llength $restored] ? [join $restored {, }] : {none}}]"
 
     # KEEP-OUTS
     # The router does not apply the corner-spacing rule between a wire that it lays and a held
@@ -1535,8 +1670,13 @@ puts $report "clock nets held fixed through the route: $held_clock_count, change
 puts $report "violations after detailed route: $drc"
 set spacing_rounds {}
 for {set k 0} {[file exists $stage/spacing_$k.tcl]} {incr k} {
+  unset -nocomplain spacing_resized
   source $stage/spacing_$k.tcl
-  lappend spacing_rounds "$spacing_markers markers, $spacing_listed nets listed"
+  if {[info exists spacing_resized]} {
+    lappend spacing_rounds "resize: $spacing_resized drivers sized, $spacing_listed nets listed"
+  } else {
+    lappend spacing_rounds "$spacing_markers markers, $spacing_listed nets listed"
+  }
 }
 if {![llength $spacing_rounds]} {
   error "no spacing check was run after the route ($stage/spacing_0.tcl)"
