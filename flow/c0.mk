@@ -95,9 +95,13 @@ C0_KEEP_SLEW ?= 72
 # B0's repair recipe is reused with C0's build folder, input and settings. With C0_REPAIR = 0
 # the ECO reads B0's finished database and only swaps flavours (run c0-10).
 C0_REPAIR ?= 1
-# The resize stage follows on the repaired database (flow/backend.mk, RESIZE); with
-# C0_RESIZE = 0 the ECO reads the repaired database.
-C0_RESIZE ?= 1
+# With C0_RESIZE = 1 the resize stage follows on the repaired database (flow/backend.mk,
+# RESIZE) and the ECO reads its database; with 0, the default, the ECO reads the repaired one.
+# The stage is off: on route-17's routed database (a trial, runs/route-18.rst) it sized 154
+# drivers, whose nets, routed again, came out longer, and after the ECO 33 pins were over
+# 80 ps at SS against route-17's 44 (worst 98.3 ps against 109.3 ps), 12 of them on nets that
+# it had sized or moved. No C0 of record has run it.
+C0_RESIZE ?= 0
 C0_ECO_FROM := $(if $(filter 1,$(C0_REPAIR)),$(if $(filter 1,$(C0_RESIZE)),$(C0)/resize,$(C0)/repair),$(C0)/start)
 
 ifneq ($(FB),$(C0))
