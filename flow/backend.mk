@@ -113,11 +113,13 @@ export FLOW_REPAIR_HELD_CLEARANCE ?= 0.036
 # parasitics gets a larger driver, under which its pins read this much (ps) below the target
 # (flow/route_repair.tcl, DRIVERS SIZED ON EXTRACTED WIRES).
 export FLOW_REPAIR_SIZE_MARGIN ?= 5
-# The nets taken are those with a pin over this transition (ps): below the target, since an
-# unchanged net that keeps its wires moves with the wires laid anew beside it (in route-17, 31
-# of the 36 pins over 80 ps at sign-off on such nets read 77 ps or more in the repair). A
-# driver that cannot take a larger size drives this buffer, placed at its pin.
-export FLOW_REPAIR_SIZE_ABOVE ?= 77
+# The nets taken are those with a pin over this transition (ps), and a driver that cannot take
+# a larger size drives the buffer below, placed at its pin. An unchanged net that keeps its
+# wires moves with the wires laid anew beside it (in route-17, 31 of the 36 pins over 80 ps at
+# sign-off on such nets read 77 ps or more in the repair), but from 77 ps the repair sized 610
+# drivers and buffered 235 scan flops, and the route of route-18 did not converge (65
+# violations after 28 passes, runs/route-18.rst), so the nets taken are those over the target.
+export FLOW_REPAIR_SIZE_ABOVE ?= 80
 export FLOW_REPAIR_SIZE_BUFFER ?= BUFx3_ASAP7_75t_$(FLOW_MAIN_VT)
 # After the route, the router's checker runs over the die twice, with tiles of these sizes
 # (um), and each marker found by both with a net that the route laid anew sends that net, and

@@ -288,12 +288,14 @@ proc repair_over_slew {report limit} {
 # net of the driver is pushed over it. The net keeps its extracted parasitics while its
 # driver changes (a trial on C0's start read 64.1 ps at wire59868/A with a BUFx6f, as on the
 # extracted net); it is routed again after the repair like every changed net.
-# The nets below the target are taken too, since an unchanged net that keeps its wires still
-# moves with the wires laid anew beside it: in route-17, 36 of the 43 pins over 80 ps at
-# sign-off were on such nets, up to 8.7 ps above their reading here, 31 of them from 77 ps
-# or more. A driver that cannot take a larger size, such as a scan flop, whose master the
-# frozen tree keeps (21 of those 36 pins hung on six SDFHx1 QN outputs), drives a buffer,
-# FLOW_REPAIR_SIZE_BUFFER, placed at its pin, which drives the net's loads.
+# A driver that cannot take a larger size, such as a scan flop, whose master the frozen tree
+# keeps, drives a buffer, FLOW_REPAIR_SIZE_BUFFER, placed at its pin, which drives the net's
+# loads. With FLOW_REPAIR_SIZE_ABOVE below the target, nets under it are taken too, since an
+# unchanged net that keeps its wires still moves with the wires laid anew beside it: in
+# route-17, 36 of the 43 pins over 80 ps at sign-off were on such nets, up to 8.7 ps above
+# their reading here, 31 of them from 77 ps or more, 21 on six SDFHx1 QN outputs. From 77 ps
+# the repair sized 610 drivers and buffered 235 scan flops on C0's start, and route-18's route
+# of that did not converge.
 proc repair_net_slew {net} {
   set worst 0
   foreach pin [get_pins -of_objects $net] {
