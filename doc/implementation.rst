@@ -208,15 +208,28 @@ with it: it loses its wires and is no longer held, so the router sees both.
 A clock net keeps its wires, and the round puts a routing obstruction on
 the clock wire's corner, as wide on each side as the layer's corner spacing
 (``FLOW_REPAIR_SPACING_KEEPOUT``). Routing the listed nets again without
-these two measures brought 6 of 14 back to the same corners. The rounds end
-when no such marker is left, when every marker left came back unchanged
-from the round before, or after ``FLOW_REPAIR_SPACING_ROUNDS``. In route-17
-(``runs/route-17.rst``) round 0 left 14 markers (12 against kept nets, 2
-against clock nets) and round 1 one, which came back unchanged: a corner
-between a held clock via and the M2 shape of a scan flop's SE pin, whose net
-the route laid anew. The router reads the pin and the held via as fixed, so
-no round sees it, and a keep-out cannot move a pin; in B0 that net's M2
-wire ran over the pin's end. It stands in ``signoff/pending``.
+these two measures brought 6 of 14 back to the same corners.
+
+A marker that comes back unchanged from a round cannot be moved by routing
+its new net again: in route-17 the one left lay between a held clock via
+and the M2 shape of a scan flop's SE pin, which the router reads as fixed
+on both sides, and the new wire of that pin's net (``net60970``) ended
+short of the pin's corner, where its B0 wire had run over it. So a net laid
+anew in such a marker takes back its wires of the start database (B0's),
+when the repair did not change it and it joins the same pins of the same
+cells, each with the same master, place and orientation: those wires are
+legal against every held clock wire, since the clock nets keep exactly B0's
+wires. The next round copies them entry for entry (a copy that differs
+stops the stage) and holds the net from then on; the router rips up and
+routes again the nets laid anew that they cross. On route-17's database
+that round re-laid the 8 nets that ``net60970``'s B0 wires crossed, ended
+with no violation, and the checker then found no marker (trial 2 in
+``runs/route-18.rst``). In route-19, C0 built with it, the rounds ended
+with no marker, and sign-off's routing check, run alone, found no
+violation; its full sign-off has not run. The
+rounds end when no marker with a net laid anew is left, when every marker
+left came back unchanged and none of its nets can take back its wires, or
+after ``FLOW_REPAIR_SPACING_ROUNDS``.
 
 On route-13's database (``runs/c0-12.rst``) the stage added 2,072 cells and
 resized 136, and 846 pins were over 80 ps at SS after its route, against
@@ -230,28 +243,48 @@ faster flavour would take the shift path's hold room, and SLVT gates whose
 load needs a larger size.
 
 An unchanged signal net with a pin over 72 ps at SS keeps its wires
-through that route, as the clock nets do (``FLOW_REPAIR_KEEP_SLEW``, 2,711
-nets on route-13's database and 2,727 on route-15's), so that the route
-moves only nets with room under the limit. In route-16 the route left 537
-pins over 80 ps at SS, against 846 in c0-12, and the ECO's swaps left 66.
-18 of those 66 read over 80 ps already before the route, on six nets that
-the repair had not changed: its resizer judges a net from its Steiner tree
-with the kit's layer RC, and read ``wire59868/A`` at 27.4 ps where the
-extracted wire gives 98.2 ps (85 um from a ``BUFx3``). So the repair now
-gives the driver of each unchanged net with a pin over 80 ps at SS on its
-extracted parasitics the smallest larger size, its own flavour first, under
-which the net's pins read 5 ps below the limit and no input net of the
-driver is pushed over it (``FLOW_REPAIR_SIZE_MARGIN``). The net keeps its
-extracted parasitics while the driver changes, since they belong to its
-wires. In route-17 it sized those six drivers (``BUFx3`` to ``BUFx4``,
-``BUFx5`` and ``BUFx6f``; ``BUFx6f`` to ``BUFx10``, ``BUFx12f`` and
-``BUFx16f``), and the route left 593 pins over 80 ps and the ECO's swaps 43
-(``runs/route-17.rst``): 36 on kept nets that read 72 to 80 ps before the
-route and rose over 80 ps with their wires unchanged (21 of them on nets
-from single-drive scan flops' QN), 5 on two nets that the repair had
-changed and estimated (worst ``wire62554/A``, 109.3 ps, on
-``u_engine.fwd_data[17]`` from an SLVT ``AND2x2``) and 2 on a net laid anew.
-Nothing repairs slew on the routed wires yet. The held route costs setup as
-well: -10.7 ps at SS after it in route-16 and -9.7 ps in route-17, which the
-ECO took to +6.5 and +6.2 ps, so C0's stage keeps a result up to 25 ps
-below its start (``C0_REPAIR_TOLERANCE``).
+through that route, as the clock nets do (``FLOW_REPAIR_KEEP_SLEW``), so
+that the route moves only nets with room under the limit. In route-16 the
+route left 537 pins over 80 ps at SS, against 846 in c0-12, and the ECO's
+swaps left 66. Such a net still moves with the new wires laid beside it,
+and the resizer judges a net from its Steiner tree with the kit's layer
+RC, which can read far below the extracted wire (``wire59868/A``: 27.4 ps
+estimated, 98.2 ps extracted, 85 um from a ``BUFx3``). In route-17 the
+ECO's swaps left 43 pins at sign-off: 36 on kept nets, up to 8.7 ps above
+their reading before the route and 31 of them from 77 ps or more, 21 of
+those 36 on six single-drive scan flops' QN; 5 on two nets that the repair
+had changed and estimated (worst ``wire62554/A``, 109.3 ps, on
+``u_engine.fwd_data[17]``, 73.7 um of wire for a 28.1 um box); 2 on a net
+laid anew (``runs/route-17.rst``; the readings before the route and the
+wire lengths in ``runs/route-18.rst``).
+
+So the repair, before its setup and hold repairs, gives the driver of each
+unchanged net with a pin over ``FLOW_REPAIR_SIZE_ABOVE`` (80 ps, the
+target) at SS on its extracted parasitics the smallest larger size, its own
+flavour first, under which the net's pins read 5 ps below the limit and no
+input net of the driver is pushed over it (``FLOW_REPAIR_SIZE_MARGIN``);
+the net keeps its extracted parasitics while the driver changes, since
+they belong to its wires. A driver that has no such size, or whose master
+the frozen tree keeps (a scan flop), drives a ``BUFx3`` placed at its pin
+(``FLOW_REPAIR_SIZE_BUFFER``). On C0's start that sizes six drivers
+(``BUFx3`` and ``BUFx6f`` to larger buffers) and buffers none. From 77 ps it
+sized 610 drivers and buffered 235 scan flops, keeping 1,839 nets for slew
+instead of 2,727, and the route of route-18 did not converge: after three
+attempts, two stopped on pins without access points, it stood at 65
+violations after 28 passes and was stopped (``runs/route-18.rst``).
+
+A resize stage can follow on the routed database (``flow/backend.mk``,
+RESIZE; ``C0_RESIZE``, off): on the parasitics that the stage's report
+extracted, each net with a pin over 80 ps at SS gets the smallest larger
+size of its driver in the same way, without buffers; the resized cells are
+legalized with every other cell held and the held M2 wires blocked, the
+incremental global route gives their nets new guides, pin access is found
+again, and their nets are routed in rounds as above. On route-17's routed
+database it sized 154 drivers and the ECO after it left 33 pins over 80 ps
+against 44; the ``fwd_data`` pins were gone, but 12 of the 33 were on nets
+that it had sized or moved, whose new wires came out slower than the old
+ones that the sizing had been judged on. It is therefore off.
+
+The held route costs setup as well: -10.7 ps at SS after it in route-16 and
+-9.7 ps in route-17, which the ECO took to +6.5 and +6.2 ps, so C0's stage
+keeps a result up to 25 ps below its start (``C0_REPAIR_TOLERANCE``).

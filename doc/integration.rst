@@ -301,7 +301,10 @@ GDS at 12 threads (``runs/route-15.rst``). C0's size-and-buffer stage took
 1 h 24 min in route-17 at 8 threads: the repair step 12 min, the held route
 48 min, two spacing checks of 2 min each, one more round of the route 13
 min, and the report and wire check 6 min; the ECO, fill, GDS and views took
-about 12 min more at 12 threads (``runs/route-17.rst``). C0's finished
-database has 1 corner-spacing violation by sign-off's routing check and 43
-pins over its 80 ps transition limit at SS, both listed in
-``signoff/pending``.
+about 12 min more at 12 threads (``runs/route-17.rst``). In route-19, at
+12 threads, the stage took 1 h 12 min with a third round of the route (the
+held route 31 min, the rounds 10 and 9 min), and the ECO and finishing
+6 min (``runs/route-18.rst``). Route-19's finished database has no
+violation by sign-off's routing check, run alone, and 43 pins over its
+80 ps transition limit at SS, listed in ``signoff/pending``; its full
+sign-off has not run.

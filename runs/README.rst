@@ -96,6 +96,14 @@ route-17     1efa073,    C0 on route-15   +6.2      0            +5.0       0   
              (C0         sign-off (OPEN:                         uncert.)
              stages)     routing, slew,
                          goals)
+route-18     9c9ddf5     C0 route,        n/a       n/a          n/a        0         65     n/a
+             (C0         stopped
+             stages)
+route-19     c17acfd,    C0 on route-15   +6.2      0            +5.0       0         0      15,397 (54.9%)
+             2ee0213     (C0 stages),                            (10 ps
+             (C0         GDS, routing                            uncert.)
+             stages)     and electrical
+                         checks only
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -200,3 +208,12 @@ For route-17, WNS and hold are sign-off's for C0 (setup +6.16 ps, hold
 held route, while sign-off's routing check found 1 corner spacing, listed
 in ``signoff/pending``. B0 is route-15's and did not run again
 (``route-17.rst``).
+
+For route-18, DRC is the router's count when its route was stopped, in the
+third attempt of round 0 after 28 passes; overflow is that of the repair's
+incremental global route (``route-18.rst``).
+
+For route-19, WNS and hold are the finishing stage's on extracted
+parasitics, not sign-off's; DRC is the router's count at the end of the
+last round, after which the router's checker found no marker. Only
+sign-off's routing and electrical checks ran (``route-18.rst``).

@@ -27,8 +27,20 @@ from an empty build at commit `f930364` and signed at `9cc8fb6`, and signed
 again with the same figures at `53ba290` in run `route-16`. C0's come from
 run `route-17` (`runs/route-17.rst`): C0 built on route-15's B0 at
 `1efa073` and `24aafff` and signed at `24aafff`. B0's stages read the same
-inputs at all of these commits. The commits after `24aafff` change
-documents, run records and `signoff/pending` only.
+inputs at all of these commits. After `24aafff`, commits `9c9ddf5`,
+`80ea69c`, `c17acfd` and `2ee0213` change C0's size-and-buffer stage
+(below); the other commits change documents, run records and
+`signoff/pending` only.
+
+Run `route-19` (`runs/route-18.rst`) built C0 again on route-15's B0 at
+`c17acfd` and `2ee0213`, with the mend of the last corner spacing: its
+spacing rounds ended with no marker of the router's checker, and
+sign-off's routing check, run alone (`signoff run --only routing` at
+`190e86c`, a SIGNOFF PARTIAL run, which signs nothing), passes: no
+violation, no short, no open (route-17: 1 corner spacing). Its electrical
+check, run alone at `2ee0213`, reads route-17's 43 pins
+over 80 ps. Route-19's full sign-off has not run (about 100 minutes), so
+C0's signed figures below are still route-17's.
 
 - **B0 is not signed off at this commit**: SIGNOFF OPEN, 26 checks passed
   and one open, the throughput goals, because the sign-off throughput is
@@ -36,13 +48,14 @@ documents, run records and `signoff/pending` only.
   978 completions per 1,000 cycles, at least 1,000 asked). 1,000 and 1,000
   hold when consecutive commands take the banks in turn. The miss stands in
   `signoff/pending`. Every other check and every own check passes.
-- **C0 is not signed off at this commit**: SIGNOFF OPEN, 25 checks passed
-  and three open. Routing fails on 1 corner-spacing violation on M2
-  (route-16: 12), between a held clock via and a scan flop's pin shape,
-  which the stage's spacing rounds cannot move; electrical on 43 pins over
-  the 80 ps transition limit at SS and 1 at TT (route-16: 66 at SS; release
-  1.0: 38), worst 109.3 ps (route-16: 91.7 ps); goals on the throughput, as
-  B0. All three stand in `signoff/pending`. The
+- **C0 is not signed off at this commit**. Its last full sign-off,
+  route-17's, read SIGNOFF OPEN, 25 checks passed and three open. Routing
+  failed on 1 corner-spacing violation on M2 (route-16: 12), between a held
+  clock via and a scan flop's pin shape, which route-19's routing check no
+  longer finds (above); electrical on 43 pins over the 80 ps transition
+  limit at SS and 1 at TT (route-16: 66 at SS; release 1.0: 38), worst
+  109.3 ps (route-16: 91.7 ps), route-19 alike; goals on the throughput, as
+  B0. Slew and the goals stand in `signoff/pending`. The
   route held every clock net fixed (0 of 4,495 changed, and the wire check
   passes), and setup, hold, the frozen tree, the ECO size, IR drop, DRC and
   LVS pass.
@@ -81,11 +94,24 @@ that fails before the change; the run records give the effect:
   routes again every net laid anew that meets a held wire, releasing a net
   kept for slew in the marker and keeping the new wire off a clock wire's
   corner: route-16's sign-off found 12 such corner spacings, route-17's
-  one, which no round can move (Open, below).
-- The repair sizes the driver of each unchanged net that reads over 80 ps
-  on its extracted wires, which its resizer had judged on estimates: 18 of
-  route-16's 66 pins over 80 ps were on six such nets, and route-17 sized
-  those six drivers.
+  one (in route-17, since `24aafff`).
+- A net laid anew in a marker that comes back unchanged from a round takes
+  back its B0 wires and is held, when the repair did not change it and its
+  pins, cells and places are B0's (`9c9ddf5`). On route-17's database that
+  round re-laid the 8 nets that the wires crossed, and the checker then
+  found no marker (`runs/route-18.rst`, trial 2); route-19 was built with
+  it, and not yet signed.
+- The repair sizes the drivers of unchanged nets over 80 ps on their
+  extracted wires before its setup and hold repairs, and a driver without a
+  larger size, such as a scan flop of the frozen tree, drives a new buffer
+  (`9c9ddf5`); on C0's start that sizes six drivers and buffers none, as in
+  route-17. Sizing from 77 ps (610 drivers sized, 235 scan flops buffered)
+  left route-18's route unconverged (65 violations after 28 passes), so
+  the threshold is the 80 ps target (`runs/route-18.rst`).
+- A resize stage for the routed database (`80ea69c`) is in the tree and
+  off (`C0_RESIZE = 0`, `c17acfd`): on route-17's database it left 33 pins
+  over 80 ps after the ECO against 44, 12 of them on nets that it had sized
+  or moved and routed again (`runs/route-18.rst`, trial 5).
 
 ## Targets and results
 
@@ -109,8 +135,8 @@ OpenROAD figures are on extracted parasitics with propagated clocks;
 | Static IR drop | 3% per rail | 1.13% on VDD, 1.19% on VSS (sign-off); 98.3 mW at TT on the workload run | 1.13% on VDD, 1.19% on VSS (sign-off); 98.5 mW |
 | Hold buffers | under 10% of the standard-cell area (C0) | 3.55% (545.8 um2; `make check-hold-area`) |
 | ECO size | at most 5% of B0's instances added or resized (C0) | 2.69%: 2,062 cells added and 461 resized (sign-off's frozen figures) |
-| Equivalence, DRC, LVS | pass | pass (equiv, rtl, drc, lvs, gatesim; sign-off) | pass (equiv, rtl, drc, lvs, gatesim; sign-off); **routing fails**: 1 corner-spacing violation between a held clock via and a scan flop's pin (sign-off's routing check; pending) |
-| Sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN, 26 checks passed, goals open on the listed throughput miss; the own checks pass | **not signed off**: SIGNOFF OPEN, 25 checks passed, routing (one corner spacing), electrical and goals open; the own checks pass |
+| Equivalence, DRC, LVS | pass | pass (equiv, rtl, drc, lvs, gatesim; sign-off) | pass (equiv, rtl, drc, lvs, gatesim; sign-off); routing: route-17's sign-off found 1 corner-spacing violation between a held clock via and a scan flop's pin, route-19's routing check alone found no violation |
+| Sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN, 26 checks passed, goals open on the listed throughput miss; the own checks pass | **not signed off**: route-17's SIGNOFF OPEN, 25 checks passed, routing (one corner spacing), electrical and goals open; route-19's full sign-off not run; the own checks pass (route-17 and route-19) |
 
 ## Status
 
@@ -150,14 +176,14 @@ Open:
   978, at least 1,000; `signoff/pending`). A bank read four times in eight
   cycles is refused, because its write buffer retires only in a cycle
   without a read of that bank (`doc/verification.rst`, Random banks).
-- C0's routing: 1 corner-spacing violation in route-17 (route-16: 12), on
-  M2 between a held via of a clock net and the M2 shape of a scan flop's SE
-  pin whose net the route laid anew. The router reads both as fixed, so
-  neither the route nor the stage's spacing rounds see it, and a keep-out
-  cannot move a pin; in B0 that net's M2 wire ran over the pin's end
-  (`signoff/pending`).
-- C0's transition limit at 80 ps: 43 pins over 80 ps at SS in route-17,
-  worst 109.3 ps (route-16: 66, worst 91.7 ps; route-14, release 1.0, whose
+- C0's full sign-off of route-19, whose routing check alone found no violation
+  (route-17's sign-off: 1 corner-spacing violation, between a held clock
+  via and the M2 shape of a scan flop's SE pin whose net the route had laid
+  anew; the net now takes back its B0 wires). Route-19's C0 rebuilds from
+  this commit's files (`make c0-final`, about 1 h 20 min on B0's finished
+  database; `runs/route-18.rst`).
+- C0's transition limit at 80 ps: 43 pins over 80 ps at SS in route-17
+  and in route-19's electrical check, worst 109.3 ps (route-16: 66, worst 91.7 ps; route-14, release 1.0, whose
   route held no signal net: 38, worst 87.15 ps). 36 are on nets kept for
   slew that rose from 72-80 ps over 80 ps through the route, 21 of them on
   nets from scan flops' QN, whose masters the frozen tree keeps; 5 are on
@@ -166,9 +192,11 @@ Open:
   swaps alone, 817 pins; c0-11 and c0-12, every signal net routed again,
   48 and 38; c0-13 and route-16, unchanged nets near the limit keeping
   their wires, 634 after the route and 66 signed; route-17, unchanged nets
-  over 80 ps sized on their extracted wires first, 43. No repair on the
-  routed wires has been run; a trial without legalization or route found
-  sizes or flavours for 12 of the 18 nets, not for the six from scan flops.
+  over 80 ps sized on their extracted wires first, 43; the resize stage on
+  route-17's routed database (a trial), 33 after the ECO (worst 98.3 ps),
+  12 of them on nets that it had routed again; route-18, sizing from 77 ps
+  and buffering 235 scan flops before the route, whose route did not
+  converge and was stopped.
 - Run time: `make signoff` of both revisions took 5 h 42 min in route-14,
   against the 5 hours that the run-time target allows.
 - `signoff run --release` on either configuration at this commit.
@@ -190,7 +218,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make final` | scan, clock tree, global routing with repair, detailed routing, the post-route size-and-buffer stage when `FLOW_REPAIR` = 1 (off for B0), the post-route ECO (flavour swaps only), fill and GDS |
 | `make handoff` | the views for chip integration in `build/ote/handoff/`: GDS, abstract LEF, one Liberty view for each corner (SS, FF), netlist, SPEF and the SDC of both modes |
 | `make signoff` | B0 from synthesis to GDS, then side by side: `signoff run` on `signoff/ote.toml`, B0's hand-off views and own checks, and C0 (its ECO on a copy of B0's finished database, its hand-off views, own checks and `signoff run` on `signoff/ote_c0.toml`); both runs' figures go to `runs/signoff.csv` |
-| `make c0-final`, `make c0-handoff` | C0 into `build/ote_c0/`: its SDCs written from B0's with only the hold uncertainty and the transition limit changed, the size-and-buffer stage on a copy of B0's finished database (drivers of unchanged nets over 80 ps on their extracted wires sized first) with every signal net routed again while the clock nets and the unchanged nets with a pin over 72 ps at SS are held fixed (the cells that it adds or resizes legalized clear of their M2 wires), then rounds that route again the nets in the router checker's markers against held wires, the flavour-swap ECO, fill, GDS, and the same views as B0's |
+| `make c0-final`, `make c0-handoff` | C0 into `build/ote_c0/`: its SDCs written from B0's with only the hold uncertainty and the transition limit changed, the size-and-buffer stage on a copy of B0's finished database (drivers of unchanged nets over 80 ps on their extracted wires sized first, or buffered when they have no larger size) with every signal net routed again while the clock nets and the unchanged nets with a pin over 72 ps at SS are held fixed (the cells that it adds or resizes legalized clear of their M2 wires), then rounds that route again the nets in the router checker's markers against held wires and give a net in a marker that no round moved its B0 wires, the resize stage when `C0_RESIZE` = 1 (off), the flavour-swap ECO, fill, GDS, and the same views as B0's |
 | `make check-hold-area` | hold buffers against the standard-cell area of B0's and C0's finished databases (bar 10%); `check-hold-area-bad` rejects a committed bad layout |
 | `make check-layout`, `check-clocks`, `check-scan`, `check-xprop`, `check-power-sources`, `check-reset-gate`, `check-bridge`, `check-lanes` | the own checks; each has a `-bad` target on a committed bad input (`check-power-sources` has `power-sources-bad`); `check-wires-bad` shows the post-route repair's wire check failing |
 | `make route-estimate` | a global route without repair on a placed or tree database, for comparing floorplans (`runs/floorplan-9.rst`) |
