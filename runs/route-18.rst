@@ -15,7 +15,8 @@ change C0's size-and-buffer stage (``flow/route_repair.tcl``):
   on their extracted wires from 77 ps (``FLOW_REPAIR_SIZE_ABOVE``, was the
   80 ps target), before the setup and hold repairs; a driver without a
   size that fits, or a scan flop of the frozen tree, drives a ``BUFx3``
-  placed at its pin (``FLOW_REPAIR_SIZE_BUFFER``).
+  placed at its pin (``FLOW_REPAIR_SIZE_BUFFER``). ``2ee0213`` makes the
+  80 ps target the threshold again, after route-18 (below).
 - ``80ea69c``, the resize stage: on the repaired and routed database, the
   drivers of nets over 80 ps at SS on the extracted wires take a larger
   size, are legalized, and their nets are routed again in the spacing
@@ -34,8 +35,8 @@ named, from one-target makefiles outside the tree.
 1. Wires of the start, by hand: ``net60970``'s wire copied from C0's start
    database into route-17's routed database (``dbWire`` append across the
    two databases; the decoded entries of the copy equal the start's), then
-   the stage's
-   spacing check: the corner spacing was gone, and 22 markers stood
+   the stage's spacing check: the corner spacing was gone, and 22 markers
+   stood
    between the restored wire and 8 nets laid anew (shorts on M2 to M4, a
    cut short on V3 and end-of-line keep-outs on M4).
 2. The mechanism (``9c9ddf5``'s route and spacing steps): the spacing step
