@@ -295,11 +295,14 @@ Plusargs                Review entries  What it checks
                                         ``ahb_irq`` is low during the reset and through the third
                                         edge after it. A write starts in the first fabric cycle
                                         after the release, ``ID`` reads back, the cut write is done
-                                        once or not at all, and ``ahb_irq`` returns. Then four
+                                        once or not at all, and ``ahb_irq`` returns. Then eight
                                         resets of an idle shared bus, whose ``ahb_hready`` is high
                                         with no data phase pending: a write and a read with the
                                         address phase at the first and at the second edge after
-                                        the release are served.
+                                        the release are served, and a byte write and an
+                                        unaligned word read there end with the two-cycle ERROR
+                                        within eight ``fab_clk`` cycles, the write without
+                                        effect.
 ======================  ==============  ==========================================================
 
 The cases added for the post-freeze changes were run on the RTL before them
@@ -611,3 +614,24 @@ Three mutants had survived, each a change that no run could see:
 Each mutant was first made by hand in a copy of the RTL and run with the bench
 to see it caught, and then the check run above was repeated. Gate-level runs
 of the new checks (``gatesim``) were not part of that run.
+
+Faults outside the draw
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fault given by hand is kept here with the output that shows it and the run
+that fails on it.
+
+- ``ote_ahb_slave``, the ERROR of an address phase taken in the reset hold
+  (``ahb_hresp <= held_bad`` replaced by an empty statement). A byte write or
+  an unaligned access recorded at either edge of the hold then starts no
+  bridge access, and its data phase never ends, so ``ahb_hreadyout`` stays
+  low at the ports of ``ote``. The bench of commit ``d132aac`` made only good
+  accesses in the hold, and all ten of its runs passed on a copy of the RTL
+  with the fault (Verilator, RTL, seed 1). Four trials of ``+test=fab_reset``
+  now make a byte write and an unaligned read at the first and at the second
+  edge after the release. With the fault the run fails on the first of them
+  (``byte write at edge 1 after the fabric reset: data phase still open after
+  8 fab_clk cycles``, seeds 1 to 3); without it all ten runs pass, and
+  ``+test=fab_reset`` also with seeds 2 to 8. These trials run in ``make
+  check`` with the rest of the bench. Netlist runs (``gatesim``) of them were
+  not made.

@@ -3278,13 +3278,33 @@ module ote_tb;
     if (!ahb_irq)
       fail("ahb_irq did not return after the fabric reset");
 
-    // Shared bus: an address phase at the first or second edge after the release is served
+    // Shared bus: an address phase at the first or second edge after the release is served.
+    // Trials 0 to 3 are good accesses. Trials 4 to 7 are a byte write and an unaligned word
+    // read, which must end with the two-cycle ERROR without effect, as an address phase of
+    // the same kind outside the reset hold does.
     u_ahb.shared = 1'b1;
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 8; trial++) begin
       logic [31:0] value;
+      logic [11:0] addr;
+      logic [2:0] size;
       bit write;
-      write = trial < 2;
-      value = 32'h0000_0036 + trial;
+      bit bad;
+      bit done;
+      string kind;
+      bad   = trial >= 4;
+      write = trial < 2 || trial == 4 || trial == 5;
+      value = bad ? 32'h0000_0049 : 32'h0000_0036 + trial;
+      addr  = write ? REG_IRQ_ENABLE : REG_ID;
+      size  = 3'd2;
+      kind  = write ? "write" : "read";
+      if (trial == 4 || trial == 5) begin
+        size = 3'd0;
+        kind = "byte write";
+      end
+      if (trial >= 6) begin
+        addr = REG_ID + 12'd2;
+        kind = "unaligned read";
+      end
       @(posedge fab_clk);
       #0.9;
       fab_rst_n = 1'b0;
@@ -3305,16 +3325,30 @@ module ote_tb;
         if (!ahb_hreadyout || ahb_hresp)
           fail("AHB slave not ready and OKAY at the first edge after the fabric reset, idle bus");
       end
-      u_ahb.access(write, write ? REG_IRQ_ENABLE : REG_ID, value, data, error, aborted, 3'd2, 0, 1'b1);
-      if (error || aborted)
+      // A bad access uses no bridge, so its data phase is two cycles after the two of the
+      // reset hold; a good one crosses to core_clk and back.
+      done = 1'b0;
+      fork
+        begin
+          u_ahb.access(write, addr, value, data, error, aborted, size, 0, 1'b1);
+          done = 1'b1;
+        end
+      join_none
+      for (int k = 0; k < (bad ? 8 : 200) && !done; k++)
+        @(posedge fab_clk);
+      #0.1;
+      if (!done)
+        fail($sformatf("%s at edge %0d after the fabric reset: data phase still open after %0d fab_clk cycles",
+                       kind, 1 + trial % 2, bad ? 8 : 200));
+      if (aborted || error != bad)
         fail($sformatf("%s at edge %0d after the fabric reset: error %0d, aborted %0d",
-                       write ? "write" : "read", 1 + trial % 2, error, aborted));
+                       kind, 1 + trial % 2, error, aborted));
       if (write) begin
         reg_read(REG_IRQ_ENABLE, data);
-        if (data[6:0] != value[6:0])
-          fail($sformatf("IRQ_ENABLE %h after a write of %h at edge %0d after the fabric reset",
-                         data, value, 1 + trial % 2));
-      end else if (data != ID_VALUE) begin
+        if (data[6:0] != (bad ? 7'h37 : value[6:0]))
+          fail($sformatf("IRQ_ENABLE %h after a %s of %h at edge %0d after the fabric reset",
+                         data, kind, value, 1 + trial % 2));
+      end else if (!bad && data != ID_VALUE) begin
         fail($sformatf("ID read at edge %0d after the fabric reset returns %h", 1 + trial % 2, data));
       end
     end

@@ -19,7 +19,8 @@ module ote_tb_ahb (
   localparam logic [1:0] NONSEQ = 2'd2;
 
   // The other slave holds the bus in its data phase for other_wait cycles. On a shared bus
-  // HREADY is high while no data phase to the DUT is pending.
+  // HREADY is the ready of the slave in the data phase: low while the other slave waits, the
+  // DUT's HREADYOUT while a data phase to the DUT is pending, and high otherwise.
   logic other_wait = 1'b0;
   bit   data_phase = 1'b0;   // a transfer to the DUT is in its data phase
   bit   error_seen = 1'b0;
@@ -27,7 +28,7 @@ module ote_tb_ahb (
   int   errors     = 0;
   int   transfers  = 0;
 
-  assign hready = shared ? (hreadyout || !data_phase) : (hreadyout && !other_wait);
+  assign hready = shared ? (hreadyout || !data_phase) && !other_wait : (hreadyout && !other_wait);
 
   initial begin
     hsel   = 1'b0;

@@ -87,6 +87,17 @@ check's bad input for C0's route (`doc/verification.rst`):
   change to a clock net; the repair keeps the cells that it adds or
   resizes clear of the held M2 wires, which in route-15 left 12 shorts.
 
+The bench also catches a fault that its draw of mutants did not make: with
+the ERROR of an address phase taken in the reset hold lost in
+`ote_ahb_slave` (`ahb_hresp <= held_bad`), a byte write or an unaligned access
+there never ends. Four trials of `+test=fab_reset` make such accesses at
+both edges of the hold and fail under the fault, which the bench of
+`d132aac` passed in all ten runs (`doc/verification.rst`, Faults outside
+the draw). With them, the function checks (`signoff run signoff/ote.toml
+--only lock,design,bench,coverage,mutants`, a SIGNOFF PARTIAL run) pass:
+all ten runs, 99.6% of lines and 98.7% of branches, mutants 29 of 30 and
+19 of 20, with the two survivors listed in `doc/verification.rst`.
+
 Changed in C0's size-and-buffer stage since route-16, with no committed case
 that fails before the change; the run records give the effect:
 
