@@ -224,9 +224,9 @@ stops the stage) and holds the net from then on; the router rips up and
 routes again the nets laid anew that they cross. On route-17's database
 that round re-laid the 8 nets that ``net60970``'s B0 wires crossed, ended
 with no violation, and the checker then found no marker (trial 2 in
-``runs/route-18.rst``). In route-19, C0 built with it, the rounds ended
-with no marker, and sign-off's routing check, run alone, found no
-violation; its full sign-off has not run. The
+``runs/route-18.rst``). In route-20, C0 built with it from an empty
+build, the rounds ended with no marker and sign-off's routing check
+found no violation (``runs/route-20.rst``). The
 rounds end when no marker with a net laid anew is left, when every marker
 left came back unchanged and none of its nets can take back its wires, or
 after ``FLOW_REPAIR_SPACING_ROUNDS``.
@@ -250,7 +250,7 @@ swaps left 66. Such a net still moves with the new wires laid beside it,
 and the resizer judges a net from its Steiner tree with the kit's layer
 RC, which can read far below the extracted wire (``wire59868/A``: 27.4 ps
 estimated, 98.2 ps extracted, 85 um from a ``BUFx3``). In route-17 the
-ECO's swaps left 43 pins at sign-off: 36 on kept nets, up to 8.7 ps above
+ECO's swaps left 43 pins at sign-off (route-20: the same 43, worst 109.3 ps): 36 on kept nets, up to 8.7 ps above
 their reading before the route and 31 of them from 77 ps or more, 21 of
 those 36 on six single-drive scan flops' QN; 5 on two nets that the repair
 had changed and estimated (worst ``wire62554/A``, 109.3 ps, on

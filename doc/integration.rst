@@ -25,7 +25,7 @@ Clock arrival at the ports
 
 The port budgets count from the clock at the block's port registers, so the
 chip must balance its own launch and capture registers to the insertion
-delay below. The figures are those of route-15's finished B0 database
+delay below. The figures are those of route-20's finished B0 database
 (``make check-clocks``: OpenROAD, extracted parasitics, propagated clocks),
 from the clock pin of the block to the register clock pins. C0 keeps B0's
 tree cells.
@@ -99,7 +99,7 @@ Port timing
 -----------
 
 The worst slack of the paths from each interface's inputs and to its
-outputs, in route-15's B0 sign-off run: functional mode, setup at SS and
+outputs, in route-20's B0 sign-off run: functional mode, setup at SS and
 hold at FF, against the budgets above and the clock arrivals at the port
 registers. The table is the output of ``python3 flow/port_timing.py
 build/signoff/ote``, which reads the sign-off run's endpoint tables. The
@@ -144,7 +144,7 @@ block's own share, counted from the strap points under each bump's pad
 footprint. The drop from the supply to those points (package, bumps and any
 chip-level grid) adds to it, so the chip's budget must leave the block's
 share free. The macro powers are assumed at 26.5 mW in all. On the
-activity of the workload run, route-15's sign-off read 98.3 mW at TT for the
+activity of the workload run, route-20's sign-off read 98.3 mW at TT for the
 whole block and a static drop of 1.13% on VDD and 1.19% on VSS.
 
 Scan
@@ -159,7 +159,7 @@ an asynchronous reset and no scan equivalent in ASAP7, and are not on the
 chains.
 
 =========  ==========  ===========================  ==========================
-Chains     Clock       Length (route-15)            Polarity
+Chains     Clock       Length (route-20)            Polarity
 =========  ==========  ===========================  ==========================
 0 to 5     core_clk    1,134 flops                  inverting (SDFHx1 has QN
 6 to 15    core_clk    1,133 flops                  only), so ``scan_out[n]``
@@ -296,15 +296,10 @@ built from the RTL into ``build/ote``. C0 starts from a copy of B0's finished
 database in ``build/ote_c0``, so B0's database and GDS stay as they are; it
 resizes and buffers for slew and hold, routes the signal nets again with the
 clock nets held fixed, and swaps flavours. Each stage reruns when the content
-of its inputs changes. Route-15 took 1 h 49 min from an empty build to B0's
-GDS at 12 threads (``runs/route-15.rst``). C0's size-and-buffer stage took
-1 h 24 min in route-17 at 8 threads: the repair step 12 min, the held route
-48 min, two spacing checks of 2 min each, one more round of the route 13
-min, and the report and wire check 6 min; the ECO, fill, GDS and views took
-about 12 min more at 12 threads (``runs/route-17.rst``). In route-19, at
-12 threads, the stage took 1 h 12 min with a third round of the route (the
-held route 31 min, the rounds 10 and 9 min), and the ECO and finishing
-6 min (``runs/route-18.rst``). Route-19's finished database has no
-violation by sign-off's routing check, run alone, and 43 pins over its
-80 ps transition limit at SS, listed in ``signoff/pending``; its full
-sign-off has not run.
+of its inputs changes. In route-20 (``runs/route-20.rst``), at 12 threads
+from an empty build, B0 took 1 h 54 min to its GDS. C0's size-and-buffer
+stage then took 1 h 41 min beside B0's sign-off run (the repair 17 min, the
+held route 45 min, two more rounds of the route 12 and 13 min, three spacing
+checks of about 2 min each, and the report and wire check 7 min), and its
+ECO, finishing and views 13 min. The whole ``make signoff``, both sign-off
+runs included, took 5 h 40 min (03:59 to 09:39): B0's sign-off run 104 min and C0's 113 min, each beside other work.

@@ -104,6 +104,10 @@ route-19     c17acfd,    C0 on route-15   +6.2      0            +5.0       0   
              (C0         GDS, routing                            uncert.)
              stages)     and electrical
                          checks only
+route-20     6089827     B0 and C0 from   +6.8      0            +5.1       0         0      15,200 (54.5%)
+                         an empty build,                                                     B0; 15,397
+                         GDS, views,                                                         (54.9%) C0
+                         both sign-offs
 ===========  ==========  ===============  ========  ===========  =========  ========  =====  ====================
 
 Runs ``place-1`` and ``place-2`` were made from work in progress between those
@@ -217,3 +221,8 @@ For route-19, WNS and hold are the finishing stage's on extracted
 parasitics, not sign-off's; DRC is the router's count at the end of the
 last round, after which the router's checker found no marker. Only
 sign-off's routing and electrical checks ran (``route-18.rst``).
+
+For route-20, WNS and hold are sign-off's for B0 (C0: setup +6.16 ps,
+hold +5.00 ps at 10 ps of uncertainty); DRC is the router's count at
+the end of B0's detailed route and of C0's last round
+(``route-20.rst``).

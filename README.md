@@ -11,9 +11,9 @@ register stages. It is one flat block, `ote`, in ASAP7 at 900 MHz, with 17 SRAM
 macros. B0 is the base revision; C0 is a late ECO on B0's routed database
 with 10 ps of hold uncertainty and an 80 ps transition limit.
 
-![Finished ote, B0, run route-15](runs/images/route-15.png)
+![Finished ote, B0, run route-20](runs/images/route-20.png)
 
-The picture is B0's finished block from run `route-15` at the frozen outline
+The picture is B0's finished block from run `route-20` at the frozen outline
 (195.5 x 293.3 um core), with the peer buffers along the north edge (the TX
 channel twice as wide as the RX channel), the directory banks in two columns,
 and the south macro row with the lower directory banks, the staging SRAM
@@ -22,114 +22,62 @@ channel between the columns.
 
 ## Where main stands
 
-B0's figures below come from run `route-15` (`runs/route-15.rst`): B0 built
-from an empty build at commit `f930364` and signed at `9cc8fb6`, and signed
-again with the same figures at `53ba290` in run `route-16`. C0's come from
-run `route-17` (`runs/route-17.rst`): C0 built on route-15's B0 at
-`1efa073` and `24aafff` and signed at `24aafff`. B0's stages read the same
-inputs at all of these commits. After `24aafff`, commits `9c9ddf5`,
-`80ea69c`, `c17acfd` and `2ee0213` change C0's size-and-buffer stage
-(below); the other commits change documents, run records and
-`signoff/pending` only.
+The figures below come from run `route-20` (`runs/route-20.rst`): B0 and C0
+built from an empty build at commit `6089827` by `make signoff
+FLOW_THREADS=12` (C0 on that run's finished B0 database), with the hand-off
+views of both, and each revision signed by `signoff run --record`. The
+commits after `6089827` change documents, run records and
+`signoff/pending` only; the run's `--record` wrote to `runs/signoff.csv`
+the figures that it already held for both revisions.
 
-Run `route-19` (`runs/route-18.rst`) built C0 again on route-15's B0 at
-`c17acfd` and `2ee0213`, with the mend of the last corner spacing: its
-spacing rounds ended with no marker of the router's checker, and
-sign-off's routing check, run alone (`signoff run --only routing` at
-`190e86c`, a SIGNOFF PARTIAL run, which signs nothing), passes: no
-violation, no short, no open (route-17: 1 corner spacing). Its electrical
-check, run alone at `2ee0213`, reads route-17's 43 pins
-over 80 ps. Route-19's full sign-off has not run (about 100 minutes), so
-C0's signed figures below are still route-17's.
-
-- **B0 is not signed off at this commit**: SIGNOFF OPEN, 26 checks passed
-  and one open, the throughput goals, because the sign-off throughput is
-  now measured with ranges in random order over the banks (978 commands and
-  978 completions per 1,000 cycles, at least 1,000 asked). 1,000 and 1,000
-  hold when consecutive commands take the banks in turn. The miss stands in
-  `signoff/pending`. Every other check and every own check passes.
-- **C0 is not signed off at this commit**. Its last full sign-off,
-  route-17's, read SIGNOFF OPEN, 25 checks passed and three open. Routing
-  failed on 1 corner-spacing violation on M2 (route-16: 12), between a held
-  clock via and a scan flop's pin shape, which route-19's routing check no
-  longer finds (above); electrical on 43 pins over the 80 ps transition
-  limit at SS and 1 at TT (route-16: 66 at SS; release 1.0: 38), worst
-  109.3 ps (route-16: 91.7 ps), route-19 alike; goals on the throughput, as
-  B0. Slew and the goals stand in `signoff/pending`. The
-  route held every clock net fixed (0 of 4,495 changed, and the wire check
-  passes), and setup, hold, the frozen tree, the ECO size, IR drop, DRC and
-  LVS pass.
+- **B0 is not signed off**: SIGNOFF OPEN, 26 checks passed and one open,
+  the throughput goals: with ranges in random order over the banks the
+  bench measures 978 commands and 978 completions per 1,000 cycles, at
+  least 1,000 asked (1,000 and 1,000 when consecutive commands take the
+  banks in turn). The miss stands in `signoff/pending`. Every other check,
+  the netlist runs of every test included, and every own check passes.
+- **C0 is not signed off**: SIGNOFF OPEN, 26 checks passed and two open,
+  both listed in `signoff/pending`: the 80 ps transition limit (43 pins over
+  it at SS in both modes, worst 109.3 ps at `wire62554/A`, and 1 at TT,
+  83.0 ps) and the throughput goals, as B0. Routing passes with no pending
+  row (no violation, short or open); every clock net kept its B0 wires (0
+  of 4,495 changed, and the wire check passes); setup meets at every
+  corner, hold meets at 10 ps of uncertainty, the ECO size is 2.69%, and
+  the frozen tree and logic, equivalence, DRC, LVS, IR drop and the netlist
+  runs pass. Every own check passes.
 - Release 1.0 (`33a0043`, tag `v1.0`, run `route-14`) is the last release.
   Its B0 is signed off (SIGNOFF PASS, 27 checks, `signoff run --release`
   passes), and its C0 is not (38 pins over the 80 ps transition limit at
   SS). Its RTL has the faults mended since (below), its throughput figure
   was measured with the banks taken in turn, and its C0 route re-laid 161
-  clock nets (`doc/implementation.rst`, The C0 revision).
+  clock nets.
 
-Mended since release 1.0, each with a case that fails before the mend: a
+Mended since release 1.0, each with a case that fails before the mend (a
 bench case for the first two, an own check for the bridge and the wire
-check's bad input for C0's route (`doc/verification.rst`):
+check's bad input for C0's route; `doc/verification.rst`):
 
 - A migration whose range turns uncorrectable while it drains is aborted
   (`ote_migrate`), so `MIG_START` is accepted again and firmware can install
-  the range. Before, `MIG_STATUS` read active for good.
+  the range.
 - The AHB slave keeps `ahb_hreadyout` high in reset and serves an address
   phase taken at either of the two edges of the reset hold (`ote_ahb_slave`,
-  flop `held`). Before, it was low through the reset, and on a shared bus
-  such an access ended OKAY without effect.
+  flop `held`); a bad access there ends with ERROR.
 - The bridge's hold-off after a core reset is seven core cycles
   (`ote_bridge_core`), so the two crossings may take 2.78 ns together
   against the 2.22 ns that the functional constraints allow them, with the
   arithmetic in the SDC. `make check-bridge` simulates the bridge with both
   crossings at their bounds (worst margin 0.556 ns) and fails on the
   six-cycle hold-off.
-- C0's route holds the clock nets fixed and the wire check fails on any
-  change to a clock net; the repair keeps the cells that it adds or
-  resizes clear of the held M2 wires, which in route-15 left 12 shorts.
-
-The bench also catches a fault that its draw of mutants did not make: with
-the ERROR of an address phase taken in the reset hold lost in
-`ote_ahb_slave` (`ahb_hresp <= held_bad`), a byte write or an unaligned access
-there never ends. Four trials of `+test=fab_reset` make such accesses at
-both edges of the hold and fail under the fault, which the bench of
-`d132aac` passed in all ten runs (`doc/verification.rst`, Faults outside
-the draw). With them, the function checks (`signoff run signoff/ote.toml
---only lock,design,bench,coverage,mutants`, a SIGNOFF PARTIAL run) pass:
-all ten runs, 99.6% of lines and 98.7% of branches, mutants 29 of 30 and
-19 of 20, with the two survivors listed in `doc/verification.rst`.
-
-Changed in C0's size-and-buffer stage since route-16, with no committed case
-that fails before the change; the run records give the effect:
-
-- After its route the stage checks the wires with the router's checker and
-  routes again every net laid anew that meets a held wire, releasing a net
-  kept for slew in the marker and keeping the new wire off a clock wire's
-  corner: route-16's sign-off found 12 such corner spacings, route-17's
-  one (in route-17, since `24aafff`).
-- A net laid anew in a marker that comes back unchanged from a round takes
-  back its B0 wires and is held, when the repair did not change it and its
-  pins, cells and places are B0's (`9c9ddf5`). On route-17's database that
-  round re-laid the 8 nets that the wires crossed, and the checker then
-  found no marker (`runs/route-18.rst`, trial 2); route-19 was built with
-  it, and not yet signed.
-- The repair sizes the drivers of unchanged nets over 80 ps on their
-  extracted wires before its setup and hold repairs, and a driver without a
-  larger size, such as a scan flop of the frozen tree, drives a new buffer
-  (`9c9ddf5`); on C0's start that sizes six drivers and buffers none, as in
-  route-17. Sizing from 77 ps (610 drivers sized, 235 scan flops buffered)
-  left route-18's route unconverged (65 violations after 28 passes), so
-  the threshold is the 80 ps target (`runs/route-18.rst`).
-- A resize stage for the routed database (`80ea69c`) is in the tree and
-  off (`C0_RESIZE = 0`, `c17acfd`): on route-17's database it left 33 pins
-  over 80 ps after the ECO against 44, 12 of them on nets that it had sized
-  or moved and routed again (`runs/route-18.rst`, trial 5).
+- C0's route holds every clock net's wires, and the wire check fails on any
+  change to a clock net. C0's size-and-buffer stage is described in
+  `doc/implementation.rst` (The C0 revision).
 
 ## Targets and results
 
 OpenROAD figures are on extracted parasitics with propagated clocks;
 "sign-off" marks the figures of `signoff run`.
 
-| Target | Specification | B0 (route-15, `f930364`) | C0 (route-17, `24aafff`) |
+| Target | Specification | B0 (route-20, `6089827`) | C0 (route-20, `6089827`) |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) | routed at 1.111 ns | the same |
 | Worst setup slack | 0 at SS, TT and FF | +6.76 ps at SS, +180.7 ps at TT, +250.8 ps at FF (func; sign-off); -53.9 ps routed before the flavour-swap ECO | +6.16 ps at SS, +184.8 ps at TT, +255.5 ps at FF (func; sign-off); -9.7 ps at SS after the held route, before the flavour-swap ECO |
@@ -144,14 +92,14 @@ OpenROAD figures are on extracted parasitics with propagated clocks;
 | Placed instances | about 89,000 in the plan | 93,692 cells and macros (63,428 cells after synthesis) | 95,754 |
 | SLVT share | at most 35% of instances | 5.2% (4,865 of 93,692) | 5.9% (5,610 of 95,754) |
 | Static IR drop | 3% per rail | 1.13% on VDD, 1.19% on VSS (sign-off); 98.3 mW at TT on the workload run | 1.13% on VDD, 1.19% on VSS (sign-off); 98.5 mW |
-| Hold buffers | under 10% of the standard-cell area (C0) | 3.55% (545.8 um2; `make check-hold-area`) |
-| ECO size | at most 5% of B0's instances added or resized (C0) | 2.69%: 2,062 cells added and 461 resized (sign-off's frozen figures) |
-| Equivalence, DRC, LVS | pass | pass (equiv, rtl, drc, lvs, gatesim; sign-off) | pass (equiv, rtl, drc, lvs, gatesim; sign-off); routing: route-17's sign-off found 1 corner-spacing violation between a held clock via and a scan flop's pin, route-19's routing check alone found no violation |
-| Sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN, 26 checks passed, goals open on the listed throughput miss; the own checks pass | **not signed off**: route-17's SIGNOFF OPEN, 25 checks passed, routing (one corner spacing), electrical and goals open; route-19's full sign-off not run; the own checks pass (route-17 and route-19) |
+| Hold buffers | under 10% of the standard-cell area (C0) | 3.50% (532.6 um2; not a B0 target) | 3.55% (545.8 um2; `make check-hold-area`) |
+| ECO size | at most 5% of B0's instances added or resized (C0) | not applicable | 2.69%: 2,062 cells added and 461 resized (sign-off's frozen figures) |
+| Equivalence, DRC, LVS, routing | pass | pass (equiv, rtl, drc, lvs, gatesim, routing; sign-off) | pass (equiv, rtl, drc, lvs, gatesim; routing with no violation, short or open and no pending row; sign-off) |
+| Sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN, 26 checks passed, goals open on the listed throughput miss; the own checks pass | **not signed off**: SIGNOFF OPEN, 26 checks passed, electrical (slew) and goals open on listed misses; the own checks pass |
 
 ## Status
 
-At `f930364` the RTL passes the bench (all ten runs), coverage (99.6% of
+At `6089827` the RTL passes the bench (all ten runs), coverage (99.6% of
 lines, 98.7% of branches) and the mutants (29 of 30, 19 of 20 in control
 logic; both survivors are discussed in `doc/verification.rst`, Mutants), and
 `make check-lanes` passes. The outline is frozen (`doc/specification.rst`,
@@ -166,49 +114,41 @@ Closed:
   the self-checking bench with the Python reference model;
 - the floorplan with `u_stage` in the south row (`runs/floorplan-9.rst`) and
   the tree on it (`runs/trials-9.rst`);
-- B0 of the mended RTL laid out from an empty build (`runs/route-15.rst`):
-  every sign-off check but the throughput goals passes, and every own check
-  passes (utilization, aspect, SLVT share, clock arrivals and slew, unknown
-  states after reset, scan shift, power sources, core reset gating, bridge
-  hold-off, lanes); its GDS took 1 h 49 min and its sign-off run 86 min;
+- B0 laid out from an empty build (`runs/route-20.rst`): every sign-off
+  check but the throughput goals passes, and every own check passes
+  (utilization, aspect, SLVT share, clock arrivals and slew, unknown states
+  after reset, scan shift, power sources, core reset gating, bridge
+  hold-off, lanes);
 - B0's hand-off views (`make handoff`, each Liberty view written in a
   session that loads its corner alone), and the integration note
-  (`doc/integration.rst`) with route-15's figures;
-- C0 of the mended RTL built on route-15's B0 (`runs/route-17.rst`), with
-  its views and own checks (none failed): the clock-tree freeze holds, the
-  route holding every clock net's wires (0 changed), and setup, hold, the
-  ECO size, IR drop, DRC and LVS pass sign-off;
+  (`doc/integration.rst`) with route-20's figures;
+- C0 built on that B0 (`runs/route-20.rst`), with its views and own checks
+  (none failed): the clock-tree freeze holds with every clock net's wires
+  kept (0 changed), and routing, setup, hold, the ECO size, IR drop, DRC,
+  LVS and the netlist runs pass sign-off;
 - release 1.0 with B0 signed off (above);
 - the landing checks (`bash .ci/run`), about 20 min; the flow part stops at
   the power grid.
 
 Open:
 - The throughput goals with ranges in random order over the banks (978 and
-  978, at least 1,000; `signoff/pending`). A bank read four times in eight
-  cycles is refused, because its write buffer retires only in a cycle
-  without a read of that bank (`doc/verification.rst`, Random banks).
-- C0's full sign-off of route-19, whose routing check alone found no violation
-  (route-17's sign-off: 1 corner-spacing violation, between a held clock
-  via and the M2 shape of a scan flop's SE pin whose net the route had laid
-  anew; the net now takes back its B0 wires). Route-19's C0 rebuilds from
-  this commit's files (`make c0-final`, about 1 h 20 min on B0's finished
-  database; `runs/route-18.rst`).
-- C0's transition limit at 80 ps: 43 pins over 80 ps at SS in route-17
-  and in route-19's electrical check, worst 109.3 ps (route-16: 66, worst 91.7 ps; route-14, release 1.0, whose
-  route held no signal net: 38, worst 87.15 ps). 36 are on nets kept for
-  slew that rose from 72-80 ps over 80 ps through the route, 21 of them on
-  nets from scan flops' QN, whose masters the frozen tree keeps; 5 are on
-  two nets that the repair changed and judged on estimates (worst
-  `wire62554/A`), 2 on a net laid anew. Earlier attempts: c0-10, flavour
-  swaps alone, 817 pins; c0-11 and c0-12, every signal net routed again,
-  48 and 38; c0-13 and route-16, unchanged nets near the limit keeping
-  their wires, 634 after the route and 66 signed; route-17, unchanged nets
-  over 80 ps sized on their extracted wires first, 43; the resize stage on
-  route-17's routed database (a trial), 33 after the ECO (worst 98.3 ps),
-  12 of them on nets that it had routed again; route-18, sizing from 77 ps
-  and buffering 235 scan flops before the route, whose route did not
-  converge and was stopped.
-- Run time: `make signoff` of both revisions took 5 h 42 min in route-14,
+  978, at least 1,000; `signoff/pending`), in both revisions. A bank read
+  four times in eight cycles is refused, because its write buffer retires
+  only in a cycle without a read of that bank (`doc/verification.rst`,
+  Random banks).
+- C0's transition limit at 80 ps: 43 pins over 80 ps at SS in route-20
+  (worst 109.3 ps at `wire62554/A`), 1 at TT, none at FF; route-14, release
+  1.0, whose route held no signal net: 38, worst 87.15 ps. 36 are on nets
+  kept for slew that rose from 72-80 ps over 80 ps through the route, 21
+  of them on nets from scan flops' QN, whose masters the frozen tree keeps;
+  5 are on two nets that the repair changed and judged on estimates (worst
+  `wire62554/A`, on `u_engine.fwd_data[17]`), 2 on a net laid anew. The
+  attempts (`signoff/pending` lists them with their figures): flavour
+  swaps alone; every signal net routed again; unchanged nets near the
+  limit keeping their wires; those over 80 ps sized on their extracted
+  wires first; a resize stage on the routed database (off); sizing from
+  77 ps with buffers on scan flops, whose route did not converge.
+- Run time: `make signoff` of both revisions took 5 h 40 min (03:59 to 09:39) in route-20,
   against the 5 hours that the run-time target allows.
 - `signoff run --release` on either configuration at this commit.
 - The open weaknesses listed at the end of `doc/design_review.rst`.
